@@ -35,7 +35,7 @@ mkdir -p build/ci
 
 # Function
 step function signoff_step build/ci/function.log signoff/kv_gather.toml \
-  --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/function
+  --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
 
 # Four-state reset check, and the own target checks on their faulty cases
 step xcheck make xcheck
