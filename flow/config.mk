@@ -88,6 +88,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KVG_FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+# The tree is saved before the POST_CTS hook, which can then run again
+# on its own.
+export CTS_SNAPSHOTS          = 1
 export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------------

@@ -39,19 +39,24 @@ place:
 detail_place:
 	$(ORFS) $(FLOW_RESULTS)/3_5_place_dp.odb
 
-# The later stages start from the previous stage's database as it is, so
-# that an edit upstream never starts synthesis or placement again.
+# Each later stage runs from the previous stage's database as it is, so
+# that an edit upstream never starts synthesis or placement again. A
+# missing database is built first, which lets 'make final' run the whole
+# flow on a clean checkout.
 cts:
+	test -f $(FLOW_RESULTS)/3_3_place_gp.odb || $(MAKE) place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
 global_route:
+	test -f $(FLOW_RESULTS)/4_cts.odb || $(MAKE) cts
 	$(ORFS) do-5_1_grt
 
 route:
-	if [ ! $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/4_cts.odb ]; then $(ORFS) do-5_1_grt; fi
+	test -f $(FLOW_RESULTS)/5_1_grt.odb || $(MAKE) global_route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
+	test -f $(FLOW_RESULTS)/5_route.odb || $(MAKE) route
 	$(ORFS) do-finish do-gds
 
 # ------------------------------------------------------------------

@@ -206,6 +206,12 @@ if {$mode ne "shift"} {
     # test_mode is static in every mode, so no path starts at it. The reset
     # paths through its bypass stay timed from rst_n and lite_rst_n.
     set_false_path -from [get_ports test_mode]
+
+    # scan_en is held still in both sign-off modes and changes only between
+    # shift and capture, many cycles apart, so its tree to the 19,000 scan
+    # flops and 1,600 clock gates needs no setup repair at the clk period.
+    # Its hold checks stay.
+    set_false_path -setup -from [get_ports scan_en]
   }
   set_input_delay  {*}$core_clock -max $scan_budget [get_ports {scan_in[*]}]
   set_input_delay  {*}$core_clock -min 0            [get_ports {scan_in[*]}]

@@ -27,6 +27,26 @@ proc flop_clock_pins {clock} {
   return $found
 }
 
+# Clock pins of the registers on port paths in the functional mode. The
+# scan and test ports reach every flop and stand still there.
+proc port_register_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode|rst_n|lite_rst_n)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match "scan_out*" [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  return [get_pins -quiet -of_objects [get_cells -quiet -of_objects [concat \
+    [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to $outputs -startpoints_only -flat]]] -filter "name == CLK"]
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   set count 0
@@ -80,6 +100,9 @@ proc add_clock_buffer {name from loads location} {
 
 set_propagated_clock [all_clocks]
 
+# Scan chains again, in the order of the clock groups
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # ------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------
@@ -108,7 +131,17 @@ dict for {name net_name} $::macro_clock_nets {
 
   set best ""
   set best_cost 0.0
-  foreach net [buffered_nets [$block findNet $net_name]] {
+  set candidates [buffered_nets [$block findNet $net_name]]
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set prefix "[[$driver getInst] getName]_split_*"
+    foreach inst [$block getInsts] {
+      if {[string match $prefix [$inst getName]]} {
+        lappend candidates [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  foreach net $candidates {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
@@ -171,6 +204,9 @@ while {$clk_mean - $lite_mean > $step / 2 && $::lite_delay_buffers < 32} {
 puts [format "Insertion delay after %d delay buffers: clk %.1f ps, lite_clk %.1f ps" \
   $::lite_delay_buffers $clk_mean $lite_mean]
 
+# Port registers within 20 ps of their clock's mean
+source [file join [file dirname [info script]] port_clock_align.tcl]
+
 # ------------------------------------------------------------------
 # Port budgets and repair
 # ------------------------------------------------------------------
@@ -186,6 +222,7 @@ set hold_before [llength [get_cells -quiet hold*]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -217,9 +254,7 @@ dict for {name net_name} $::macro_clock_nets {
 }
 
 # Registers on port paths, which sign-off holds to 30 ps of the mean
-set port_pins [get_pins -quiet -of_objects [get_cells -quiet -of_objects [concat \
-  [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-  [all_fanin -to [all_outputs] -startpoints_only -flat]]] -filter "name == CLK"]
+set port_pins [port_register_pins]
 foreach clock {clk lite_clk} {
   set clock_pins [expr {$clock eq "clk" ? $clk_pins : $lite_pins}]
   set mean [mean_arrival $clock_pins]

@@ -43,3 +43,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
   puts [format "  %-56s off %s" [$inst getName] [$net getName]]
 }
+
+# Kept beside the results, so that post_cts.tcl can run again on the
+# snapshot taken after the tree
+set saved [open $::env(RESULTS_DIR)/4_macro_clock_nets.tcl w]
+puts $saved [list set ::macro_clock_nets $::macro_clock_nets]
+close $saved
+
+# ------------------------------------------------------------------
+# Gate copies and root nets
+# ------------------------------------------------------------------
+
+# Each gate is cloned over compact groups of its registers
+# (clock_gate_split.tcl), after the gates are sized, so the copies are
+# ICGx4 too.
+source [file join [file dirname [info script]] clock_gate_split.tcl]

@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------
+# clock_gate_split.tcl    clone clock gates over their registers
+# ------------------------------------------------------------------
+#
+# Synthesis gives each enable one clock gate, however far its registers
+# lie apart: a corner-turn gate drives 64 flops over 150 x 45 um, a tile
+# buffer gate 512 flops over 50 x 137 um. The tree builder then gives each
+# gated net a tree of its own, three or four levels deep, below a unit gate
+# with its own tree, and balances the two levels badly (runs/05 to 07:
+# 550 to 630 ps of insertion, 240 to 290 ps of skew at the slow corner).
+#
+# Here each gate is cloned so that every copy drives one compact group of
+# its registers, and sits at the group's centre. The copies share the
+# gate's clock, enable and test-enable nets, so the function is unchanged.
+# Gates that drive registers only go first; a unit gate then splits over
+# the copies below it and its own registers.
+#
+# Sourced from pre_cts.tcl. Reads ::kvg_split_leaf and ::kvg_split_unit,
+# each {most_sinks widest_um}, when set.
+
+global split_block split_dbu
+set split_block  [ord::get_db_block]
+set split_dbu    [$split_block getDbUnitsPerMicron]
+set split_leaf   [expr {[info exists ::kvg_split_leaf] ? $::kvg_split_leaf : {32 30.0}}]
+set split_unit   [expr {[info exists ::kvg_split_unit] ? $::kvg_split_unit : {24 40.0}}]
+
+# Input pins on a net, each as {x y iterm}, at the pin's instance origin
+proc split_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $x $y $iterm]
+  }
+  return $sinks
+}
+
+# Halve a group along its longer side until each part holds at most
+# most_sinks pins within widest_um on either side
+proc split_groups {sinks most_sinks widest_um} {
+  global split_dbu
+  set xs [lsort -integer [lmap s $sinks {lindex $s 0}]]
+  set ys [lsort -integer [lmap s $sinks {lindex $s 1}]]
+  set width  [expr {([lindex $xs end] - [lindex $xs 0]) / double($split_dbu)}]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($split_dbu)}]
+  set count  [llength $sinks]
+  if {$count <= 1 || ($count <= $most_sinks && $width <= $widest_um && $height <= $widest_um)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {$count / 2}]
+  return [concat \
+    [split_groups [lrange $sorted 0 [expr {$half - 1}]] $most_sinks $widest_um] \
+    [split_groups [lrange $sorted $half end] $most_sinks $widest_um]]
+}
+
+proc split_centre {group} {
+  set sx 0.0
+  set sy 0.0
+  foreach sink $group {
+    set sx [expr {$sx + [lindex $sink 0]}]
+    set sy [expr {$sy + [lindex $sink 1]}]
+  }
+  set n [llength $group]
+  return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+}
+
+# Split one gate; returns the number of copies added
+proc split_gate {gate limits} {
+  global split_block
+  lassign $limits most_sinks widest_um
+  set gclk   [[$gate findITerm GCLK] getNet]
+  set groups [split_groups [split_sinks $gclk] $most_sinks $widest_um]
+
+  # The first group stays with the gate, which moves to its centre
+  lassign [split_centre [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  set added 0
+  foreach group [lrange $groups 1 end] {
+    incr added
+    set name  "[$gate getName]_split_$added"
+    set clone [odb::dbInst_create $split_block [$gate getMaster] $name]
+    set net   [odb::dbNet_create $split_block "${name}_gclk"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [split_centre $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+  }
+  return $added
+}
+
+# ------------------------------------------------------------------
+# Gates in order: those over registers alone, then those over gates
+# ------------------------------------------------------------------
+
+set leaf_gates {}
+set unit_gates {}
+foreach inst [$split_block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set over_gate 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      set over_gate 1
+    }
+  }
+  if {$over_gate} {
+    lappend unit_gates $inst
+  } else {
+    lappend leaf_gates $inst
+  }
+}
+
+set leaf_added 0
+foreach gate $leaf_gates {
+  incr leaf_added [split_gate $gate $split_leaf]
+}
+set unit_added 0
+foreach gate $unit_gates {
+  incr unit_added [split_gate $gate $split_unit]
+}
+utl::info FLW 910 [format "clock_gate_split: %d register gates gained %d copies (%s), %d unit gates gained %d (%s)" \
+  [llength $leaf_gates] $leaf_added $split_leaf [llength $unit_gates] $unit_added $split_unit]
+
+# The copies load the enable and scan-enable nets that placement had
+# buffered (the scan-enable tree missed setup by 700 ps without this).
+global_connect
+repair_design
+detailed_placement
