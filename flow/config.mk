@@ -87,7 +87,9 @@ export PRE_CTS_TCL            = $(KVG_FLOW_DIR)/scripts/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KVG_FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+# The SDC's hold uncertainty is 10 ps already. A further 20 ps put
+# nearly every scan input (19,874 endpoints) under repair.
+export HOLD_SLACK_MARGIN      = 5
 # The tree is saved before the POST_CTS hook, which can then run again
 # on its own.
 export CTS_SNAPSHOTS          = 1

@@ -100,8 +100,6 @@ proc add_clock_buffer {name from loads location} {
 
 set_propagated_clock [all_clocks]
 
-# Scan chains again, in the order of the clock groups
-source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # ------------------------------------------------------------------
 # Macro clock pins
@@ -206,6 +204,9 @@ puts [format "Insertion delay after %d delay buffers: clk %.1f ps, lite_clk %.1f
 
 # Port registers within 20 ps of their clock's mean
 source [file join [file dirname [info script]] port_clock_align.tcl]
+
+# Scan chains again, in the order of the clock groups as they now stand
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # ------------------------------------------------------------------
 # Port budgets and repair
