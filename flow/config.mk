@@ -101,6 +101,9 @@ export SETUP_SLACK_MARGIN     = 0
 
 export PRE_GLOBAL_ROUTE_TCL = $(KVG_FLOW_DIR)/scripts/pre_global_route.tcl
 
+# The stock metrics took four minutes a stage at this size.
+export SKIP_REPORT_METRICS  = 1
+
 # ------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------

@@ -17,8 +17,11 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 05   clock tree     ae3246c  -39.5    -0.109   -152.1   \-        \-    \-       \-       05-first-clock-tree
 06   clock tree     ae3246c  -239.2   -162     -155.3   \-        \-    \-       \-       06-clock-gates-sized
 07   clock tree     4a56161  -166.1   \-       -194.7   \-        \-    \-       \-       07-clock-tree-run04
+08   clock tree     5b296d1  -49.7    -5.9     +7.8     \-        \-    97,120   \-       08-clock-gate-copies
+09   global route   5b296d1  +0.25    0        +5.0     0         \-    98,250   \-       09-global-route
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
-Runs 05 and 06 start from the run 03 database and run 07 from run 04's. The
-clock-tree figures are before repair, except run 05's, which are when hold
-repair was stopped. No run has reached routing.
+Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
+04's. The clock-tree figures of runs 05 to 07 are before repair, run 05's when
+hold repair was stopped; runs 08 and 09 are after repair. Cell counts from
+run 08 on leave out the taps.

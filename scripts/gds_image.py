@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# gds_image.py    picture of a routed GDS, by layer
+# ------------------------------------------------------------------
+"""Usage: gds_image.py LAYOUT.gds OUT.png [WIDTH]
+
+Draws the top cell flat, metals M1 to M9 only; the supply straps on M8
+and M9 are hatched so that the signal routing below shows.
+"""
+
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# The platform's GDS numbers of the metals (its KLayout layer properties)
+ROUTING = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0),
+           "M6": (60, 0), "M7": (70, 0), "M8": (80, 0), "M9": (90, 0)}
+COLOURS = {
+    "M1": 0x8080ff, "M2": 0x4060ff, "M3": 0x40c040, "M4": 0xd0a020,
+    "M5": 0xe05050, "M6": 0xa050e0, "M7": 0x40c0c0, "M8": 0x808080,
+    "M9": 0x606060,
+}
+
+
+def main():
+    if len(sys.argv) not in (3, 4):
+        sys.exit(__doc__)
+    source, target = sys.argv[1], sys.argv[2]
+    width = int(sys.argv[3]) if len(sys.argv) == 4 else 1600
+
+    view = lay.LayoutView()
+    index = view.load_layout(source, True)
+    view.clear_layers()
+    layout = view.cellview(index).layout()
+    top = layout.top_cell()
+    if top is None:
+        sys.exit(f"gds_image: no single top cell in {source}")
+
+    for name, (layer, datatype) in ROUTING.items():
+        props = lay.LayerPropertiesNode()
+        props.source = f"{layer}/{datatype}@1"
+        props.name = name
+        props.fill_color = COLOURS[name]
+        props.frame_color = COLOURS[name]
+        props.dither_pattern = 1 if name in ("M8", "M9") else 0
+        props.transparent = name in ("M8", "M9")
+        view.insert_layer(view.end_layers(), props)
+
+    view.max_hier()
+    view.zoom_fit()
+    box = top.dbbox()
+    height = max(1, int(width * box.height() / box.width()))
+    view.save_image(target, width, height)
+    print(f"gds_image: {top.name} {box.width():.1f} x {box.height():.1f} um -> {target}")
+
+
+if __name__ == "__main__":
+    main()
