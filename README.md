@@ -5,8 +5,8 @@ pseudo-channel, dequantizes FP8 E4M3 or INT4 codes with per-token BF16 scales,
 and presents the result to a tensor engine as transposed BF16 tiles of 16
 tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros. The repository holds its specification, RTL, testbench, models,
-constraints and flow scripts; the flow has been taken through placement and
-a first clock tree.
+constraints and flow scripts; the flow has been taken through the clock tree
+and global routing, and detailed routing has been started.
 
 ![Placed layout, run 04](runs/images/placed.png)
 
@@ -18,15 +18,16 @@ strips in tan).
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. The design is not signed
-off: the clock tree is not closed and nothing has been routed.
+off: detailed routing, the GDS and the full sign-off run are still to come.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS, placed (ideal clock) | 889 ps, setup met | WNS +7.2 ps, TNS 0 | runs/04 | 93ee33f |
-| Setup and hold at SS and FF after the tree, both modes | no violation | not met: -166 ps setup and -195 ps hold before repair (run 07); -39.5 and -152 ps when repair was stopped (run 05) | runs/07, runs/05 | 4a56161, ae3246c |
+| Setup and hold at SS and FF after the tree, both modes | no violation | flow mode after global route, estimated parasitics: setup +0.25 ps, hold met with 5 ps margin; not yet extracted or signed off | runs/09 | 5b296d1 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | 192 registers beyond 30 ps at SS after the tree, worst 36.0 ps (flow report); sign-off not run | runs/08 | 5b296d1 |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak` | 06a603a |
 | Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload` | 06a603a |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 82,865 after synthesis | runs/04 | 93ee33f |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 82,865 after synthesis; 98,250 without taps after global route (6,948 clock buffers, 7,336 hold buffers, 1,618 clock gates) | runs/04, runs/09 | 93ee33f, 5b296d1 |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.1% | runs/04 | 93ee33f |
 | Outline | about 1.3 to 1 | core 245.92 x 189.00 um | runs/04 | 93ee33f |
@@ -34,8 +35,8 @@ off: the clock tree is not closed and nothing has been routed.
 | SLVT share of cells | at most 28% | 4.7% (run 04 netlist, before repair) | `make power-checks` | 5df3d9b |
 | Idle power | at most 15% of full load | 8.3% (run 04 netlist, no parasitics, estimate) | `make power-checks` | 5df3d9b |
 | Quarter-load power | at most 40% of full load | 33.3% (run 04 netlist, no parasitics, estimate) | `make power-checks` | 5df3d9b |
-| Static IR drop per rail | at most 3% | not measured | | |
-| RTL line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | `signoff --only coverage` | 95d9516 |
+| Static IR drop per rail | at most 3% | not measured; feed points at 50 um bumps are in the sign-off configuration | | 46270f7 |
+| RTL line and branch coverage | at least 90% | 99.7% lines, 98.4% branches, checked in CI | `signoff --only coverage` | 2522821 |
 | Mutants | 85% of 30, 70% of 20 in control | passed, no survivor | `signoff --only mutants` | c19082a |
 
 Page times come from the bench on the RTL. Power figures come from the
@@ -55,14 +56,20 @@ Closed:
   the data flow, the power grid and placement, with placed setup met at SS;
 - the project's own checks: floorplan and scan settings, four-state reset
   simulation in Icarus, scan shift through every chain, clock-gated share,
-  SLVT share and power at three loads, each seen failing on a bad input.
+  SLVT share and power at three loads, each seen failing on a bad input;
+- the clock tree (runs/08): every clock gate is cloned over compact groups of
+  its registers, the port registers are moved to their clock's mean arrival,
+  and the scan chains are stitched again in clock-group order; global routing
+  without overflow, setup and hold met in the flow (runs/09).
 
 Open:
-- the clock tree: two levels of clock gating give 550 to 630 ps of insertion
-  and 240 to 290 ps of skew, and hold repair ran away (runs/05 to 07);
-- routing, GDS, the hand-off views and the full sign-off in both modes;
+- detailed routing, fill, the GDS, the hand-off views and the full sign-off in
+  both modes;
+- the clock tree's size: 6,948 clock buffers and 7,336 hold buffers leave the
+  block 1,750 cells below the 100,000 ceiling, and the insertion delay is 533
+  ps at SS against the 300 ps planned;
 - power with parasitics for the three loads, static IR drop with the bump
-  sources, and coverage in CI at RTL freeze.
+  sources, and RTL freeze.
 
 The open items of the sign-off stand in `signoff/pending` as they are found.
 
