@@ -88,3 +88,31 @@ under 1,343 gated nets), 6,492 hold buffers and 1,618 clock gates leave less
 than 3,000 cells below the 100,000 ceiling before routing repair. Of the
 hold buffers, 2,577 drive another hold buffer, so the misses they fix are
 mostly the skew between gated branches, not the scan inputs (962 buffers).
+
+Two more trees from the same placed database, read after repair (explore
+runs at two threads, flow scripts of this record):
+
+=================================== ============ ============ ============
+Figure (SS unless noted)            Copies,      No copies,   Copies, trees
+                                    every net    stock tree   on root and
+                                    with a tree               unit nets only
+=================================== ============ ============ ============
+clk flop arrival, median            \-           556.8 ps     448.9 ps
+clk flop arrival, 5% to 95%         \-           474 to 630   351 to 487
+Hold buffers                        6,492        11,052       5,882
+Setup WNS after repair              -49.7 ps     -38.8 ps     -65.7 ps
+Cells without taps                  97,120       98,249       90,411
+Port registers beyond 30 ps         192          \-           1 (lite_clk)
+Clock pins over 60 / 90 ps slew     10 / 1       \-           7,147 / 284
+=================================== ============ ============ ============
+
+Without copies the stock tree needs 11,052 hold buffers, so the copies do
+not cost cells overall; they move them from hold buffers into clock
+buffers. Leaving the register groups of the gate copies without a tree saves
+6,700 cells and 90 ps of insertion, but an ICGx4 driving 32 flops over 30 um
+gives clock slews the sign-off limit (60 ps at the typical corner) will not
+take. A tree on the larger groups only, or smaller groups, is the next step.
+
+The lockup latch of chain 0 had a 230 ps clock slew at SS in every variant:
+the restitch placed it at the first clk flop, far from its lite_clk leaf. It
+now sits by the last lite_clk flop.

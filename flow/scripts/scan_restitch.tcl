@@ -127,14 +127,16 @@ for {set chain 0} {$chain < $restitch_chains} {incr chain} {
   foreach inst $members {
     set domain [expr {$start + $position < $lite_count ? "lite_clk" : "clk"}]
 
-    # The latch passes the lite_clk side to the first clk flop
+    # The latch passes the lite_clk side to the first clk flop. It sits by
+    # the last lite_clk flop, whose clock net it shares: placed at the clk
+    # end, its clock pin saw a 230 ps slew at SS.
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       foreach pin {D CLK} {
         [$latch findITerm $pin] disconnect
       }
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $previous_launch
-      lassign [$inst getLocation] x y
+      lassign [$previous_inst getLocation] x y
       $latch setLocation $x $y
       set previous $latch_output
       puts $report "chain $chain lockup [$latch getName]"
@@ -146,6 +148,7 @@ for {set chain 0} {$chain < $restitch_chains} {incr chain} {
     puts $report "chain $chain $position $domain [$inst getName]"
 
     set previous [[$inst findITerm QN] getNet]
+    set previous_inst $inst
     set previous_domain $domain
     set previous_launch [[$inst findITerm CLK] getNet]
     incr position
