@@ -116,3 +116,9 @@ take. A tree on the larger groups only, or smaller groups, is the next step.
 The lockup latch of chain 0 had a 230 ps clock slew at SS in every variant:
 the restitch placed it at the first clk flop, far from its lite_clk leaf. It
 now sits by the last lite_clk flop.
+
+Hold repair with the HB delay cells freed after the tree (the platform bars
+them with every other weak cell) was run on the same saved tree: 3,147
+HB4xp67 buffers against 6,492 buffers, for the same 3,258 endpoints, with
+hold met at a 5 ps margin. ``post_cts.tcl`` now frees them before repair;
+the routed run 09 predates this.

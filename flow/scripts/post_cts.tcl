@@ -219,6 +219,11 @@ read_sdc $::env(KVG_SDC)
 estimate_parasitics -placement
 
 unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
+
+# The platform bars the HB delay cells with every other weak cell. Hold
+# repair with them freed needed 3,147 buffers where it had needed 6,492 on
+# the same tree.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set hold_before [llength [get_cells -quiet hold*]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
