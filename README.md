@@ -67,7 +67,10 @@ Open:
   both modes;
 - the clock tree's size: 6,948 clock buffers and 7,336 hold buffers leave the
   block 1,750 cells below the 100,000 ceiling, and the insertion delay is 533
-  ps at SS against the 300 ps planned;
+  ps at SS against the 300 ps planned. On the same tree, hold repair with the
+  HB delay cells needed half the buffers (now in the flow), and trees on the
+  root and unit-gate nets only saved 6,700 cells and 90 ps but broke the
+  clock slew (runs/08);
 - power with parasitics for the three loads, static IR drop with the bump
   sources, and RTL freeze.
 
