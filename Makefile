@@ -11,6 +11,7 @@ OUT     := build/signoff
 all: place
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/power_checks.mk
 include scripts/bump_sources.mk
 

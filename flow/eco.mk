@@ -1,0 +1,26 @@
+# ------------------------------------------------------------------
+# eco.mk    timing ECO on a routed variant
+# ------------------------------------------------------------------
+
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(dir $(FLOW_RESULTS))$(ECO_VARIANT)
+ECO_LOGS    := $(dir $(FLOW_LOGS))$(ECO_VARIANT)
+
+.PHONY: eco
+
+# The repair runs on FLOW_VARIANT's database and writes 6_1_fill into
+# ECO_VARIANT, whose final report and GDS are then made as usual. A
+# variant with a global route of its own is a flow variant, never an ECO
+# target, so it is refused before anything in it is removed.
+eco:
+	test "$(ECO_VARIANT)" != "$(FLOW_VARIANT)"
+	test ! -f $(ECO_RESULTS)/5_1_grt.odb
+	test -f $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
+		6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	KVG_ECO_OUT_VARIANT=$(ECO_VARIANT) $(ORFS) LOG_DIR=$(ECO_LOGS) run \
+		RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
