@@ -90,7 +90,9 @@ for `make model` only, the Debian package `rumur`.
 | `make model` | the two Murphi models of the fetch tracker |
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/flow/` |
 | `make flow-check`, `make flow-timing` | the own floorplan and scan check, and placed timing at SS |
-| `make cts`, `make route`, `make final`, `make views` | the later stages and the hand-off views |
+| `make cts`, `make global_route`, `make route`, `make final`, `make views` | the later stages and the hand-off views; each builds a missing earlier stage first |
+| `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | timing repair on the routed database into a new variant, then its final report and GDS |
+| `make bump-sources` | the supply feed points at the bumps, written into the sign-off configuration from the floorplan database |
 | `make scan-sim`, `make power-checks` | scan shift simulation, and the gating, Vt and power checks |
 | `make signoff` | the full sign-off run |
 
