@@ -6,13 +6,14 @@ and presents the result to a tensor engine as transposed BF16 tiles of 16
 tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros. The repository holds its specification, RTL, testbench, models,
 constraints and flow scripts; the flow has been taken through the clock tree
-and global routing, and detailed routing has been started.
+and global routing. The first detailed route was stopped unfinished, in its
+first iteration.
 
-![Placed layout, run 04](runs/images/placed.png)
+![Global-routed layout, run 09](runs/images/run09_global_route.png)
 
-The picture is the globally placed design of run 04 (landing row and caches
-west, corner-turn and lanes in the centre, tile buffer east; hold-buffer
-strips in tan).
+The picture is the global-routed database of run 09 (landing row and caches
+west, corner-turn and lanes in the centre, tile buffer east; SRAMs in dark
+blue, flops in green, other cells in light blue).
 
 ## Targets and results
 
