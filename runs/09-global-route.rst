@@ -45,4 +45,10 @@ ceiling of 100,000, so an engineering change after routing has little room;
 the clock and hold buffers that the gated-tree structure needs are the place
 to win it back (run 08).
 
-Not checked here: detailed routing, extracted timing, the sign-off checks.
+Detailed routing from this database was started at twelve threads (26 GB).
+Pin access and track assignment took 25 minutes, and the first iteration
+had reached 80% with 24,707 violations after 50 minutes, with no further
+progress reported in the next 40, when the run was stopped unfinished.
+
+Not checked here: a finished detailed route, extracted timing, the sign-off
+checks.
