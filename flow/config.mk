@@ -71,6 +71,12 @@ export MAX_ROUTING_LAYER  = M7
 # ------------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.62
+# One site of padding on each side of every cell. Without it, detailed
+# routing of run 09 (98,250 cells) had 24,707 violations at 80% of its
+# first iteration after 50 minutes and then stalled: ASAP7 cells abut
+# with their M1 pins, and the router finds no access between them.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(KVG_FLOW_DIR)/scripts/reset_sync_place.tcl

@@ -141,4 +141,8 @@ utl::info FLW 910 [format "clock_gate_split: %d register gates gained %d copies 
 # buffered (the scan-enable tree missed setup by 700 ps without this).
 global_connect
 repair_design
+# The stage sets the cells' padding only after this hook.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
