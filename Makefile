@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/eco.mk
 include scripts/power_checks.mk
 include scripts/bump_sources.mk
+include scripts/clock_insertion.mk
 
 # ------------------------------------------------------------------
 # Function
