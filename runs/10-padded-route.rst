@@ -46,7 +46,10 @@ Repair after the tree, setup then hold (flow report, estimated parasitics)::
      final |      14 |    1576 |            0 |    +1.0% |   4.948 |   0.000 | u_assemble.u_port.read_request_reg/D
     [INFO RSZ-0032] Inserted 1576 hold buffers.
 
-Hold needed 1,576 buffers with the HB cells, against 6,492 in run 08.
+The repair log counts 1,576 hold buffers with the HB cells, against 6,492
+in run 08. The database after the stage holds 2,705 instances named hold*
+(2,826 cells more than before repair); the log's count and the instances
+were not reconciled.
 The clk tree at SS spans 425.1 to 642.8 ps (rise), at FF 246.8 to 368.5 ps.
 
 Global route

@@ -6,12 +6,12 @@ and presents the result to a tensor engine as transposed BF16 tiles of 16
 tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros. The repository holds its specification, RTL, testbench, models,
 constraints and flow scripts; the flow has been taken through the clock tree
-and global routing. The first detailed route was stopped unfinished, in its
-first iteration.
+and global routing with timing met in the flow, and detailed routing is the
+next stage.
 
-![Global-routed layout, run 09](runs/images/run09_global_route.png)
+![Global-routed layout, run 10](runs/images/run10_global_route.png)
 
-The picture is the global-routed database of run 09 (landing row and caches
+The picture is the global-routed database of run 10 (landing row and caches
 west, corner-turn and lanes in the centre, tile buffer east; SRAMs in dark
 blue, flops in green, other cells in light blue).
 
@@ -24,11 +24,12 @@ off: detailed routing, the GDS and the full sign-off run are still to come.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS, placed (ideal clock) | 889 ps, setup met | WNS +7.2 ps, TNS 0 | runs/04 | 93ee33f |
-| Setup and hold at SS and FF after the tree, both modes | no violation | flow mode after global route, estimated parasitics: setup +0.25 ps, hold met with 5 ps margin; not yet extracted or signed off | runs/09 | 5b296d1 |
+| Setup and hold at SS and FF after the tree, both modes | no violation | flow mode after global route, estimated parasitics: setup +0.03 ps, hold met with 5 ps margin; not yet extracted or signed off | runs/10 | cdd1a92 |
 | Port registers against the mean clock arrival | within 30 ps at every corner | 192 registers beyond 30 ps at SS after the tree, worst 36.0 ps (flow report); sign-off not run | runs/08 | 5b296d1 |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak` | 06a603a |
 | Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload` | 06a603a |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 82,865 after synthesis; 98,250 without taps after global route (6,948 clock buffers, 7,336 hold buffers, 1,618 clock gates) | runs/04, runs/09 | 93ee33f, 5b296d1 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 82,865 after synthesis; 94,499 without taps after global route (7,371 clock buffers, 2,846 instances named hold*, 1,749 clock gates) | runs/04, runs/10 | 93ee33f, cdd1a92 |
+| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk equal to clk | clk mean 537.2 ps at SS, 319.7 ps at FF; lite_clk 23.7 ps later at SS, 7.5 ps at FF (limit 30 ps), global-route estimate | `make clock-insertion` on runs/10 | 4385dbb |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.1% | runs/04 | 93ee33f |
 | Outline | about 1.3 to 1 | core 245.92 x 189.00 um | runs/04 | 93ee33f |
@@ -58,20 +59,19 @@ Closed:
 - the project's own checks: floorplan and scan settings, four-state reset
   simulation in Icarus, scan shift through every chain, clock-gated share,
   SLVT share and power at three loads, each seen failing on a bad input;
-- the clock tree (runs/08): every clock gate is cloned over compact groups of
-  its registers, the port registers are moved to their clock's mean arrival,
-  and the scan chains are stitched again in clock-group order; global routing
-  without overflow, setup and hold met in the flow (runs/09).
+- the clock tree (runs/08, runs/10): every clock gate is cloned over compact
+  groups of its registers, the port registers are moved to their clock's mean
+  arrival, and the scan chains are stitched again in clock-group order; hold
+  repair uses the HB delay cells (the repair logs count 1,718 hold buffers
+  in run 10 against 7,336 in run 09);
+- global routing of the full rebuild with one site of cell padding (runs/10):
+  no overflow, setup and hold met in the flow, 94,499 cells without taps.
 
 Open:
-- detailed routing, fill, the GDS, the hand-off views and the full sign-off in
-  both modes;
-- the clock tree's size: 6,948 clock buffers and 7,336 hold buffers leave the
-  block 1,750 cells below the 100,000 ceiling, and the insertion delay is 533
-  ps at SS against the 300 ps planned. On the same tree, hold repair with the
-  HB delay cells needed half the buffers (now in the flow), and trees on the
-  root and unit-gate nets only saved 6,700 cells and 90 ps but broke the
-  clock slew (runs/08);
+- detailed routing (run 09's stalled in its first iteration; run 10's, with
+  the padding, is under way), fill, the GDS, the hand-off views and the full
+  sign-off in both modes;
+- the insertion delay: 537 ps at SS against the 300 ps planned;
 - power with parasitics for the three loads, static IR drop with the bump
   sources, and RTL freeze.
 
