@@ -21,7 +21,8 @@
 global split_block split_dbu
 set split_block  [ord::get_db_block]
 set split_dbu    [$split_block getDbUnitsPerMicron]
-set split_leaf   [expr {[info exists ::kvg_split_leaf] ? $::kvg_split_leaf : {32 30.0}}]
+set leaf_direct  [expr {[info exists ::env(KVG_LEAF_DIRECT)] && $::env(KVG_LEAF_DIRECT)}]
+set split_leaf   [expr {[info exists ::kvg_split_leaf] ? $::kvg_split_leaf : ($leaf_direct ? {16 20.0} : {32 30.0})}]
 set split_unit   [expr {[info exists ::kvg_split_unit] ? $::kvg_split_unit : {24 40.0}}]
 
 # Input pins on a net, each as {x y iterm}, at the pin's instance origin
@@ -146,3 +147,90 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# ------------------------------------------------------------------
+# Leaf gates without a tree of their own
+# ------------------------------------------------------------------
+
+# With KVG_LEAF_DIRECT set, each register gate's copy drives its group of
+# at most 16 registers itself, and the tree builder gets only the nets
+# from the clock ports down to the register gates. On the stock setting
+# every copy's net got a root and two branch BUFx12 (run 10: 5,400
+# buffers for 1,356 copies). The tree builder cannot find a net whose
+# name holds an escaped bracket (CTS-0056), so such nets are renamed.
+# A gate's net needs a tree when it drives gates, or more registers or a
+# wider group than a gate drives alone
+proc split_needs_tree {net} {
+  set sinks [split_sinks $net]
+  foreach sink $sinks {
+    if {[string match "ICG*" [[[[lindex $sink 2] getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  if {[llength $sinks] == 0} {
+    return 0
+  }
+  set group [split_groups $sinks 16 20.0]
+  return [expr {[llength $group] > 1}]
+}
+
+if {$leaf_direct} {
+  set tree_nets {}
+  set pending {}
+  foreach port {clk lite_clk} {
+    lappend pending [[$split_block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net in $tree_nets} {
+      continue
+    }
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "ICG*" $master]} {
+        set gclk [[$inst findITerm GCLK] getNet]
+        if {[split_needs_tree $gclk]} {
+          lappend pending $gclk
+        }
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+
+  set renamed 0
+  set names {}
+  foreach net $tree_nets {
+    set name [$net getName]
+    if {[regexp {[][\\]} $name]} {
+      set new_name [regsub -all {[][\\]} $name _]
+      foreach {macro macro_net} $::macro_clock_nets {
+        if {$macro_net eq $name} {
+          dict set ::macro_clock_nets $macro $new_name
+        }
+      }
+      $net rename $new_name
+      set name $new_name
+      incr renamed
+    }
+    lappend names $name
+  }
+  set saved [open $::env(RESULTS_DIR)/4_macro_clock_nets.tcl w]
+  puts $saved [list set ::macro_clock_nets $::macro_clock_nets]
+  close $saved
+
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+    -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $names " "]]
+  utl::info FLW 916 [format "clock_gate_split: trees on %d nets (%d renamed), register gates drive their groups" \
+    [llength $names] $renamed]
+}
