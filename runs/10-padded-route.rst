@@ -92,4 +92,89 @@ the instances (taps, fill and decap left out). The picture
 (``images/run10_global_route.png``) shows the cells spread over the whole
 core, where run 09 left the north-east thin.
 
-Detailed routing was started from this database at fourteen threads.
+Detailed routing
+================
+
+Detailed routing started from this database at fourteen threads (37 GB at
+its peak). Pin access and track assignment took 7 minutes, where run 09's
+took 25, and the first iteration kept a steady pace, where run 09's stalled
+at 80%. It ended after 90 minutes (20 hours of processor time) with 32,604
+violations, most of them on M2 and M3::
+
+    [INFO DRT-0199]   Number of violations = 32604.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    457      0    574      0     47      0     26      0
+    EOL                  0   1122      0    210      0    232      0     32      0      7      0      2
+    Metal Spacing       36    704      0   2266      0   1329      0    494      0     52      0      4
+    Recheck             31   6099      0   3761      0   1202      0    298      0     33      0      1
+    Short                0   2075     71    479     25    766     71    370     20    150     10     10
+    eolKeepOut           0   7338      0    764      0   1198      0    204      0     30      0      4
+    [INFO DRT-0267] cpu time = 20:23:07, elapsed time = 01:30:29, memory = 33656.93 (MB), peak = 36669.81 (MB)
+
+The second iteration needed 16 minutes for its first tenth. At that pace the
+route would not have ended within this session, so it was stopped there;
+no routed database exists yet.
+
+Where the time goes
+-------------------
+
+Two windows of the database, 30 x 110 um each, were routed alone with their
+own nets (pins outside the window dropped, six threads, three iterations at
+most): A over the channel between the tile-buffer macros, whose
+fakeram7_64x256 pins stand on every M4 track of the facing edges, and B in
+the centre column of corner-turn and lane logic. Neither is far from the
+other per pin, so the channel is no hot spot, and the whole core routes at
+about the same cost::
+
+    Window  Cells   Pins    First iteration          Violations  Second iteration
+    A        4,890  14,674  37 cpu-min (2.5 per 1k)  1,134       265 after 10 min, not finished
+    B       12,208  40,819  73 cpu-min (1.8 per 1k)  2,635       257 after 139 cpu-min
+
+In window B the second iteration cost twice the first and left a tenth of
+the violations. Legalising window B again with two sites of padding before
+its route (B2) changed neither the first iteration's violations (2,672) nor
+its cost (87 cpu-min), although the cells could spread into the emptied
+surroundings. Scaled to the whole core, the first two iterations alone come
+to about 60 hours of processor time, four to five hours at fourteen
+threads.
+
+A map of cell counts in 30 x 30 um bins shows the logic areas evenly at
+about 3,000 cells and 500 um2 of cells a bin (55% of the area, 66% with the
+padding). Routing cost therefore follows from the cell count and the
+density, and more padding does not lower it. What can lower it is fewer
+cells: the clock tree holds 7,152 buffers for 19,300 flops (run 11), and a
+route that starts at the beginning of a session.
+
+Sign-off checks on this database
+================================
+
+``signoff run --only logic,gatesim,size,placement,macros,grid -D
+stage=5_1_grt`` on the global-route database (its netlist differs from the
+final one only by fill and antenna cells)::
+
+    PASS  placement, size, crossings, macros, equiv, gatesim (22 of 22)
+    FAIL  structure    14 constant outputs not listed under [[allow]]
+    FAIL  grid         6560 supply pins are on no net of their kind
+    FAIL  rtl          3 of 653 outputs, 4142 of 19288 registers' next states and
+                       19 of 1734 macro inputs differ from the RTL
+
+The constant outputs are the AXI fields that the interface fixes; they are
+now listed with that reason. The supply pins are those of cells that
+repair added after the power grid; the flow's final stage connects them
+(global_connect before 6_final.odb is written), so grid is judged on the
+final database. The rtl failure is the same on the synthesised netlist
+(1_synth.odb: 3 outputs, 4,130 registers, 12 macro inputs), so it comes
+from synthesis, not from the flow's edits; equiv proves the final netlist
+equal to the synthesised one. Synthesis merges equal registers (202 of
+the RTL's have no partner, among them m_axi_arlen bits 1, 3 and 4, which
+equal bits 0 and 2 for every burst length that the design issues, and one
+landing bank's address copy). With every flop kept (a keep attribute on
+all flip-flops in a scratch copy of the synthesis script, 83,723 cells
+against 82,865), outputs and macro inputs match and 400 registers remain
+unproved; these follow 106 RTL registers whose flops synthesis left with
+generated names (u_fetch.u_fetch_issue.second_entry, the fetch tracker's
+pending counts), which the check cannot pair. Neither run was given a
+random-simulation verdict in its report, and the bench passes on the
+netlist (gatesim), so no functional difference has been shown; the RTL
+needs no change from this run, and synthesis must keep flops and their
+names before the check can pass.
