@@ -6,12 +6,14 @@ and presents the result to a tensor engine as transposed BF16 tiles of 16
 tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros. The repository holds its specification, RTL, testbench, models,
 constraints and flow scripts; the flow has been taken through the clock tree
-and global routing with timing met in the flow, and detailed routing is the
-next stage.
+and global routing with timing met in the flow. Detailed routing of the full
+design has not yet finished: at this size it needs four to five hours at
+fourteen threads (runs/10), more than a session leaves after the earlier
+stages.
 
-![Global-routed layout, run 10](runs/images/run10_global_route.png)
+![Global-routed layout, run 11](runs/images/run11_global_route.png)
 
-The picture is the global-routed database of run 10 (landing row and caches
+The picture is the global-routed database of run 11 (landing row and caches
 west, corner-turn and lanes in the centre, tile buffer east; SRAMs in dark
 blue, flops in green, other cells in light blue).
 
@@ -24,12 +26,13 @@ off: detailed routing, the GDS and the full sign-off run are still to come.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS, placed (ideal clock) | 889 ps, setup met | WNS +7.2 ps, TNS 0 | runs/04 | 93ee33f |
-| Setup and hold at SS and FF after the tree, both modes | no violation | flow mode after global route, estimated parasitics: setup +0.03 ps, hold met with 5 ps margin; not yet extracted or signed off | runs/10 | cdd1a92 |
+| Setup and hold at SS and FF after the tree, both modes | no violation | flow mode after global route, estimated parasitics: setup +0.36 ps, hold met with 5 ps margin; not yet extracted or signed off | runs/11 | 9b59513 |
 | Port registers against the mean clock arrival | within 30 ps at every corner | 192 registers beyond 30 ps at SS after the tree, worst 36.0 ps (flow report); sign-off not run | runs/08 | 5b296d1 |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak` | 06a603a |
 | Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload` | 06a603a |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 82,865 after synthesis; 94,499 without taps after global route (7,371 clock buffers, 2,846 instances named hold*, 1,749 clock gates) | runs/04, runs/10 | 93ee33f, cdd1a92 |
-| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk equal to clk | clk mean 537.2 ps at SS, 319.7 ps at FF; lite_clk 23.7 ps later at SS, 7.5 ps at FF (limit 30 ps), global-route estimate | `make clock-insertion` on runs/10 | 4385dbb |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 82,865 after synthesis; 89,642 without taps after global route (1,446 clock buffers, 2,515 instances named hold*, 2,918 clock gates) | runs/04, runs/11 | 93ee33f, 9b59513 |
+| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk equal to clk | clk mean 433.1 ps at SS, 258.5 ps at FF; lite_clk 21.3 ps later at SS, 4.4 ps at FF (limit 30 ps), global-route estimate | `make clock-insertion` on runs/11 | 9b59513 |
+| Logic checks of the netlist (sign-off, run 10 global-route database) | pass | equiv, gatesim, crossings, size, placement, macros pass; rtl fails (registers merged and flops left unnamed by synthesis, see `signoff/pending`) | runs/10 | cdd1a92 |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.1% | runs/04 | 93ee33f |
 | Outline | about 1.3 to 1 | core 245.92 x 189.00 um | runs/04 | 93ee33f |
@@ -59,19 +62,30 @@ Closed:
 - the project's own checks: floorplan and scan settings, four-state reset
   simulation in Icarus, scan shift through every chain, clock-gated share,
   SLVT share and power at three loads, each seen failing on a bad input;
-- the clock tree (runs/08, runs/10): every clock gate is cloned over compact
-  groups of its registers, the port registers are moved to their clock's mean
-  arrival, and the scan chains are stitched again in clock-group order; hold
-  repair uses the HB delay cells (the repair logs count 1,718 hold buffers
-  in run 10 against 7,336 in run 09);
-- global routing of the full rebuild with one site of cell padding (runs/10):
-  no overflow, setup and hold met in the flow, 94,499 cells without taps.
+- the clock tree (runs/08, runs/10, runs/11): every register gate is cloned
+  over groups of at most 16 flops within 20 um and drives them itself, the
+  tree builder works only on the nets above the register gates, the port
+  registers are moved to their clock's mean arrival, and the scan chains
+  are stitched again in clock-group order; hold repair uses the HB delay
+  cells;
+- global routing of the full rebuild with one site of cell padding (runs/10,
+  runs/11): no overflow, setup and hold met in the flow, 89,642 cells
+  without taps;
+- the own check of insertion delay and of lite_clk against clk
+  (`make clock-insertion`), seen failing on a lengthened lite_clk tree.
 
 Open:
-- detailed routing (run 09's stalled in its first iteration; run 10's, with
-  the padding, is under way), fill, the GDS, the hand-off views and the full
-  sign-off in both modes;
-- the insertion delay: 537 ps at SS against the 300 ps planned;
+- detailed routing: run 10's first iteration took 90 minutes at fourteen
+  threads and left 32,604 violations, and routing windows put the first two
+  iterations of the whole core at four to five hours (runs/10). A route of
+  run 11 was started to compare its first iteration and is stopped by this
+  landing. The route has to start at the beginning of a session, from a
+  kept global-route database;
+- fill, the GDS, the hand-off views and the full sign-off in both modes;
+- the rtl check: synthesis has to keep every flop and its name before the
+  check can pair the netlist with the RTL (runs/10); no functional
+  difference has been shown, and the bench passes on the netlist;
+- the insertion delay: 433 ps at SS against the 300 ps planned;
 - power with parasitics for the three loads, static IR drop with the bump
   sources, and RTL freeze.
 
