@@ -173,7 +173,10 @@ all flip-flops in a scratch copy of the synthesis script, 83,723 cells
 against 82,865), outputs and macro inputs match and 400 registers remain
 unproved; these follow 106 RTL registers whose flops synthesis left with
 generated names (u_fetch.u_fetch_issue.second_entry, the fetch tracker's
-pending counts), which the check cannot pair. Neither run was given a
+pending counts, whose 16 four-bit entries come out as
+pending[0..1][0..31]), which the check cannot pair. Listing the 208
+unpaired RTL registers under [[retimed]] left the failures as they were
+(4,116 registers), so the entry was not kept. Neither run was given a
 random-simulation verdict in its report, and the bench passes on the
 netlist (gatesim), so no functional difference has been shown; the RTL
 needs no change from this run, and synthesis must keep flops and their
