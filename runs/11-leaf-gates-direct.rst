@@ -60,4 +60,32 @@ Run 11 is the better start for routing: 4,857 cells and 928 um2 fewer,
 104 ps less insertion, timing met in the flow. KVG_LEAF_DIRECT = 1 is now
 the flow's setting.
 
-Not checked: detailed routing, extracted timing, sign-off's clocks check.
+Detailed route
+==============
+
+The route of this database was started at fourteen threads, as run 10's,
+to compare the first iteration; this landing stops it in the second::
+
+    [INFO DRT-0199]   Number of violations = 24850.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    235      0    154      0     21      0      3      0
+    EOL                  0   1050      0    157      0    103      0      4      0      1      0      0
+    Metal Spacing       35    549      0    849      0    251      0     53      0      4      0      1
+    Recheck             41   5807      0   3615      0    955      0    160      0     18      0      2
+    Short                0   1844     60    366      7    299     21     81      4     39      8      8
+    eolKeepOut           0   6954      0    549      0    512      0     24      0      6      0      0
+    [INFO DRT-0267] cpu time = 07:00:50, elapsed time = 00:34:50, memory = 31726.56 (MB), peak = 34363.30 (MB)
+
+    Figure                                  Run 10        Run 11
+    First iteration, elapsed                90 min        35 min
+    First iteration, processor time         20.4 h        7.0 h
+    Violations after it                     32,604        24,850
+    Second iteration, first tenth           16 min        5 min
+
+The violations on M3 to M6 fell by half to three quarters, where the clock
+tree's nets run; those on M2 stayed. At this pace the whole route should
+take about two hours, which a session can hold after a kept global-route
+database.
+
+Not checked: a finished detailed route, extracted timing, sign-off's clocks
+check.

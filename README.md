@@ -7,9 +7,9 @@ tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros. The repository holds its specification, RTL, testbench, models,
 constraints and flow scripts; the flow has been taken through the clock tree
 and global routing with timing met in the flow. Detailed routing of the full
-design has not yet finished: at this size it needs four to five hours at
-fourteen threads (runs/10), more than a session leaves after the earlier
-stages.
+design has not yet finished: with the leaner clock tree of run 11 its first
+iteration takes 35 minutes at fourteen threads (90 minutes in run 10), and
+the whole route about two hours (runs/11).
 
 ![Global-routed layout, run 11](runs/images/run11_global_route.png)
 
@@ -36,8 +36,8 @@ off: detailed routing, the GDS and the full sign-off run are still to come.
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.1% | runs/04 | 93ee33f |
 | Outline | about 1.3 to 1 | core 245.92 x 189.00 um | runs/04 | 93ee33f |
-| Flops behind clock gates | at least 90% | 98.5% (run 04 netlist) | `make power-checks` | 5df3d9b |
-| SLVT share of cells | at most 28% | 4.7% (run 04 netlist, before repair) | `make power-checks` | 5df3d9b |
+| Flops behind clock gates | at least 90% | 98.5%, 19,056 of 19,350 (run 11 global-route database) | `make clock-gating-share` | 9b59513 |
+| SLVT share of cells | at most 28% | 4.7%, 4,230 of 89,642 (run 11 global-route database) | `make vt-share` | 9b59513 |
 | Idle power | at most 15% of full load | 8.3% (run 04 netlist, no parasitics, estimate) | `make power-checks` | 5df3d9b |
 | Quarter-load power | at most 40% of full load | 33.3% (run 04 netlist, no parasitics, estimate) | `make power-checks` | 5df3d9b |
 | Static IR drop per rail | at most 3% | not measured; feed points at 50 um bumps are in the sign-off configuration | | 46270f7 |
@@ -76,10 +76,9 @@ Closed:
 
 Open:
 - detailed routing: run 10's first iteration took 90 minutes at fourteen
-  threads and left 32,604 violations, and routing windows put the first two
-  iterations of the whole core at four to five hours (runs/10). A route of
-  run 11 was started to compare its first iteration and is stopped by this
-  landing. The route has to start at the beginning of a session, from a
+  threads and left 32,604 violations (runs/10); run 11's took 35 minutes
+  and left 24,850, and its route was stopped in the second iteration by
+  this landing (runs/11). The route has to start early in a session, from a
   kept global-route database;
 - fill, the GDS, the hand-off views and the full sign-off in both modes;
 - the rtl check: synthesis has to keep every flop and its name before the
