@@ -108,7 +108,14 @@ for `make model` only, the Debian package `rumur`.
 | `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | timing repair on the routed database into a new variant, then its final report and GDS |
 | `make bump-sources` | the supply feed points at the bumps, written into the sign-off configuration from the floorplan database |
 | `make scan-sim`, `make power-checks` | scan shift simulation, and the gating, Vt and power checks |
+| `make clock-insertion` | insertion delay of both trees and the lite_clk to clk gap, one corner per session, on the routed database with its SPEF |
 | `make signoff` | the full sign-off run |
+
+`signoff run signoff/kv_gather.toml -D variant=NAME -D stage=5_1_grt --only
+logic,...` judges a flow variant or an earlier stage's database. The flow
+runs at eight threads up to global route and the detailed route at
+fourteen (`make route FLOW_OVERRIDES=NUM_CORES=14`); results repeat only at
+the same thread count.
 
 `make ci` took 33 minutes on a clean checkout at commit 82b5cbb: the bench
 with mutants, the own checks, the flow through global placement (about 20
