@@ -64,7 +64,8 @@ Detailed route
 ==============
 
 The route of this database was started at fourteen threads, as run 10's,
-to compare the first iteration; this landing stops it in the second::
+to compare the first iteration, and stopped at 40% of the second to free
+the machine for the power runs below::
 
     [INFO DRT-0199]   Number of violations = 24850.
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -81,11 +82,26 @@ to compare the first iteration; this landing stops it in the second::
     First iteration, processor time         20.4 h        7.0 h
     Violations after it                     32,604        24,850
     Second iteration, first tenth           16 min        5 min
+    Second iteration, 40%                   \-            19 min, 17,887 left
 
 The violations on M3 to M6 fell by half to three quarters, where the clock
 tree's nets run; those on M2 stayed. At this pace the whole route should
 take about two hours, which a session can hold after a kept global-route
 database.
+
+Power
+=====
+
+``make power-loads`` on this database's netlist (typical corner, the
+bench's own activity for each load, no parasitics)::
+
+    load        cells_mw     pct   limit  verdict
+    workload      29.156   100.0
+    idle           4.683    16.1    15.0  FAIL
+    quarter       10.810    37.1    40.0  PASS
+
+At idle the clock network (tree buffers and clock gates) draws 3.28 of the
+4.68 mW. The run 04 netlist without a tree gave 8.3%.
 
 Not checked: a finished detailed route, extracted timing, sign-off's clocks
 check.

@@ -38,15 +38,16 @@ off: detailed routing, the GDS and the full sign-off run are still to come.
 | Outline | about 1.3 to 1 | core 245.92 x 189.00 um | runs/04 | 93ee33f |
 | Flops behind clock gates | at least 90% | 98.5%, 19,056 of 19,350 (run 11 global-route database) | `make clock-gating-share` | 9b59513 |
 | SLVT share of cells | at most 28% | 4.7%, 4,230 of 89,642 (run 11 global-route database) | `make vt-share` | 9b59513 |
-| Idle power | at most 15% of full load | 8.3% (run 04 netlist, no parasitics, estimate) | `make power-checks` | 5df3d9b |
-| Quarter-load power | at most 40% of full load | 33.3% (run 04 netlist, no parasitics, estimate) | `make power-checks` | 5df3d9b |
+| Idle power | at most 15% of full load | 16.1%, missed (run 11 global-route netlist with its clock tree, no parasitics; 8.3% on the run 04 netlist without a tree) | `make power-loads` | 9b59513 |
+| Quarter-load power | at most 40% of full load | 37.1% (run 11 global-route netlist with its clock tree, no parasitics) | `make power-loads` | 9b59513 |
 | Static IR drop per rail | at most 3% | not measured; feed points at 50 um bumps are in the sign-off configuration | | 46270f7 |
 | RTL line and branch coverage | at least 90% | 99.7% lines, 98.4% branches, checked in CI | `signoff --only coverage` | 2522821 |
 | Mutants | 85% of 30, 70% of 20 in control | passed, no survivor | `signoff --only mutants` | c19082a |
 
 Page times come from the bench on the RTL. Power figures come from the
-placed netlist at the typical corner without parasitics or a clock tree, so
-they are estimates and will move.
+global-route netlist of run 11 at the typical corner, with the clock tree
+but without parasitics, so they are estimates and will move. The SRAM
+powers rest on the macros' typical-only Liberty.
 
 ## Status
 
