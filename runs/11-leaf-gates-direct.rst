@@ -100,8 +100,12 @@ bench's own activity for each load, no parasitics)::
     idle           4.683    16.1    15.0  FAIL
     quarter       10.810    37.1    40.0  PASS
 
-At idle the clock network (tree buffers and clock gates) draws 3.28 of the
-4.68 mW. The run 04 netlist without a tree gave 8.3%.
+At idle the clock network draws 3.28 of the 4.68 mW. By cell, from the
+idle activity in OpenSTA: the 1,300 tree buffers above the clock gates
+2.90 mW, the 19,350 flops 1.15 mW and the 2,918 clock gates 0.37 mW. The
+run 04 netlist without a tree gave 8.3%. The tree on the root and unit
+nets is built of BUFx12 throughout; smaller buffers there are the next
+step for idle power.
 
 Not checked: a finished detailed route, extracted timing, sign-off's clocks
 check.
