@@ -33,6 +33,7 @@ off: detailed routing, the GDS and the full sign-off run are still to come.
 | Cells | about 50,000 (estimate), ceiling 100,000 | 82,865 after synthesis; 89,642 without taps after global route (1,446 clock buffers, 2,515 instances named hold*, 2,918 clock gates) | runs/04, runs/11 | 93ee33f, 9b59513 |
 | Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk equal to clk | clk mean 433.1 ps at SS, 258.5 ps at FF; lite_clk 21.3 ps later at SS, 4.4 ps at FF (limit 30 ps), global-route estimate | `make clock-insertion` on runs/11 | 9b59513 |
 | Logic checks of the netlist (sign-off, run 10 global-route database) | pass | equiv, gatesim, crossings, size, placement, macros pass; rtl fails (registers merged and flops left unnamed by synthesis, see `signoff/pending`) | runs/10 | cdd1a92 |
+| Detailed route | routed, DRC clean | not finished: first iteration 35 min at 14 threads with 24,850 violations, stopped in the second (run 10: 90 min, 32,604) | runs/11, runs/10 | 9b59513, cdd1a92 |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.1% | runs/04 | 93ee33f |
 | Outline | about 1.3 to 1 | core 245.92 x 189.00 um | runs/04 | 93ee33f |
