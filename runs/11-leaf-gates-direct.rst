@@ -100,6 +100,10 @@ bench's own activity for each load, no parasitics)::
     idle           4.683    16.1    15.0  FAIL
     quarter       10.810    37.1    40.0  PASS
 
+The same runs on run 10's netlist give 33.09 mW at full load, idle 20.1%
+and quarter load 40.6%, both over their limits, so the leaner tree saves
+3.9 mW at full load and 2.0 mW at idle.
+
 At idle the clock network draws 3.28 of the 4.68 mW. By cell, from the
 idle activity in OpenSTA: the 1,300 tree buffers above the clock gates
 2.90 mW, the 19,350 flops 1.15 mW and the 2,918 clock gates 0.37 mW. The
