@@ -27,7 +27,7 @@ off: detailed routing, the GDS and the full sign-off run are still to come.
 |---|---|---|---|---|
 | Core clock at SS, placed (ideal clock) | 889 ps, setup met | WNS +7.2 ps, TNS 0 | runs/04 | 93ee33f |
 | Setup and hold at SS and FF after the tree, both modes | no violation | flow mode after global route, estimated parasitics: setup +0.36 ps, hold met with 5 ps margin; not yet extracted or signed off | runs/11 | 9b59513 |
-| Port registers against the mean clock arrival | within 30 ps at every corner | 192 registers beyond 30 ps at SS after the tree, worst 36.0 ps (flow report); sign-off not run | runs/08 | 5b296d1 |
+| Port registers against the mean clock arrival | within 30 ps at every corner | not measured on run 11 (the flow moved 1,223 port registers onto nets of their own gated clock); run 08: 192 registers beyond 30 ps at SS, worst 36.0 ps (flow report); sign-off's clocks check not run | runs/08, runs/11 | 5b296d1, 9b59513 |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak` | 06a603a |
 | Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload` | 06a603a |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 82,865 after synthesis; 89,642 without taps after global route (1,446 clock buffers, 2,515 instances named hold*, 2,918 clock gates) | runs/04, runs/11 | 93ee33f, 9b59513 |
