@@ -6,15 +6,25 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Select copies
-# The corner-turn keeps one copy of its write-source selects for each group
-# of 64 source bits, because a single flop cannot drive 512 multiplexers
-# within the cycle. Yosys would merge the copies as equal registers.
 yosys proc
-setattr -set keep 1 kvg_corner_turn*/w:*_copy %ci1 t:\$*dff* %i
+
+# Registers as the RTL has them
+# Sign-off pairs every flop of the netlist with a register of the RTL
+# (rtl check). On run 10's netlist 4,142 registers were not proved: Yosys
+# merged equal registers (AXI length bits, a landing bank's address copy,
+# the corner-turn's select copies), absorbed a register into the read port
+# of the issue queue (second_entry), widened the pending counters into two
+# 32-bit words, and re-encoded the page walker's state registers. So the
+# arrays become flops here, as the RTL reading of the check makes them,
+# every flop is kept, and no state machine is re-encoded. With these, the
+# check on the synthesised netlist left 10 registers, all of the state
+# machines (scratch runs, runs/12).
+memory_collect
+memory_map
+setattr -set keep 1 t:\$*dff*
 
 # Generic synthesis, flat
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set synth_args [concat $::env(SYNTH_ARGS) -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
