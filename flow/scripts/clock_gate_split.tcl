@@ -58,6 +58,66 @@ proc split_groups {sinks most_sinks widest_um} {
     [split_groups [lrange $sorted $half end] $most_sinks $widest_um]]
 }
 
+# Span of a group in um, the larger of its width and height
+proc split_span {group} {
+  global split_dbu
+  set xs [lsort -integer [lmap s $group {lindex $s 0}]]
+  set ys [lsort -integer [lmap s $group {lindex $s 1}]]
+  return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) / double($split_dbu)}]
+}
+
+# Halving leaves a register or two alone wherever a gate's registers lie
+# apart (run 11: 208 copies drove one flop, 427 two). Every copy puts
+# 2.3 fF of clock pin on the ungated tree, a flop's clock pin 0.5 fF, so
+# such a copy costs more clock power at idle than the registers it stops.
+# A group of fewer than most_sinks / 4 pins joins the nearest group of the
+# same gate when the two stay within half as many pins again and twice
+# the span.
+proc split_merge_small {groups most_sinks widest_um} {
+  set small    [expr {max(2, $most_sinks / 4)}]
+  set most     [expr {$most_sinks + $most_sinks / 2}]
+  set widest   [expr {2.0 * $widest_um}]
+  set merged 1
+  while {$merged && [llength $groups] > 1} {
+    set merged 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set group [lindex $groups $i]
+      if {[llength $group] >= $small} {
+        continue
+      }
+      lassign [split_centre $group] gx gy
+      set best -1
+      set best_distance 0
+      for {set j 0} {$j < [llength $groups]} {incr j} {
+        if {$j == $i} {
+          continue
+        }
+        set other [lindex $groups $j]
+        if {[llength $group] + [llength $other] > $most} {
+          continue
+        }
+        if {[split_span [concat $group $other]] > $widest} {
+          continue
+        }
+        lassign [split_centre $other] ox oy
+        set distance [expr {abs($ox - $gx) + abs($oy - $gy)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $j
+          set best_distance $distance
+        }
+      }
+      if {$best >= 0} {
+        set joined [concat [lindex $groups $best] $group]
+        set groups [lreplace $groups $best $best $joined]
+        set groups [lreplace $groups $i $i]
+        set merged 1
+        break
+      }
+    }
+  }
+  return $groups
+}
+
 proc split_centre {group} {
   set sx 0.0
   set sy 0.0
@@ -74,7 +134,8 @@ proc split_gate {gate limits} {
   global split_block
   lassign $limits most_sinks widest_um
   set gclk   [[$gate findITerm GCLK] getNet]
-  set groups [split_groups [split_sinks $gclk] $most_sinks $widest_um]
+  set groups [split_merge_small [split_groups [split_sinks $gclk] $most_sinks $widest_um] \
+    $most_sinks $widest_um]
 
   # The first group stays with the gate, which moves to its centre
   lassign [split_centre [lindex $groups 0]] x y
@@ -170,7 +231,7 @@ proc split_needs_tree {net} {
   if {[llength $sinks] == 0} {
     return 0
   }
-  set group [split_groups $sinks 16 20.0]
+  set group [split_merge_small [split_groups $sinks 16 20.0] 16 20.0]
   return [expr {[llength $group] > 1}]
 }
 

@@ -205,6 +205,42 @@ puts [format "Insertion delay after %d delay buffers: clk %.1f ps, lite_clk %.1f
 # Port registers within 20 ps of their clock's mean
 source [file join [file dirname [info script]] port_clock_align.tcl]
 
+# Gate copies and clock buffers that the moves above left without a load
+# (run 11: 59 gate copies) are removed; each still took its clock pin's
+# 2.3 fF on the ungated tree. Their enable and clock nets stay connected
+# to the other copies.
+proc remove_unloaded_clock_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match "ICG*" $master]} {
+        set output [$inst findITerm GCLK]
+      } elseif {[string match "BUF*" $master] && [[$inst findITerm A] getNet] ne "NULL"
+                && [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} {
+        set output [$inst findITerm Y]
+      } else {
+        continue
+      }
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+utl::info FLW 917 "post_cts: [remove_unloaded_clock_cells] gate copies and clock buffers without a load removed"
+
 # Scan chains again, in the order of the clock groups as they now stand
 source [file join [file dirname [info script]] scan_restitch.tcl]
 

@@ -16,9 +16,9 @@ yosys proc
 # of the issue queue (second_entry), widened the pending counters into two
 # 32-bit words, and re-encoded the page walker's state registers. So the
 # arrays become flops here, as the RTL reading of the check makes them,
-# every flop is kept, and no state machine is re-encoded. With these, the
-# check on the synthesised netlist left 10 registers, all of the state
-# machines (scratch runs, runs/12).
+# every flop is kept, and no state machine is re-encoded. With these the
+# check passes on the synthesised netlist (runs/12); without -nofsm it
+# left the page walker's 10 state registers.
 memory_collect
 memory_map
 setattr -set keep 1 t:\$*dff*
