@@ -88,3 +88,22 @@ From the flow's reports and logs, parasitics estimated from placement
 
 The cell and gate counts are from an odb count of 5_1_grt.odb; the
 clock figures from 4_clock_trees.rpt and the CTS log.
+
+Logic checks at global route
+============================
+
+``signoff run signoff/kv_gather.toml -D stage=5_1_grt --only
+logic,gatesim,size,placement,macros -j 1`` on run 12's global-route
+database::
+
+    PASS  placement    4 of 4 items passed, 34 s
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  crossings    4 of 4 items passed, 244 s
+    PASS  equiv        6 of 6 items passed, 1103 s
+    PASS  macros       19 of 19 items passed, 1307 s
+    PASS  gatesim      22 of 22 items passed, 1654 s
+    PASS  rtl          7 of 7 items passed, 1666 s
+
+The rtl check passes on the netlist after scan, the tree and repair, so
+the pending row kv_gather:rtl is gone.
