@@ -120,4 +120,5 @@ export SKIP_REPORT_METRICS  = 1
 # ------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL  = $(KVG_FLOW_DIR)/scripts/pre_final_report.tcl
-export POST_FINAL_REPORT_TCL = $(KVG_FLOW_DIR)/scripts/post_final_report.tcl
+# The timing at each corner follows in a session of its own
+# (corner_report.tcl, from flow.mk).

@@ -3,6 +3,10 @@
 # ------------------------------------------------------------------
 
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+
+# lite_clk delay buffers taken out at the port (eco.tcl): run 12's routed
+# database had lite_clk 35.4 ps after clk at the slow corner, limit 30.
+export KVG_ECO_LITE_DELAY_REMOVE ?= 1
 ECO_RESULTS := $(dir $(FLOW_RESULTS))$(ECO_VARIANT)
 ECO_LOGS    := $(dir $(FLOW_LOGS))$(ECO_VARIANT)
 
@@ -24,3 +28,5 @@ eco:
 		RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/corner_report.tcl) \
+		RUN_LOG_NAME_STEM=6_corners

@@ -58,6 +58,7 @@ route:
 final:
 	test -f $(FLOW_RESULTS)/5_route.odb || $(MAKE) route
 	$(ORFS) do-finish do-gds
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/corner_report.tcl) RUN_LOG_NAME_STEM=6_corners
 
 # ------------------------------------------------------------------
 # Hand-off views

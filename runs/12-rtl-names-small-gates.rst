@@ -107,3 +107,83 @@ database::
 
 The rtl check passes on the netlist after scan, the tree and repair, so
 the pending row kv_gather:rtl is gone.
+
+Detailed route
+==============
+
+``make route FLOW_OVERRIDES=NUM_CORES=14`` from the global-route
+database, nothing else running after the first half hour. The router's
+lines (5_2_route.log)::
+
+    iteration 0   24,630 violations   31 min 29 s   6 h 44 min of processor time
+    iteration 1    2,311              about 41 min
+    iteration 2    1,055
+    iteration 3       11
+    iterations 4 to 6: 1, 1, 0
+    Total wire length = 811102 um.
+    Total number of vias = 986657.
+    [INFO DRT-0267] cpu time = 21:16:49, elapsed time = 01:39:47, memory = 32817.29 (MB), peak = 38367.52 (MB)
+
+Run 11's route, started on the same machine at twelve threads before run
+12 was ready, had reached 6,486 violations at 80% of its second
+iteration when it was stopped to give run 12 the cores.
+
+Final stage
+===========
+
+``make final`` wrote 6_final.odb, .v, .def and .spef and then ended with
+a segmentation fault in the project's POST_FINAL_REPORT hook, after the
+supply analysis and the cell report. The GDS was then made with the
+stage's own target (do-gds, 21 s). The hook's commands ran through in a
+fresh session on the same database, so the corner report now runs as a
+step of its own after the GDS (corner_report.tcl from flow.mk and
+eco.mk).
+
+The stock report's cell table (6_report.log)::
+
+    Macro                                    10   12895.68
+    Fill cell                            171941   17973.45
+    Tap cell                               6848     199.69
+    Clock buffer                           1020     236.43
+    Timing Repair Buffer                   8219     823.65
+    Clock gate cell                        2318     709.73
+    Sequential cell                       19420    7078.52
+    Multi-Input combinational cell        47398    4789.60
+
+Its own supply analysis (one source per strap end, not the bump sources
+that sign-off uses) gave a worst drop of 18.5 mV, 2.94%.
+
+Timing from a fresh session on 6_final.odb with the SPEF read for each
+corner: setup -5.5 ps at the slow corner on 2 endpoints, hold -9.7 ps at
+the fast corner on 30 endpoints. These went to the ECO below.
+
+Own checks on the routed database
+=================================
+
+From 6_final.odb and 6_final.spef::
+
+    make clock-insertion
+      slow clk      mean 410.5  min 305.5  max 492.5  flops 19119
+      slow lite_clk mean 445.9  min 427.1  max 469.0  flops   300
+      slow gap      lite_clk +35.4 from clk, limit 30 ps     FAIL
+      fast clk      mean 242.7  min 176.3  max 299.5
+      fast lite_clk mean 257.5  min 245.3  max 271.0
+      fast gap      lite_clk +14.8 from clk, limit 30 ps     PASS
+    make clock-gating-share
+      19085 of 19419 flip-flops behind a clock gate, 98.3% (limit 90.0%)  PASS
+    make vt-share
+      2984 of 89248 standard cells are SLVT, 3.3% (limit 28.0%)           PASS
+    make scan-sim
+      scan flops 19415, chained 19415, synchronizer flops 4 (eight chains of 2,426 to 2,427)
+    make power-loads (typical corner, extracted parasitics)
+      load        cells_mw     pct   limit  verdict
+      workload      33.421   100.0
+      idle           5.192    15.5    15.0  FAIL
+      quarter       12.374    37.0    40.0  PASS
+
+The same power runs on the global-route netlist without parasitics gave
+27.68 mW, idle 15.5% and quarter 36.8%; run 11's netlist gave idle 16.1%.
+At idle (global-route netlist, OpenSTA per instance): tree buffers 2.59 mW
+(2.22 of it in the 227 buffers of the ungated clk tree), flops 1.21, clock
+gates 0.28, other logic 0.20, the macros 1.31. The ungated tree drives 451
+clock gates (2.27 fF of clock pin each) and 241 flops.

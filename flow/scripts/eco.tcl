@@ -130,6 +130,46 @@ set before [timing_summary "Before the ECO"]
 puts $before
 
 # ------------------------------------------------------------------
+# lite_clk root
+# ------------------------------------------------------------------
+
+# The tree stage lengthens lite_clk to clk's mean arrival by a chain of
+# delay buffers at the port, measured on placement parasitics. Extracted,
+# clk comes out faster: run 12's routed database had lite_clk 35.4 ps
+# after clk at the slow corner (limit 30) and 14.8 ps at the fast one
+# (make clock-insertion). KVG_ECO_LITE_DELAY_REMOVE names how many of the
+# chain's buffers, from the port end, are taken out; the repair below then
+# sees the crossing paths with the shorter tree.
+if {[env_var_exists_and_non_empty KVG_ECO_LITE_DELAY_REMOVE]} {
+  set lite_port_net [[$block findBTerm lite_clk] getNet]
+  for {set taken 0} {$taken < $::env(KVG_ECO_LITE_DELAY_REMOVE)} {incr taken} {
+    set first ""
+    foreach iterm [$lite_port_net getITerms] {
+      if {[string match "lite_clk_delay_*" [[$iterm getInst] getName]]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first eq ""} {
+      error "eco.tcl: lite_clk drives no delay buffer, $taken taken out"
+    }
+    set out_net [[$first findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $first} {
+        lappend loads $iterm
+      }
+    }
+    set first_name [$first getName]
+    odb::dbInst_destroy $first
+    foreach iterm $loads {
+      $iterm connect $lite_port_net
+    }
+    odb::dbNet_destroy $out_net
+    puts "ECO lite_clk: delay buffer $first_name taken out, [llength $loads] loads onto lite_clk"
+  }
+}
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
