@@ -153,8 +153,13 @@ if {$mode ne "shift"} {
 if {$mode eq "func"} {
   set reset_clear_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] -filter "name == RESETN"]
 
-  set_input_delay {*}$core_clock 0 [get_ports rst_n]
-  set_input_delay {*}$lite_clock 0 [get_ports lite_rst_n]
+  # The ports take their clock without the register reference pin, so
+  # that the bound runs from the pin itself: with the reference pin the
+  # launch came 410 to 446 ps late while -ignore_clock_latency removed the
+  # latency only at the capture side (run 12: recovery -147 ps at SS on a
+  # path of 168 ps).
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock lite_clk 0 [get_ports lite_rst_n]
   # Asynchronous reset assertion reaches the synchronizers within half a cycle
   set_max_delay [expr {0.5 * $clk_period}] -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] -to $reset_clear_pins
   # The synchronizers absorb any phase of the reset release, so no hold check

@@ -129,10 +129,27 @@ foreach corner $::env(CORNERS) {
 set before [timing_summary "Before the ECO"]
 puts $before
 
+
 # ------------------------------------------------------------------
-# lite_clk root
+# Repair
 # ------------------------------------------------------------------
 
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+
+set geometry_before [instance_geometry $block]
+set pins_before     [net_pins $block]
+
+# Repair rebuffers along the global routes, which a fresh session takes
+# from the guides kept in the database. Without them it stops with
+# RSZ-0074.
+source_step_tcl PRE GLOBAL_ROUTE
+if {![grt::have_routes]} {
+  error "eco.tcl: $design_db holds no global route guides"
+}
+global_route -start_incremental
+
+# lite_clk root, once the global router follows the changes
 # The tree stage lengthens lite_clk to clk's mean arrival by a chain of
 # delay buffers at the port, measured on placement parasitics. Extracted,
 # clk comes out faster: run 12's routed database had lite_clk 35.4 ps
@@ -140,6 +157,7 @@ puts $before
 # (make clock-insertion). KVG_ECO_LITE_DELAY_REMOVE names how many of the
 # chain's buffers, from the port end, are taken out; the repair below then
 # sees the crossing paths with the shorter tree.
+set eco_reroute_nets {}
 if {[env_var_exists_and_non_empty KVG_ECO_LITE_DELAY_REMOVE]} {
   set lite_port_net [[$block findBTerm lite_clk] getNet]
   for {set taken 0} {$taken < $::env(KVG_ECO_LITE_DELAY_REMOVE)} {incr taken} {
@@ -167,26 +185,50 @@ if {[env_var_exists_and_non_empty KVG_ECO_LITE_DELAY_REMOVE]} {
     odb::dbNet_destroy $out_net
     puts "ECO lite_clk: delay buffer $first_name taken out, [llength $loads] loads onto lite_clk"
   }
+  # Its wires still end at the removed buffer's pin
+  lappend eco_reroute_nets [$lite_port_net getName]
 }
 
-# ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
-
-set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
-
-set geometry_before [instance_geometry $block]
-set pins_before     [net_pins $block]
-
-# Repair rebuffers along the global routes, which a fresh session takes
-# from the guides kept in the database. Without them it stops with
-# RSZ-0074.
-source_step_tcl PRE GLOBAL_ROUTE
-if {![grt::have_routes]} {
-  error "eco.tcl: $design_db holds no global route guides"
+# Input ports that meet logic without a buffer get one at the port. On run
+# 12 the scan stitching had joined a chain head to scan_in[2] itself, and
+# sign-off's electrical check wants a buffer at every digital port.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $iterm
+    }
+  }
+  if {[llength $bare] == 0} {
+    continue
+  }
+  set name "eco_port_buffer_$port_buffers"
+  set buffer [odb::dbInst_create $block $port_buffer_master $name]
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 2000)}] \
+                      [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setPlacementStatus PLACED
+  puts "ECO port buffer $name on [$bterm getName], ahead of [llength [$buffered getITerms]] pins"
+  incr port_buffers
 }
-global_route -start_incremental
+
+# Slew and capacitance on the extracted wires: nets of about 100 loads
+# behind placement buffers reached 343 ps at the slow corner (limit 320).
+repair_design
 
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -265,6 +307,7 @@ dict for {name pins} $pins_after {
 if {[env_var_exists_and_non_empty KVG_ECO_REROUTE_NETS]} {
   lappend rerouted {*}$::env(KVG_ECO_REROUTE_NETS)
 }
+lappend rerouted {*}$eco_reroute_nets
 set rerouted [lsort -unique $rerouted]
 destroy_wires $block $rerouted
 
