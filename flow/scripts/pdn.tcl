@@ -27,8 +27,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 runs parallel to M8, so M6 meets the vertical M9 through a stack.
-# The cut pitches keep the V6 and V8 arrays at the deck's spacing.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+# The cut pitches keep the via arrays at the deck's spacing: V6 and V7
+# need 45 nm between cuts, V8 57 nm with 40 nm cuts, so the stack takes
+# V8's pitch too (run 12 with 78 nm: 14,705 V8.S.1-2 markers in
+# sign-off's DRC). The stack's M7 landing may be at most 640 nm wide
+# across M7's direction (M7.W.2, 94 markers in run 12, where it spanned
+# the whole 1.6 um M9 strap), so the array takes four columns: the V6
+# enclosure then gives a landing of 630 nm (five gave 744).
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------
