@@ -187,3 +187,62 @@ At idle (global-route netlist, OpenSTA per instance): tree buffers 2.59 mW
 (2.22 of it in the 227 buffers of the ungated clk tree), flops 1.21, clock
 gates 0.28, other logic 0.20, the macros 1.31. The ungated tree drives 451
 clock gates (2.27 fF of clock pin each) and 241 flops.
+
+Sign-off on the routed database
+===============================
+
+``signoff run signoff/kv_gather.toml --record -j 8`` on 6_final.odb and
+6_final.gds of the base variant (both modes, SS, TT and FF), with the
+bump feed points then in the configuration (one point a bump)::
+
+    PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+          structure, crossings, placement, macros, grid, routing, power, lvs,
+          corners, parasitics, clocks, sdc, constrained, exceptions, goals
+    N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels,
+          faults, record (figures written to runs/signoff.csv)
+    FAIL  electrical   8 of 13 items passed
+        slew/func/SS: 45 pins over; worst _115375_/B 0.3427 ns (at most 0.32)
+        slew/func/FF: 25 pins over; worst _115502_/C 0.3263 ns (at most 0.32)
+        port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
+    FAIL  slack        39 of 45 items passed
+        recovery/func/SS: -0.14728 ns, lite_rst_n to u_lite_reset.meta_n_reg/RESETN; 4 of 4 endpoints miss
+        setup/func/SS: -0.005467 ns; 2 of 42875 endpoints miss
+        hold/func/FF: -0.009688 ns, err_count[17]_reg/QN to u_lite_regs.error_ack[17]_reg/D; 29 endpoints miss
+        hold/func/TT: -0.001393 ns; 2 endpoints miss (shift mode the same)
+    FAIL  ir           0 of 2 items passed
+        drop/VSS: 6.4429 % (at most 3), 45.1 mV at clkload47 (153.576, 90.18)
+        drop/VDD: 7.5573 % (at most 3), 52.9 mV at clkbuf_2_2_0_clk_regs (153.522, 89.91)
+    FAIL  drc          3 of 5 items passed
+        rule/M7.W.2: 94 of 'Max. horizontal width of M7 : 640nm'
+        rule/V8.S.1-2: 14705 of 'Min. spacing between V8 : 57.nm'
+        note: the deck ran on 104 of the die's 520 windows
+    SIGNOFF FAIL kv_gather (not signed off): 24 passed; failed: ir, drc, slack, electrical
+
+What each miss was, read from the reports, and what was done:
+
+- recovery: the reset ports took their input delay from the register
+  reference pin (at_mean_arrival), so the launch came at the clock's mean
+  arrival (446 ps for lite_clk at SS) while the half-cycle bound
+  (set_max_delay -ignore_clock_latency) removed the latency only at the
+  capture end; the path itself is 168 ps. The SDC now gives the reset
+  ports a plain clock (commit d6dcacc).
+- slew: four nets of about 100 loads behind placement buffers (BUFx5,
+  BUFx10) exceed 320 ps on the extracted wires. The ECO runs repair_design.
+- port buffer: the scan stitching had joined a chain head to scan_in[2]
+  itself. The ECO puts a buffer at every input port that meets logic.
+- setup and hold: 2 setup endpoints at SS and 29 hold endpoints at FF,
+  repaired by the ECO.
+- drc: both rules are in the power grid's via stacks from M6 to M9, laid
+  with a cut pitch of 78 nm (V8 needs 97) over the whole 1.6 um M9 strap
+  (M7 landings may be 640 nm wide). pdn.tcl now uses 114 nm and four
+  columns (commit 3c6333b); on the floorplan's grid the stack's M7 landing
+  is then 630 nm. The grid is laid at the floorplan, so this needs the
+  flow again from there. A rebuild of the grid on the routed database
+  (pdngen -ripup, then pdn.tcl) stopped with PDN-0179 and was dropped.
+- ir: each bump fed its strap through a single 1.6 um square. The feed
+  points now run every 2 um along the strap under the 16 um pad (commit
+  3c6333b); ``signoff --only ir`` on the same database then read VDD 4.47%
+  (31.3 mV) and VSS 4.72% (33.0 mV), both still over 3%, worst at the die's
+  centre beside the clock root. Straps of 2.0 um (the layers' widest) on
+  the same centre lines stopped pdngen on the floorplan with PDN-0179; a
+  denser M8 and M9 mesh is the next step.
