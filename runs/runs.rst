@@ -21,7 +21,7 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 09   global route   5b296d1  +0.25    0        +5.0     0         \-    98,250   \-       09-global-route
 10   global route   cdd1a92  +0.03    0        +5.0     0         \-    94,499   15,185   10-padded-route
 11   global route   9b59513  +0.36    0        +5.0     0         \-    89,642   14,257   11-leaf-gates-direct
-12   global route   975a85b  +0.065   0        +5.0     0         \-    89,248   14,158   12-rtl-names-small-gates
+12   routed         bb1ba96  -5.5     -0.008   -9.7     0         0     89,248   14,158   12-rtl-names-small-gates
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
@@ -29,3 +29,8 @@ Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
 placed database; run 12 starts again from synthesis. The clock-tree figures of runs 05 to 07 are before repair, run 05's when
 hold repair was stopped; runs 08 and 09 are after repair. Cell counts from
 run 08 on leave out the taps.
+
+Run 12's figures are sign-off's on the routed database (setup at SS, hold
+at FF, extracted); its DRC column is the detailed router's count, while
+sign-off's deck found 14,799 markers in the power grid's via stacks
+(runs/12). The earlier rows' timing is the flow's own.
