@@ -246,3 +246,36 @@ What each miss was, read from the reports, and what was done:
   centre beside the clock root. Straps of 2.0 um (the layers' widest) on
   the same centre lines stopped pdngen on the floorplan with PDN-0179; a
   denser M8 and M9 mesh is the next step.
+
+ECO on the routed database
+==========================
+
+``make eco`` (commit d6dcacc) on run 12's 6_final.odb into variant
+base_eco. Its repair, from 6_eco.log::
+
+    Before the ECO
+    corner      setup          tns  failing       hold          tns  failing
+    slow         -5.5         -7.9        2       10.6          0.0        0
+    fast        151.1          0.0        0       -9.7       -116.3       29
+    ECO lite_clk: delay buffer lite_clk_delay_8 taken out, 1 loads onto lite_clk
+    ECO port buffer eco_port_buffer_0 on scan_in[2], ahead of 3 pins
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0046] Found 90 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 87 hold buffers.
+    ECO cells: 92 added, 2 resized, 1 removed; 187 nets to route again
+
+The first run at eight threads was killed for memory (31.5 GB) while the
+full sign-off ran beside it. The second, alone at fourteen threads,
+peaked at 41.8 GB; its detailed route works over the whole die, and its
+first iteration took 30 minutes and left 1,808 violations::
+
+    [INFO DRT-0199]   Number of violations = 1808.
+    [INFO DRT-0267] cpu time = 06:29:57, elapsed time = 00:29:54, memory = 38101.94 (MB), peak = 41839.98 (MB)
+
+It was stopped at 30% of the second iteration (1,714 violations) so that
+CI could be run on a clean checkout before the landing. No ECO database,
+so no ECO figure, exists. Since the grid has to be laid again from the
+floorplan (DRC above), the next run repeats the ECO on its own routed
+database.

@@ -21,8 +21,8 @@ the ten SRAMs are the dark blocks, M8 and M9 straps hatched.
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Run 12's flow is commit
 bb1ba96 up to the routed database (synthesis as of 271a25d, tree stage
-975a85b); the ECO on it (commit d6dcacc, variant base_eco) was still routing when
-this landing was made. Commit 3c6333b changes the grid for the next run
+975a85b); the ECO on it (commit d6dcacc, variant base_eco) was stopped in its
+detailed route, so it has no figures (runs/12). Commit 3c6333b changes the grid for the next run
 and has been through pdngen on the floorplan only.
 
 | Target | Specification | Measured | Run | Commit |
@@ -91,8 +91,9 @@ Open (each in `signoff/pending` with its figure):
 - static IR drop: 4.5% and 4.7% against 3%, worst at the die's centre; the
   M8 and M9 mesh has to carry more metal (2.0 um straps stopped pdngen);
 - the ECO on run 12 (make eco): hold and setup repair, slew repair, a buffer
-  at scan_in[2] and one lite_clk delay buffer out; it was in its detailed
-  route at this landing, so its figures and its sign-off are still to come;
+  at scan_in[2] and one lite_clk delay buffer out; its repair ran (87 hold
+  buffers, 4 slew buffers), and it was stopped in its detailed route, so
+  its figures and its sign-off are still to come;
 - idle power 15.5% against 15%: the ungated clk tree above the 451 gates on
   it and the flops that no gate stops draw most of it; unit-level gating of
   the fetch unit and the descriptor queue at idle is the next step;
