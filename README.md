@@ -22,8 +22,10 @@ The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Run 12's flow is commit
 bb1ba96 up to the routed database (synthesis as of 271a25d, tree stage
 975a85b); the ECO on it (commit d6dcacc, variant base_eco) was stopped in its
-detailed route, so it has no figures (runs/12). Commit 3c6333b changes the grid for the next run
-and has been through pdngen on the floorplan only.
+detailed route, so it has no figures (runs/12). Commit 3c6333b changes
+the grid's via stacks for the next run (checked with pdngen on the
+floorplan only) and the bump feed points (checked with sign-off's ir on
+run 12).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -31,13 +33,13 @@ and has been through pdngen on the floorplan only.
 | Port registers against the mean clock arrival | within 30 ps at every corner | sign-off clocks check passes, 16 of 16 items (routed database before the ECO) | runs/12 | bb1ba96 |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | bb1ba96 |
 | Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | bb1ba96 |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 83,469 after synthesis (sign-off count); 89,248 without taps and fill after the ECO | runs/12 | bb1ba96 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 83,469 after synthesis (sign-off count); 89,248 without taps and fill after routing, before the ECO | runs/12 | bb1ba96 |
 | Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 410.5 ps at SS (305.5 to 492.5), 242.7 ps at FF; lite_clk 35.4 ps after clk at SS (missed) and 14.8 ps at FF, extracted | `make clock-insertion` on runs/12 | bb1ba96 |
 | Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the routed database; rtl passes since synthesis keeps every register as the RTL names it | runs/12 | bb1ba96 |
 | Detailed route | routed, no violation | 0 violations after 7 iterations, 1 h 40 min at 14 threads, 811,102 um of wire | runs/12 | bb1ba96 |
 | DRC (sign-off deck) | no class of error beyond a stock block's | fails: 94 M7.W.2 and 14,705 V8.S.1-2 markers, all in the grid's via stacks (fixed in pdn.tcl at 3c6333b for the next run) | runs/12 | bb1ba96 |
 | LVS | clean | passes, 7 of 7 items | runs/12 | bb1ba96 |
-| Static IR drop per rail | at most 3% | fails: VDD 4.47%, VSS 4.72% with the bumps fed along their pads (7.56% and 6.44% with one point a bump) | runs/12 | bb1ba96 |
+| Static IR drop per rail | at most 3% | fails: VDD 4.47%, VSS 4.72% with the bumps fed along their pads (3c6333b); 7.56% and 6.44% with one point a bump (bb1ba96) | runs/12 | 3c6333b |
 | Slew, capacitance, port buffers (sign-off electrical) | Liberty limits, a buffer at every port | fails before the ECO: 45 pins over 320 ps at SS (worst 343 ps), scan_in[2] without a buffer; the ECO repairs them and has not been through sign-off | runs/12 | bb1ba96 |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.0% (cells and macros 24,305 um2 in a core of 246.46 x 189.54 um) | runs/12 | bb1ba96 |
