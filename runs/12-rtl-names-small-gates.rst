@@ -279,3 +279,15 @@ CI could be run on a clean checkout before the landing. No ECO database,
 so no ECO figure, exists. Since the grid has to be laid again from the
 floorplan (DRC above), the next run repeats the ECO on its own routed
 database.
+
+With the SDC of commit d6dcacc, ``signoff run signoff/kv_gather.toml
+--only slack -j 4`` on the same routed database::
+
+    OPEN  slack        40 of 45 items passed, 611 s
+        fail setup/func/SS: -0.005467 ns; 2 of 42875 endpoints miss
+        fail hold/func/TT: -0.001393 ns; 2 of 42875 endpoints miss
+        fail hold/func/FF: -0.009688 ns; 29 of 42875 endpoints miss
+        (shift mode the same for hold)
+
+The recovery miss on the reset synchronizers is gone; setup and hold are
+what the ECO repairs.

@@ -29,7 +29,7 @@ run 12).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | missed before the ECO: setup -5.5 ps at SS (2 endpoints), hold -9.7 ps at FF (29) and -1.4 ps at TT (2), recovery -147 ps on the reset synchronizers (an SDC fault, fixed in d6dcacc); the ECO (make eco) repairs them and has not been through sign-off | runs/12 | bb1ba96 |
+| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | missed before the ECO: setup -5.5 ps at SS (2 endpoints), hold -9.7 ps at FF (29) and -1.4 ps at TT (2); the full run's recovery miss of -147 ps on the reset synchronizers was an SDC fault, gone with d6dcacc (`--only slack` on the same database); the ECO (make eco) repairs setup and hold and has not been through sign-off | runs/12 | d6dcacc |
 | Port registers against the mean clock arrival | within 30 ps at every corner | sign-off clocks check passes, 16 of 16 items (routed database before the ECO) | runs/12 | bb1ba96 |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | bb1ba96 |
 | Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | bb1ba96 |
