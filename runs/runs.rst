@@ -34,3 +34,7 @@ Run 12's figures are sign-off's on the routed database (setup at SS, hold
 at FF, extracted); its DRC column is the detailed router's count, while
 sign-off's deck found 14,799 markers in the power grid's via stacks
 (runs/12). The earlier rows' timing is the flow's own.
+
+runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
+--record`` (run 12's full run on the routed database before the ECO); it
+is not edited by hand.

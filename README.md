@@ -80,7 +80,7 @@ Closed:
 - routing: no overflow at global route, no violation after detailed route
   (1 h 40 min at 14 threads), fill, GDS, LVS clean;
 - the full sign-off run in both modes at every corner on the routed database
-  (runs/12), and again after the ECO;
+  (runs/12), with its figures recorded in runs/signoff.csv;
 - the project's own checks: floorplan and scan settings, four-state reset
   simulation in Icarus, scan shift through every chain, clock-gated share,
   SLVT share, insertion delay and lite_clk against clk, and power at three
