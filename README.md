@@ -86,7 +86,7 @@ Closed:
   SLVT share, insertion delay and lite_clk against clk, and power at three
   loads, each seen failing on a bad input.
 
-Open (each in `signoff/pending` with its figure):
+Open (the misses stand in `signoff/pending` with their figures):
 - DRC: the grid's via stacks from M6 to M9 break two rules (M7 width, V8
   spacing); pdn.tcl is fixed, and the flow has to run again from the
   floorplan (about 3.5 hours to a routed database at the settings of run 12);
