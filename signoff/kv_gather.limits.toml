@@ -103,3 +103,11 @@ max    = 68
 figure = "sustained_page_cycles_32_lanes"
 value  = "bench_sustained_page_cycles * bench_lanes / 32"
 max    = 72
+
+# ------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ------------------------------------------------------------------
+
+[[goal]]                       # die 250.825 x 193.932 um, 52% starting utilization
+figure = "die_area_um2"
+max    = 48650
