@@ -175,10 +175,17 @@ estimate_parasitics -placement
 # lite_clk tree is lengthened at its root to the clk tree's mean arrival
 # at the slow corner. A shorter tree would need hold buffers on every
 # crossing bit.
+#
+# The target sits 26 ps ahead of the clk mean. On run 12 the tree was
+# balanced here to within a few ps on placement parasitics, and with the
+# routed SPEF lite_clk came out 35.4 ps after clk at SS (14.8 ps at FF):
+# the long clk tree is estimated slower than it extracts.
+set lite_lead 26.0
 set lite_pins [flop_clock_pins lite_clk]
 set clk_mean  [mean_arrival $clk_pins]
 set lite_mean [mean_arrival $lite_pins]
-puts [format "Insertion delay before balancing: clk %.1f ps, lite_clk %.1f ps" $clk_mean $lite_mean]
+puts [format "Insertion delay before balancing: clk %.1f ps, lite_clk %.1f ps, target %.1f ps" \
+  $clk_mean $lite_mean [expr {$clk_mean - $lite_lead}]]
 
 set lite_net [[$block findBTerm lite_clk] getNet]
 set port_box [[lindex [[$block findBTerm lite_clk] getBPins] 0] getBBox]
@@ -188,8 +195,8 @@ set port_location [list [expr {[$port_box xCenter] / double($dbu)}] \
 # The first buffer measures the delay of one, the rest go in together.
 set ::lite_delay_buffers 0
 set step 0.0
-while {$clk_mean - $lite_mean > $step / 2 && $::lite_delay_buffers < 32} {
-  set count [expr {$step > 0 ? max(1, round(($clk_mean - $lite_mean) / $step)) : 1}]
+while {$clk_mean - $lite_lead - $lite_mean > $step / 2 && $::lite_delay_buffers < 32} {
+  set count [expr {$step > 0 ? max(1, round(($clk_mean - $lite_lead - $lite_mean) / $step)) : 1}]
   for {set i 0} {$i < $count} {incr i} {
     add_clock_buffer lite_clk_delay_$::lite_delay_buffers $lite_net [$lite_net getITerms] $port_location
     incr ::lite_delay_buffers
