@@ -121,7 +121,16 @@ for {set chain 0} {$chain < $restitch_chains} {incr chain} {
   set length  [expr {($total - $start) / ($restitch_chains - $chain)}]
   set members [lrange $order $start [expr {$start + $length - 1}]]
 
+  # The chain starts behind the port's input buffer where there is one,
+  # or the port would meet the first scan flop directly.
   set previous [[$restitch_block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_loads [$previous getITerms]
+  if {[llength $port_loads] == 1} {
+    set port_buffer [[lindex $port_loads 0] getInst]
+    if {[string match "BUF*" [[$port_buffer getMaster] getName]]} {
+      set previous [[$port_buffer findITerm Y] getNet]
+    }
+  }
   set previous_domain ""
   set position 0
   foreach inst $members {
