@@ -98,13 +98,20 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export KVG_LEAF_DIRECT        = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KVG_FLOW_DIR)/scripts/post_cts.tcl
-# The SDC's hold uncertainty is 10 ps already. A further 20 ps put
-# nearly every scan input (19,874 endpoints) under repair.
-export HOLD_SLACK_MARGIN      = 5
 # The tree is saved before the POST_CTS hook, which can then run again
 # on its own.
 export CTS_SNAPSHOTS          = 1
-export SETUP_SLACK_MARGIN     = 0
+
+# Run 12 read setup 5.5 ps and hold 8.5 ps (within clk) worse at sign-off,
+# on the extracted route, than the flow had left them at global route.
+# The SDC's hold uncertainty is 10 ps already, and a further 20 ps put
+# nearly every scan input (19,874 endpoints) under repair.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+# repair_design aims 15% under the library's slew limit, which run 12's
+# extracted route overshot by 7% on nets sized at placement.
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
 
 # ------------------------------------------------------------------
 # Routing

@@ -83,6 +83,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 10 [all_inputs]
 
+# Run 12's placement buffers drove nets of about 100 loads, whose slew
+# reached 343 ps at SS once extracted, against the library's 320 ps.
+set_max_fanout 64 [current_design]
+
 # ------------------------------------------------------------------
 # Port groups
 # ------------------------------------------------------------------
