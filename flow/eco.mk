@@ -4,9 +4,10 @@
 
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 
-# lite_clk delay buffers taken out at the port (eco.tcl): run 12's routed
-# database had lite_clk 35.4 ps after clk at the slow corner, limit 30.
-export KVG_ECO_LITE_DELAY_REMOVE ?= 1
+# lite_clk delay buffers taken out at the port (eco.tcl). Run 12's routed
+# database had lite_clk 35.4 ps after clk at the slow corner (limit 30);
+# the tree stage now aims 26 ps ahead of clk, so none by default.
+export KVG_ECO_LITE_DELAY_REMOVE ?= 0
 ECO_RESULTS := $(dir $(FLOW_RESULTS))$(ECO_VARIANT)
 ECO_LOGS    := $(dir $(FLOW_LOGS))$(ECO_VARIANT)
 

@@ -158,7 +158,7 @@ global_route -start_incremental
 # chain's buffers, from the port end, are taken out; the repair below then
 # sees the crossing paths with the shorter tree.
 set eco_reroute_nets {}
-if {[env_var_exists_and_non_empty KVG_ECO_LITE_DELAY_REMOVE]} {
+if {[env_var_exists_and_non_empty KVG_ECO_LITE_DELAY_REMOVE] && $::env(KVG_ECO_LITE_DELAY_REMOVE) > 0} {
   set lite_port_net [[$block findBTerm lite_clk] getNet]
   for {set taken 0} {$taken < $::env(KVG_ECO_LITE_DELAY_REMOVE)} {incr taken} {
     set first ""
