@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# signoff_checks.sh    sign-off and own checks of a routed variant
+# ------------------------------------------------------------------
+set -uo pipefail
+
+variant=${1:?usage: $0 VARIANT}
+results=build/flow/results/asap7/kv_gather/$variant
+jobs=${SIGNOFF_JOBS:-8}
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED"
+  fi
+}
+
+# Only SIGNOFF PASS counts
+signoff_full() {
+  local log=build/signoff/full.log
+  signoff run signoff/kv_gather.toml -D variant="$variant" --record -j "$jobs" \
+    --out build/signoff/full 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
+}
+
+for file in 6_final.odb 6_final.spef 6_final.gds 1_2_yosys.v; do
+  if [ ! -s "$results/$file" ]; then
+    echo "signoff_checks: $results/$file is missing"
+    exit 1
+  fi
+done
+
+step signoff signoff_full
+step xcheck make xcheck
+step scan-sim env FLOW_VARIANT="$variant" make scan-sim
+step utilization make flow-check
+step clock-insertion make clock-insertion CLOCK_INSERTION_DB="$results/6_final.odb"
+step power make power-checks POWER_RESULTS="$results"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
