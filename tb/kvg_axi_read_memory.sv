@@ -47,7 +47,7 @@ module kvg_axi_read_memory (
   logic [31:0] table_entry [logic [39:0]];
 
   // Errors by burst address: {kind, beat}; kind 1 SLVERR, 2 DECERR,
-  // 3 early rlast, 4 missing rlast
+  // 3 early rlast, 4 missing rlast, 5 burst cut off before that beat
   logic [15:0] error_plan [logic [39:0]];
 
   // Extra latency by burst address
@@ -56,8 +56,12 @@ module kvg_axi_read_memory (
   // Table lines whose next request alone returns SLVERR
   bit line_error_once [logic [39:0]];
 
-  // Not 0: the rest of a burst waits this long after an error beat
+  // Not 0: the rest of a burst waits this long after a faulty beat
   int error_pause      = 0;
+
+  // One beat on an ID with no burst open, offered for the edge of this cycle
+  longint stray_cycle  = -1;
+  int     stray_id     = 0;
 
   // ----------------------------------------------------------------
   // Statistics, read by the test
@@ -75,6 +79,8 @@ module kvg_axi_read_memory (
   int          interleave_max;
   int          protocol_errors;
   int          active_count;
+  int          boundary_bursts;
+  int          stray_taken;
   string       first_protocol_error;
 
   // ----------------------------------------------------------------
@@ -101,6 +107,7 @@ module kvg_axi_read_memory (
   logic [7:0]  held_len;
   longint      last_error_cycle;
   int          recent_ids [$];
+  bit          stray_pending;
 
   function automatic void protocol_error(input string message);
     protocol_errors++;
@@ -118,6 +125,7 @@ module kvg_axi_read_memory (
     active_count = 0;
     current_id = -1;
     recent_ids.delete();
+    stray_pending = 1'b0;
   endfunction
 
   function automatic void clear_statistics();
@@ -130,6 +138,8 @@ module kvg_axi_read_memory (
     line_run = 0;
     line_run_max = 0;
     interleave_max = 0;
+    boundary_bursts = 0;
+    stray_taken = 0;
     last_error_cycle = -10;
     fetched.delete();
   endfunction
@@ -188,8 +198,12 @@ module kvg_axi_read_memory (
     if (araddr[4:0] != 5'd0) begin
       protocol_error($sformatf("address %h not 32-byte aligned", araddr));
     end
+    // 4 KB boundaries, with the bursts that end on one counted
     if (int'(araddr[11:0]) + 32 * (int'(arlen) + 1) > 4096) begin
       protocol_error($sformatf("arid %0d burst at %h with arlen %0d crosses a 4 KB boundary", id, araddr, arlen));
+    end
+    if (int'(araddr[11:0]) + 32 * (int'(arlen) + 1) == 4096) begin
+      boundary_bursts++;
     end
     if (active[id]) begin
       protocol_error($sformatf("second burst on arid %0d while one is outstanding (address %h)", id, araddr));
@@ -231,8 +245,12 @@ module kvg_axi_read_memory (
   // Beat selection
   // ----------------------------------------------------------------
 
+  function automatic bit cut_off(input int id);
+    return burst_error[id][15:8] == 8'd5 && burst_beat[id] >= int'(burst_error[id][7:0]);
+  endfunction
+
   function automatic bit eligible(input int id);
-    return active[id] && burst_due[id] <= cycle && cycle >= hold_until;
+    return active[id] && burst_due[id] <= cycle && cycle >= hold_until && !cut_off(id);
   endfunction
 
   // Scale bursts or block-table lines wait for a cluster of four, or a timeout
@@ -291,7 +309,8 @@ module kvg_axi_read_memory (
     release_clusters();
 
     // Line and scale bursts go whole and back to back once released
-    if (current_id >= 16 && active[current_id] && released[current_id] && burst_due[current_id] <= cycle) begin
+    if (current_id >= 16 && active[current_id] && released[current_id] && burst_due[current_id] <= cycle
+        && !cut_off(current_id)) begin
       return current_id;
     end
     choice = oldest(32, 36, 1'b1);
@@ -396,6 +415,7 @@ module kvg_axi_read_memory (
     int beat;
     logic [15:0] plan;
     bit last;
+    bit faulty;
     bit keep;
     bit seen [16];
     int distinct;
@@ -425,10 +445,14 @@ module kvg_axi_read_memory (
       if (rvalid && !rready) begin
         rstall_cycles++;
       end
-      if (rvalid && rready) begin
+      if (rvalid && rready && stray_pending) begin
+        stray_pending = 1'b0;
+        stray_taken++;
+      end else if (rvalid && rready) begin
         id = int'(rid);
         beat_count++;
-        if (rresp != 2'd0 || rlast != (burst_beat[id] == burst_length[id] - 1)) begin
+        faulty = rresp != 2'd0 || rlast != (burst_beat[id] == burst_length[id] - 1);
+        if (faulty) begin
           error_beats++;
           if (last_error_cycle == cycle - 1) begin
             error_beats_adjacent++;
@@ -461,7 +485,7 @@ module kvg_axi_read_memory (
           end
         end
         burst_beat[id]++;
-        if (rresp != 2'd0 && error_pause > 0) begin
+        if (faulty && error_pause > 0) begin
           burst_due[id] = cycle + longint'(error_pause);
         end
         if (burst_beat[id] == burst_length[id]) begin
@@ -489,7 +513,14 @@ module kvg_axi_read_memory (
         1:       arready = ($urandom_range(99) >= arready_gap_pct);
         default: arready = 1'b0;
       endcase
-      if (!keep) begin
+      if (!keep && cycle + 1 == stray_cycle) begin
+        rvalid = 1'b1;
+        rid = 6'(stray_id);
+        rdata = {8{32'hDEAD_BEEF}};
+        rresp = 2'd0;
+        rlast = 1'b1;
+        stray_pending = 1'b1;
+      end else if (!keep) begin
         id = -1;
         if (rvalid_gap_pct == 0 || $urandom_range(99) >= rvalid_gap_pct) begin
           id = choose_beat();
