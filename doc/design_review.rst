@@ -116,7 +116,9 @@ yet covered or not yet run.
      - Synchronizers assert asynchronously, valid and ready outputs are gated by
        them, and the first accepting edges are specified.
      - ``test=core_reset``, ``test=lite_reset`` (outputs low in reset,
-       transfer at C6 and L6)
+       transfer at C6 and L6). Every run transfers AR, AW and W at L6.
+       ``test=core_reset`` also offers an R beat with no burst open at C6,
+       and tile reads and releases from C1, which must all be dropped
    * - m1
      - A range past token 65,535 cannot be described in ``tile_info`` and wraps
        the page counter.
@@ -225,8 +227,10 @@ below with the state of the RTL and the run that covers each.
      - ``tile_ready`` falls without a release only at a core reset, which
        abandons the tile. The consumer is reset by ``rst_n`` and restarts its
        tile handling, and the tag starts at 0.
-     - ``test=core_reset`` (consumer on ``rst_n``, tag 0 after the reset). A
-       release just before the reset and a half-read tile are not yet covered
+     - ``test=core_reset`` (consumer on ``rst_n``, tag 0 after the reset).
+       ``rst_n`` falling in the first, second and third cycle after a
+       sampled release, and with 32 words of a tile read, each followed by
+       tag 0 and correct tiles
    * - S2
      - A burst closed at an early ``rlast`` leaves its later beats on the ID.
        When the slot is reused at once they fill the next page, which can
@@ -290,8 +294,9 @@ below with the state of the RTL and the run that covers each.
      - Minor
      - ``ERR_INFO`` is a core register loaded at the edge of the count, cleared
        by a core reset and kept over a lite reset.
-     - ``test=errors`` (``ERR_INFO`` after each error). Its value after a core
-       reset is not yet covered
+     - ``test=errors`` (``ERR_INFO`` after each error), ``test=core_reset``
+       (0 during and after the reset), ``test=lite_reset`` (kept over the
+       reset)
    * - M7
      - With AW and W in different cycles the edge of a W1C was undefined.
      - Minor

@@ -276,6 +276,9 @@ module kv_gather_tb;
       return 0;
     end
     plan = memory.error_plan[address];
+    if (plan[15:8] == 8'd5) begin
+      return 0;
+    end
     return (plan[15:8] <= 8'd2) ? 4 : 5;
   endfunction
 
@@ -402,6 +405,8 @@ module kv_gather_tb;
   int     consumer_mode;
   bit     consumer_pause;
   bit     consumer_busy;
+  int     consumer_read_limit;
+  bit     consumer_holding;
   logic   expected_tag;
   longint release_edge;
   longint release_cycles [$];
@@ -514,6 +519,16 @@ module kv_gather_tb;
     end
 
     for (int n = 0; n < 64; n++) begin
+      // Tile left half read until the core reset
+      if (n == consumer_read_limit) begin
+        @(negedge clk);
+        drive_idle();
+        consumer_holding = 1'b1;
+        wait (!rst_n);
+        consumer_holding = 1'b0;
+        consumer_busy = 1'b0;
+        return;
+      end
       @(negedge clk);
       if (consumer_mode == 1 && $urandom_range(99) < 30) begin
         drive_idle();
@@ -567,6 +582,8 @@ module kv_gather_tb;
 
   initial begin : consumer
     consumer_busy = 1'b0;
+    consumer_holding = 1'b0;
+    consumer_read_limit = 64;
     expected_tag = 1'b0;
     tile_serial = 0;
     release_edge = -10;
@@ -614,6 +631,11 @@ module kv_gather_tb;
       previous_ready = 1'b0;
       reset_edge = cycle;
     end else begin
+      // From C1 on, only a read that reached a macro may change the data
+      if (cycle == reset_edge + 1) begin
+        have_data = 1'b1;
+        held_data = tile_rd_data;
+      end
       // Read data, four edges after the sampled request
       if (read_pipe.size() == 5) begin
         due = read_pipe.pop_front();
@@ -1353,13 +1375,27 @@ module kv_gather_tb;
   endfunction
 
   // Releases rst_n between edges and checks the ports from C1 to C6. With
-  // expect_enabled the descriptor already offered must transfer at C6.
-  task automatic release_core_reset(input bit expect_enabled);
+  // expect_enabled the descriptor already offered must transfer at C6. With
+  // poke_ports a stray R beat is offered for C6, and tile reads and releases
+  // from C1 on, all of which must be dropped.
+  task automatic release_core_reset(input bit expect_enabled, input bit poke_ports = 1'b0);
     longint c1;
+    int stray_before;
     @(negedge clk);
     rst_n = 1'b1;
     c1 = cycle + 1;
+    stray_before = memory.stray_taken;
+    if (poke_ports) begin
+      memory.stray_id = $urandom_range(1) ? 0 : 32;
+      memory.stray_cycle = c1 + 5;
+    end
     for (int n = 1; n <= 6; n++) begin
+      if (poke_ports) begin
+        tile_rd_en = 1'b1;
+        tile_rd_addr = 6'($urandom);
+        tile_release = n[0];
+        read_expects_data = 1'b0;
+      end
       @(posedge clk);
       if (n <= 5 && (desc_ready !== 1'b0 || m_axi_rready !== 1'b0 || tile_ready !== 1'b0)) begin
         fail($sformatf("edge C%0d after core reset: desc_ready %b m_axi_rready %b tile_ready %b, expected 0",
@@ -1378,9 +1414,16 @@ module kv_gather_tb;
       if (n == 6 && !expect_enabled && desc_ready !== 1'b0) begin
         fail("edge C6 after core reset: desc_ready high while CTRL.ENABLE is 0");
       end
+      @(negedge clk);
+    end
+    if (poke_ports) begin
+      drive_idle();
+      memory.stray_cycle = -1;
+      if (memory.stray_taken != stray_before + 1) begin
+        fail($sformatf("stray R beat on ID %0d offered for C6 was not taken at C6", memory.stray_id));
+      end
     end
     if (expect_enabled) begin
-      @(negedge clk);
       if (last_accept_cycle != c1 + 5) begin
         fail($sformatf("descriptor offered through reset accepted at cycle %0d, expected C6 (cycle %0d)",
                        last_accept_cycle, c1 + 5));
@@ -1388,11 +1431,13 @@ module kv_gather_tb;
     end
   endtask
 
-  // Releases lite_rst_n and reads ID with a request first offered at L6
+  // Releases lite_rst_n, then reads ID and writes it (read-only, so the write
+  // is ignored with OKAY) with AR, AW and W first offered at L6
   task automatic release_lite_reset(input string when);
     logic [31:0] id;
     logic [1:0] response;
     bit done;
+    bit write_done;
     @(posedge lite_clk);
     @(negedge clk);
     @(negedge clk);
@@ -1407,16 +1452,27 @@ module kv_gather_tb;
     @(negedge clk);
     s_axil_arvalid = 1'b1;
     s_axil_araddr = REG_ID;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = REG_ID;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'hFFFF_FFFF;
+    s_axil_wstrb = 4'hF;
     @(posedge lite_clk);
     done = s_axil_arvalid && s_axil_arready;
-    if (!done || s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1) begin
-      fail($sformatf("%s: edge L6 after lite reset: arready %b awready %b wready %b, expected a read transfer",
+    write_done = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
+    if (!done || !write_done) begin
+      fail($sformatf("%s: edge L6 after lite reset: arready %b awready %b wready %b, expected a read and a write transfer",
                      when, s_axil_arready, s_axil_awready, s_axil_wready));
     end
     @(negedge clk);
     s_axil_arvalid = 1'b0;
-    while (lite_r_count < 1) begin
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (lite_r_count < 1 || lite_b_count < 1) begin
       lite_step();
+    end
+    if (lite_bresp !== OKAY) begin
+      fail($sformatf("%s: write to ID at L6 returned response %0d, expected OKAY", when, lite_bresp));
     end
     id = lite_rdata;
     response = lite_rresp;
@@ -1888,12 +1944,45 @@ module kv_gather_tb;
     check_registers("all acknowledged");
   endtask
 
+  // Holds rst_n low with one descriptor offered through the reset, which
+  // must transfer at C6. The caller drops rst_n.
+  task automatic core_reset_pulse(input logic [63:0] held, input int cycles);
+    wait_cycles(3);
+    while (offers.size() > 1) begin
+      void'(offers.pop_back());
+    end
+    if (offers.size() == 0) begin
+      offer(held);
+    end else begin
+      offers[0].data = held;
+      offers[0].not_before = 0;
+      if (offered) begin
+        desc_data = held;
+      end
+    end
+    wait_cycles(cycles);
+    clear_core_expectations();
+    release_core_reset(1'b1, 1'b1);
+  endtask
+
+  task automatic expect_first_tag(input string where);
+    wait (tile_ready);
+    @(negedge clk);
+    if (tile_info[35] !== 1'b0) begin
+      fail($sformatf("%s: first tile after the core reset has tag %b, expected 0", where, tile_info[35]));
+    end
+  endtask
+
   task automatic test_core_reset();
     config_t c;
     logic [34:0] pointer;
+    logic [34:0] cut;
     logic [31:0] entry;
     logic [31:0] value;
-    max_cycles = 30000;
+    logic [39:0] data_address;
+    int target;
+    int cut_id;
+    max_cycles = 40000;
     startup();
     c = make_config(40'h05_5555_5000, 40'h06_6666_6600, 2, 4);
     configure(c, 2'b01);
@@ -1911,11 +2000,13 @@ module kv_gather_tb;
     wait_drained("before core reset");
     set_entry(pointer, 3, entry);
     check_registers("before core reset");
+    check_error_info(last_error_info, 1'b0, "before core reset");
     acknowledge(2'b11);
     check_registers("acknowledged before core reset");
     irq_must_be_low = 1'b1;
 
-    // Mid-traffic core reset with a descriptor held on the port
+    // Mid-traffic core reset with a descriptor held on the port. The core
+    // registers read 0 during the reset, and the ports are poked at C1 to C6.
     for (int d = 0; d < 8; d++) begin
       offer(descriptor(pointer, 16 * d, 160, d, d & 1));
     end
@@ -1930,14 +2021,94 @@ module kv_gather_tb;
     offers[0].data = descriptor(pointer, 0, 32, 9, 1'b1);
     desc_data = offers[0].data;
     set_entry(pointer, 1, {1'b1, 1'b1, 2'b00, 28'h0ABC_DEF});
+    read_expect(REG_ERR_INFO, 32'h0, 32'h001F_FFFF, "ERR_INFO during core reset");
+    read_expect(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, "ERR_COUNT during core reset");
+    read_expect(REG_DESC_COUNT, 32'h0, 32'hFFFF_FFFF, "DESC_COUNT during core reset");
+    read_expect(REG_TILE_COUNT, 32'h0, 32'hFFFF_FFFF, "TILE_COUNT during core reset");
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'h0000_0003, "IRQ_STATUS during core reset");
     wait_cycles(8);
     clear_core_expectations();
-    release_core_reset(1'b1);
+    release_core_reset(1'b1, 1'b1);
     offer(descriptor(pointer, 16, 16, 4, 1'b0));
     offer(descriptor(pointer, 40, 200, 5, 1'b1));
     wait_drained("after core reset");
     read_config(c, "after core reset");
     check_registers("after core reset");
+    check_error_info(21'h0, 1'b0, "after core reset");
+
+    // Tile released 0, 1 and 2 edges before rst_n falls. The next tile must
+    // carry tag 0 whatever tag the consumer last released.
+    for (int k = 0; k < 3; k++) begin
+      for (int d = 0; d < 6; d++) begin
+        offer(descriptor(pointer, 16 * d + 64, 64, d + 8, d & 1));
+      end
+      target = tiles_released + 3 + k;
+      wait (tiles_released == target);
+      repeat (k) begin
+        @(posedge clk);
+      end
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      core_reset_pulse(descriptor(pointer, 32, 40, 12 + k, k & 1), 8);
+      expect_first_tag($sformatf("release %0d edges before the core reset", k));
+      wait_drained($sformatf("release %0d edges before the core reset", k));
+      check_registers($sformatf("after the release %0d edges before the core reset", k));
+    end
+
+    // Tile half read when the reset comes
+    consumer_read_limit = 32;
+    for (int d = 0; d < 4; d++) begin
+      offer(descriptor(pointer, 16 * d + 200, 48, d + 3, d & 1));
+    end
+    wait (consumer_holding);
+    wait_cycles(12);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    consumer_read_limit = 64;
+    core_reset_pulse(descriptor(pointer, 256, 64, 6, 1'b0), 8);
+    expect_first_tag("tile half read at the core reset");
+    wait_drained("tile half read at the core reset");
+    check_registers("after the half-read tile");
+
+    // Data burst cut off after 20 beats with no rlast: its page and every
+    // later one are held, and no burst reuses the ID, until a core reset
+    cut = 35'h0_0410_0000;
+    build_table(cut, 8, 0, 28'h0004_100);
+    entry = get_entry(cut, 2);
+    data_address = page_address(c.data_base, entry[27:0], c.block_code, 4'd3, 1'b0);
+    memory.error_plan[data_address] = {8'd5, 8'd20};
+    memory.order_mode = 0;
+    target = tiles_released + 2;
+    offer(descriptor(cut, 0, 96, 3, 1'b0));
+    wait (tiles_released == target);
+    wait_cycles(1500);
+    cut_id = -1;
+    for (int id = 0; id < 16; id++) begin
+      if (memory.active[id] && memory.burst_address[id] == data_address) begin
+        cut_id = id;
+      end
+    end
+    if (cut_id < 0 || memory.burst_beat[cut_id] != 20) begin
+      fail("truncated burst: the cut data burst is not outstanding at beat 20");
+    end
+    if (tiles_released != target || tile_ready !== 1'b0) begin
+      fail($sformatf("truncated burst: %0d tiles released and tile_ready %b, expected %0d and 0 with page 2 held",
+                     tiles_released, tile_ready, target));
+    end
+    read_expect(REG_STATUS, 32'h2, 32'h7, "STATUS with a truncated burst held");
+    read_expect(REG_TILE_COUNT, tiles_released, 32'hFFFF_FFFF, "TILE_COUNT with a truncated burst held");
+    read_expect(REG_ERR_COUNT, errors_expected, 32'hFFFF_FFFF, "ERR_COUNT with a truncated burst held");
+    note($sformatf("core_reset: page with a truncated burst on ID %0d held for %0d cycles", cut_id,
+                   cycle - release_cycles[release_cycles.size() - 1]));
+    memory.error_plan.delete(data_address);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_pulse(descriptor(cut, 0, 96, 3, 1'b0), 8);
+    offer(descriptor(pointer, 300, 100, 7, 1'b1));
+    wait_drained("after the truncated burst");
+    check_registers("after the truncated burst");
     irq_must_be_low = 1'b0;
   endtask
 
@@ -2067,7 +2238,10 @@ module kv_gather_tb;
     check_registers("after quick re-enable");
 
     // Lite reset of an idle, enabled unit: desc_ready is high up to edge
-    // LA + 1 and low after it
+    // LA + 1 and low after it. ERR_INFO and the counters are kept.
+    offer(descriptor(pointer, 65528, 12, 6, 1'b1));
+    wait_drained("rejected descriptor before the idle lite reset");
+    check_error_info(last_error_info, 1'b0, "before the idle lite reset");
     wait_cycles(($urandom_range(1) == 1) ? 3 : 4);
     @(negedge clk);
     if (desc_ready !== 1'b1) begin
@@ -2084,6 +2258,7 @@ module kv_gather_tb;
     ack_done = descs_done + desc_rejected;
     accept_deadline = -1;
     check_registers("after the idle lite reset");
+    check_error_info(last_error_info, 1'b0, "after the idle lite reset");
   endtask
 
   // Checks desc_ready after edge LA (second lite_clk edge of the reset) and
