@@ -239,8 +239,11 @@ below with the state of the RTL and the run that covers each.
      - A burst closes only at its expected last beat. An ``rlast`` on any other
        beat, or none on the last, is code 5 and the beats count into the same
        page. A truncated burst holds its page and slots until a core reset.
-     - ``test=errors`` (early ``rlast`` with the rest of the burst following).
-       The reused-slot case and a truncated burst are not yet covered
+     - ``test=errors`` (early ``rlast`` with the rest of the burst following,
+       and with the rest 1,000 cycles later while the ring fills, so that
+       the ID is reused as soon as the burst closes). ``test=core_reset``
+       (a data burst cut off after 20 beats holds its page and every later
+       tile until the reset)
    * - M1
      - A drain started by a release could find pair 2 of the second pass late
        in one grant parity, and the credit was stated as four edges.
@@ -302,8 +305,10 @@ below with the state of the RTL and the run that covers each.
      - Minor
      - The copy is taken at the edge at which the write is performed, the first
        edge after both transfers with the B register free.
-     - Split AW and W occur in the register accesses of every run. An increment
-       between the two transfers is not yet covered
+     - Split AW and W occur in the register accesses of every run.
+       ``test=errors`` counts an error and a done event between the AW and
+       the W of a W1C sent 40 ``lite_clk`` cycles apart, and both events are
+       acknowledged
    * - M8
      - ``lite_rst_n`` was not stated to reset the AXI4-Lite manager, so a W held
        over the reset could pair with a later AW.

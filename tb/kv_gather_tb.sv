@@ -1771,6 +1771,37 @@ module kv_gather_tb;
     check_registers("after the address limits");
   endtask
 
+  // Reports how soon the ID of a burst is reused after the burst closes
+  task automatic reuse_gap(input logic [39:0] address, input string where);
+    int id;
+    longint closed;
+    longint start;
+    id = -1;
+    start = cycle;
+    while (id < 0) begin
+      @(posedge clk);
+      for (int n = 0; n < 16; n++) begin
+        if (memory.active[n] && memory.burst_address[n] == address) begin
+          id = n;
+        end
+      end
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: burst at %h never issued", where, address));
+      end
+    end
+    while (memory.active[id]) begin
+      @(posedge clk);
+    end
+    closed = cycle;
+    while (!memory.active[id]) begin
+      @(posedge clk);
+      if (cycle - closed > 4000) begin
+        fail($sformatf("%s: ID %0d not reused after its burst closed", where, id));
+      end
+    end
+    note($sformatf("%s: ID %0d reused %0d cycles after its burst closed", where, id, cycle - closed));
+  endtask
+
   task automatic test_errors();
     config_t c;
     logic [34:0] pointer;
@@ -1927,6 +1958,70 @@ module kv_gather_tb;
     memory.error_pause = 0;
     check_error_info({1'b0, 4'd3, 12'd17, 4'd4}, 1'b0, "error on the first beat");
     check_registers("error on the first beat");
+
+    // Early rlast on beat 5, the rest of the burst 1,000 cycles later while
+    // the ring fills. The slot is reused at once when the burst closes, and
+    // the page that reuses it must hold only its own beats.
+    memory.order_mode = 0;
+    memory.latency_min = 20;
+    memory.latency_max = 40;
+    memory.error_pause = 1000;
+    build_table(35'h0_0330_0000, 32, 0, 28'h0005_000);
+    entry = get_entry(35'h0_0330_0000, 1);
+    data_address = page_address(c.data_base, entry[27:0], c.block_code, 4'd5, 1'b1);
+    memory.error_plan[data_address] = {8'd3, 8'd5};
+    offer(descriptor(35'h0_0330_0000, 0, 256, 5, 1'b1));
+    offer(descriptor(35'h0_0330_0000, 256, 256, 5, 1'b1));
+    reuse_gap(data_address, "early rlast");
+    wait_drained("slot reused after an early rlast");
+    memory.error_pause = 0;
+    check_error_info({1'b1, 4'd5, 12'd1, 4'd5}, 1'b0, "slot reused after an early rlast");
+    check_registers("slot reused after an early rlast");
+
+    // W1C of both IRQ_STATUS bits with its W 40 lite_clk cycles behind the
+    // AW, and a rejected descriptor counted in between. The write is
+    // performed after the event, so both events are acknowledged.
+    acknowledge(2'b11);
+    set_irq_enable(2'b11);
+    check_registers("before the split W1C");
+    begin
+      int aw_before;
+      int w_before;
+      int rejected_before;
+      logic [1:0] response;
+      aw_before = lite_aw_count;
+      w_before = lite_w_count;
+      rejected_before = desc_rejected;
+      fork
+        lite_write(REG_IRQ_STATUS, 32'h3, 4'hF, response, 40, 0);
+        begin
+          while (lite_aw_count == aw_before) begin
+            lite_step();
+          end
+          repeat (10) begin
+            lite_step();
+          end
+          offer(descriptor(pointer, 65534, 3, 2, 1'b0));
+          while (desc_rejected == rejected_before) begin
+            @(posedge clk);
+          end
+          wait_cycles(8);
+          if (lite_w_count != w_before) begin
+            fail("split W1C: W transferred before the event was counted");
+          end
+        end
+      join
+      if (response !== OKAY) begin
+        fail($sformatf("split W1C returned response %0d", response));
+      end
+    end
+    ack_error = errors_expected;
+    ack_done = descs_done + desc_rejected;
+    check_registers("after a W1C with an event between its AW and W");
+    offer(descriptor(pointer, 65535, 2, 1, 1'b1));
+    wait_drained("event after the split W1C");
+    check_registers("event after the split W1C");
+    set_irq_enable(2'b01);
 
     // Missing rlast on a scale burst, run last so that a hang here leaves
     // the other cases checked
@@ -2532,6 +2627,7 @@ module kv_gather_tb;
     logic [34:0] marked;
     logic [34:0] stale;
     logic [34:0] refetched;
+    logic [34:0] limit;
     int lines;
     memory.latency_min = 60;
     memory.latency_max = 120;
