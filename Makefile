@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/kv_gather.toml
 OUT     := build/signoff
 
-.PHONY: all bench mutants xcheck scan-sim scan-sim-cases early model ci signoff clean
+.PHONY: all bench bench-faults mutants xcheck scan-sim scan-sim-cases early model ci signoff clean
 
 all: place
 
@@ -25,6 +25,13 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/mutants
+
+# Bench on deliberately broken copies, each of which must fail its run
+bench-faults:
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_data_burst_across_4k.patch \
+	  test=special "crosses a 4 KB boundary"
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_prefetch_past_last_page.patch \
+	  test=bt_cache "no accepted descriptor has a page in it"
 
 # Four-state reset check in Icarus, and its deliberate failure
 xcheck:

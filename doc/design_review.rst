@@ -107,7 +107,12 @@ yet covered or not yet run.
      - Serious
      - An invalid entry never hits, ``CTRL.FLUSH`` and core reset clear the
        cache, prefetch stops at the last accepted page.
-     - ``test=bt_cache``. The prefetch limit is not yet covered
+     - ``test=bt_cache``, with a descriptor whose last page is the last
+       entry of a line held on that line, and one whose last page is the
+       first entry of the next line. Every run checks that no table line is
+       requested unless it holds a page of an accepted descriptor, and that
+       check fails on a copy that counts lines from the page after the last
+       (``make bench-faults``)
    * - R9
      - A synchronous reset synchronizer keeps ``m_axi_arvalid`` and the AXI4-Lite
        valids high for three edges after the reset pin falls, and the first
@@ -198,8 +203,11 @@ yet covered or not yet run.
      - ``DATA_BASE`` is 2 KB and ``SCALE_BASE`` 128-byte aligned with low bits
        hardwired to 0, and the shifts are at least 16 and 12.
      - ``test=idle`` (low base bits read 0). Every run checks burst alignment
-       (1 KB for data, 128 bytes for scales). A check against 4 KB boundaries
-       is not yet covered
+       (1 KB for data, 128 bytes for scales) and that no burst crosses a 4 KB
+       boundary. That check fails on a copy that starts data bursts 1 KB into
+       their page (``make bench-faults``). ``test=special`` writes every
+       base bit with the smallest shifts and needs at least 16 bursts that
+       end on a boundary
 
 
 3. Second review

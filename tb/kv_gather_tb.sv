@@ -1716,6 +1716,7 @@ module kv_gather_tb;
     config_t c;
     logic [34:0] pointer;
     logic [34:0] high_pointer;
+    int boundary_before;
     max_cycles = 40000;
     if (self_test() != 0) begin
       fail($sformatf("reference model self-test: %0d known products differ", self_test()));
@@ -1769,6 +1770,40 @@ module kv_gather_tb;
     offer(descriptor(pointer, 300, 200, 15, 1'b0));
     wait_drained("address limits");
     check_registers("after the address limits");
+
+    // Every writable base bit set and the smallest shifts, with block 0 and
+    // the largest block. The scale bursts of head 0 and K, and every FP8
+    // page of K, end on a 4 KB boundary. The base registers are read back
+    // only after the traffic, so that a base bit that should read 0 shows
+    // first as a burst across a boundary.
+    set_enable(1'b0);
+    write_ok(REG_DATA_BASE_LO, 32'hFFFF_FFFF);
+    write_ok(REG_DATA_BASE_HI, 32'hFFFF_FFFF);
+    write_ok(REG_SCALE_BASE_LO, 32'hFFFF_FFFF);
+    write_ok(REG_SCALE_BASE_HI, 32'hFFFF_FFFF);
+    write_ok(REG_SHIFTS, 32'h0000_0000);
+    c = make_config(40'hFF_FFFF_FFFF, 40'hFF_FFFF_FFFF, 0, 0);
+    core_config = c;
+    set_enable(1'b1);
+    pointer = 35'h0_0ABC_1000;
+    build_table(pointer, 16, 50, 28'hFFF_FF00);
+    set_entry(pointer, 0, {1'b1, 1'b0, 2'b00, 28'h000_0000});
+    set_entry(pointer, 1, {1'b1, 1'b0, 2'b00, 28'hFFF_FFFF});
+    set_entry(pointer, 2, {1'b1, 1'b1, 2'b00, 28'hFFF_FFFF});
+    set_entry(pointer, 3, {1'b1, 1'b0, 2'b00, 28'h800_0000});
+    boundary_before = memory.boundary_bursts;
+    offer(descriptor(pointer, 0, 256, 0, 1'b0));
+    offer(descriptor(pointer, 0, 64, 15, 1'b1));
+    offer(descriptor(pointer, 32, 16, 8, 1'b0));
+    offer(descriptor(pointer, 100, 50, 7, 1'b1));
+    wait_drained("bases and shifts at their extremes");
+    read_config(c, "with every writable base bit set");
+    note($sformatf("special: %0d bursts end on a 4 KB boundary", memory.boundary_bursts - boundary_before));
+    if (memory.boundary_bursts - boundary_before < 16) begin
+      fail($sformatf("bases at their extremes: %0d bursts end on a 4 KB boundary, expected at least 16",
+                     memory.boundary_bursts - boundary_before));
+    end
+    check_registers("after bases and shifts at their extremes");
   endtask
 
   // Reports how soon the ID of a burst is reused after the burst closes
@@ -2726,6 +2761,32 @@ module kv_gather_tb;
     memory.latency_extra.delete();
     for (int n = 0; n < 3; n++) begin
       expect_line_reads(table_line(refetched, n), 2, "lines read again after a flush");
+    end
+
+    // Prefetch stops at the line of the last accepted page, although the
+    // table holds valid entries beyond it. The next descriptor is offered
+    // only after the walker has sat on the held line for a while. Its table
+    // starts eight cache lines on, so that neither table evicts the other.
+    limit = 35'h0_0B00_0600;
+    build_table(limit, 24, 50, 28'h0010_000);
+    build_table(limit + 35'h48, 24, 50, 28'h0010_400);
+    lines = memory.line_requests;
+    memory.latency_extra[table_line(limit, 0)] = 400;
+    offer(descriptor(limit, 0, 128, 8, 1'b0));
+    wait_line_fetched(table_line(limit, 0), "prefetch limit");
+    offer(descriptor(limit + 35'h48, 96, 48, 9, 1'b1), cycle + 300);
+    wait_cycles(250);
+    expect_line_reads(table_line(limit, 1), 0, "prefetch limit, last page in line 0");
+    expect_line_reads(table_line(limit + 35'h48, 0), 0, "prefetch limit, next descriptor not yet offered");
+    wait_drained("prefetch limit");
+    memory.latency_extra.delete();
+    expect_line_reads(table_line(limit, 1), 0, "prefetch limit, last page in line 0");
+    expect_line_reads(table_line(limit, 2), 0, "prefetch limit, last page in line 0");
+    expect_line_reads(table_line(limit + 35'h48, 0), 1, "prefetch limit, second descriptor");
+    expect_line_reads(table_line(limit + 35'h48, 1), 1, "prefetch limit, second descriptor");
+    expect_line_reads(table_line(limit + 35'h48, 2), 0, "prefetch limit, last page on the first entry of line 1");
+    if (memory.line_requests - lines != 3) begin
+      fail($sformatf("prefetch limit: %0d line requests, expected 3", memory.line_requests - lines));
     end
   endtask
 
