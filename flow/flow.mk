@@ -64,17 +64,32 @@ final:
 # Hand-off views
 # ------------------------------------------------------------------
 
-VIEWS_DIR := $(abspath build/views)
-VIEWS_RUN  = KVG_VIEWS_DIR=$(VIEWS_DIR) $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(abspath flow/scripts/views.tcl)
+VIEWS_DIR   := $(abspath build/views)
+VIEWS_DB    ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_MODEL := $(VIEWS_DIR)/kv_gather_model.sdc
+VIEWS_RUN    = KVG_VIEWS_DIR=$(VIEWS_DIR) KVG_VIEWS_DB=$(VIEWS_DB) KVG_VIEWS_MODEL_SDC=$(VIEWS_MODEL) \
+	$(ORFS) NUM_CORES=4 LOG_DIR=$(VIEWS_DIR)/logs run RUN_SCRIPT=$(abspath flow/scripts/views.tcl)
 
+# Each view is written from VIEWS_DB (FLOW_VARIANT's routed database) in
+# an openroad session of its own, one corner at a time. The timing models
+# take a copy of the constraints without set_driving_cell.
 views:
-	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/kv_gather.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/kv_gather.v
-	cp flow/constraints/kv_gather.sdc $(VIEWS_DIR)/kv_gather.sdc
-	KVG_VIEW=abstract $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_abstract
-	KVG_VIEW=slow $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
-	KVG_VIEW=fast $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast
+	test -f $(VIEWS_DB) || $(MAKE) final
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs
+	cp $(dir $(VIEWS_DB))6_final.gds $(VIEWS_DIR)/kv_gather.gds
+	cp $(dir $(VIEWS_DB))6_final.v $(VIEWS_DIR)/kv_gather.v
+	grep -q '^set_driving_cell ' flow/constraints/kv_gather.sdc
+	sed '/^set_driving_cell /d' flow/constraints/kv_gather.sdc > $(VIEWS_MODEL)
+	! grep -q set_driving_cell $(VIEWS_MODEL)
+	KVG_VIEW=abstract $(VIEWS_RUN) RUN_LOG_NAME_STEM=abstract
+	KVG_VIEW=slow $(VIEWS_RUN) RUN_LOG_NAME_STEM=slow
+	KVG_VIEW=fast $(VIEWS_RUN) RUN_LOG_NAME_STEM=fast
+	KVG_VIEW=func $(VIEWS_RUN) RUN_LOG_NAME_STEM=func
+	KVG_VIEW=shift $(VIEWS_RUN) RUN_LOG_NAME_STEM=shift
+	for view in kv_gather.lef kv_gather_ss.lib kv_gather_ff.lib kv_gather_ss.spef kv_gather_ff.spef \
+		kv_gather_func.sdc kv_gather_shift.sdc; do test -s $(VIEWS_DIR)/$$view || exit 1; done
+	! grep -H -E '^\[ERROR|^Error' $(VIEWS_DIR)/logs/*.log
 
 # ------------------------------------------------------------------
 # Checks
