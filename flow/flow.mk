@@ -21,7 +21,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_OVERRIDES)
 
-.PHONY: synth floorplan place detail_place cts global_route route final views flow-ci flow-check flow-check-cases flow-timing flow-images placed-odb
+.PHONY: synth floorplan place detail_place cts global_route route final views views-check views-check-cases flow-ci flow-check flow-check-cases flow-timing flow-images placed-odb
 
 # ------------------------------------------------------------------
 # Stages
@@ -91,6 +91,30 @@ views:
 		kv_gather_func.sdc kv_gather_shift.sdc; do test -s $(VIEWS_DIR)/$$view || exit 1; done
 	! grep -H -E '^\[ERROR|^Error' $(VIEWS_DIR)/logs/*.log
 
+# Pins against the planned edges and layers, ports against their budgets
+views-check:
+	python3 scripts/check_views.py --lef $(VIEWS_DIR)/kv_gather.lef \
+		--liberty $(VIEWS_DIR)/kv_gather_ss.lib --liberty $(VIEWS_DIR)/kv_gather_ff.lib \
+		--report $(VIEWS_DIR)/views_check.txt
+
+# The views check must reject an R data pin on the east edge and a
+# tile_ready over its budget, each as its only miss.
+VIEWS_CASES_DIR := $(abspath build/views_cases)
+
+views-check-cases:
+	mkdir -p $(VIEWS_CASES_DIR)
+	@if python3 scripts/check_views.py --lef tests/cases/views_wrong_edge.lef > $(VIEWS_CASES_DIR)/wrong_edge.txt; then \
+		echo "check_views.py passed an R data pin on the east edge"; exit 1; \
+	fi
+	grep -q "^MISS pin m_axi_rdata\[0\]: on the east edge, expected west$$" $(VIEWS_CASES_DIR)/wrong_edge.txt
+	test $$(grep -c '^MISS' $(VIEWS_CASES_DIR)/wrong_edge.txt) -eq 1
+	@if python3 scripts/check_views.py --liberty tests/cases/views_over_budget.lib > $(VIEWS_CASES_DIR)/over_budget.txt; then \
+		echo "check_views.py passed tile_ready over its budget"; exit 1; \
+	fi
+	grep -q "^MISS kv_gather_ss tile_ready: clock-to-output .* over its share" $(VIEWS_CASES_DIR)/over_budget.txt
+	test $$(grep -c '^MISS' $(VIEWS_CASES_DIR)/over_budget.txt) -eq 1
+	@echo "check_views.py rejects both faulty views, as expected"
+
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
@@ -112,7 +136,7 @@ flow-check: place
 		--log $(FLOW_LOGS)/flow_checks_flow.log --log $(FLOW_LOGS)/flow_checks_func.log \
 		--names-log $(FLOW_LOGS)/flow_checks_shift.log --report $(FLOW_CHECK_DIR)/floorplan_check.txt
 
-flow-ci: flow-check flow-check-cases
+flow-ci: flow-check flow-check-cases views-check-cases
 
 # The floorplan check must reject a pin on the wrong edge.
 flow-check-cases:

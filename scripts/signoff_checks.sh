@@ -48,6 +48,7 @@ step scan-sim env FLOW_VARIANT="$variant" make scan-sim
 step utilization make flow-check
 step clock-insertion make clock-insertion CLOCK_INSERTION_DB="$results/6_final.odb"
 step power make power-checks POWER_RESULTS="$results"
+step views make views-check
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
