@@ -65,9 +65,10 @@ early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # From a clean checkout: synthesis to the routed database, the ECO with
-# fill and GDS, then sign-off with --record and the own checks on the
-# ECO's variant. Placement to global route run at eight threads, the
-# detailed routes at ROUTE_CORES, so that a rebuild repeats exactly.
+# fill and GDS, its hand-off views, then sign-off with --record and the
+# own checks on the ECO's variant. Placement to global route run at
+# eight threads, the detailed routes at ROUTE_CORES, so that a rebuild
+# repeats exactly.
 ROUTE_CORES     ?= 14
 SIGNOFF_VARIANT ?= $(FLOW_VARIANT)_eco
 
@@ -77,6 +78,7 @@ signoff:
 	$(MAKE) final
 	test -f $(dir $(FLOW_RESULTS))$(SIGNOFF_VARIANT)/6_final.odb || \
 		$(MAKE) eco ECO_VARIANT=$(SIGNOFF_VARIANT) FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
+	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	bash scripts/signoff_checks.sh $(SIGNOFF_VARIANT)
 
 clean:

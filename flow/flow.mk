@@ -21,7 +21,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_OVERRIDES)
 
-.PHONY: synth floorplan place detail_place cts global_route route final views views-check views-check-cases flow-ci flow-check flow-check-cases flow-timing flow-images placed-odb
+.PHONY: synth floorplan place detail_place cts global_route route final views views-check views-check-cases views-update flow-ci flow-check flow-check-cases flow-timing flow-images placed-odb
 
 # ------------------------------------------------------------------
 # Stages
@@ -114,6 +114,12 @@ views-check-cases:
 	grep -q "^MISS kv_gather_ss tile_ready: clock-to-output .* over its share" $(VIEWS_CASES_DIR)/over_budget.txt
 	test $$(grep -c '^MISS' $(VIEWS_CASES_DIR)/over_budget.txt) -eq 1
 	@echo "check_views.py rejects both faulty views, as expected"
+
+# The LEF and both models are committed as generated files, and sign-off
+# holds them to the ones that make views has just written ([[rebuilt]]).
+views-update:
+	mkdir -p views
+	cp $(VIEWS_DIR)/kv_gather.lef $(VIEWS_DIR)/kv_gather_ss.lib $(VIEWS_DIR)/kv_gather_ff.lib views/
 
 # ------------------------------------------------------------------
 # Checks
