@@ -10,17 +10,145 @@ kv_gather: Integration Notes
 ========
 
 ``kv_gather`` is a flat hard block on ASAP7, placed beside each tensor-engine
-cluster. Its core is 244.78 by 188.19 um. The die adds a core margin of
-2.16 um on each side and is rounded up to the grid, which gives 249.15 by
-192.64 um. It connects to the NoC on its west edge, to the tensor engine on its
-east edge and to the control network and test on its north edge. The ports and
-registers are specified in ``interface.rst``, and the floorplan in
-``spec.rst``, section 5.
+cluster. Its die is 250.825 by 193.932 um with a core of 246.46 by 189.54 um.
+It connects to the NoC on its west edge, to the tensor engine on its east edge
+and to the control network, clocks, resets and test on its north edge. The
+south edge has no pins. The ports and registers are specified in
+*kv_gather: Ports, Formats and Registers*, and the floorplan in
+*kv_gather: Specification and Plan*, section 5.
 
-2. Clocks
+The figures in this document come from run 12's routed database (variant
+``base``, commit bb1ba96), which is not signed off. They will be replaced by
+the figures of the signed-off database when its views are written.
+
+2. Hand-off views
+=================
+
+``make views`` writes the views below into ``build/views`` from the routed
+database of ``FLOW_VARIANT`` (``base`` for run 12, ``base_eco`` once the ECO
+has run). Each view comes from an OpenROAD session of its own, so the two
+timing models never share a corner. The LEF and both Liberty models are
+committed under ``views/`` as generated files (``make views-update``), and
+sign-off holds them equal to the ones just built.
+
+================================ ===============================================
+View                             Content
+================================ ===============================================
+``kv_gather.gds``                Routed layout with fill
+``kv_gather.lef``                Abstract with every pin, the M9 supply straps
+                                 and obstructions on every layer
+``kv_gather_ss.lib``             Timing model at SS, 0.63 V, 100 C
+``kv_gather_ff.lib``             Timing model at FF, 0.77 V, 0 C
+``kv_gather.v``                  Netlist after the final stage, with scan chains
+``kv_gather_ss.spef``,           Parasitics extracted from the routed layout.
+``kv_gather_ff.spef``            The kit has one set of extraction rules, so
+                                 the two are equal
+``kv_gather_func.sdc``,          Constraints of each mode, written by the timer
+``kv_gather_shift.sdc``          with the port budgets resolved on the slow
+                                 corner's tree
+================================ ===============================================
+
+The timing models are written from the functional constraints without the
+ports' driving cells, so every arc counts from an ideal edge at the pin and
+holds the block's own clock tree. They carry no derate. Each model's header
+gives the mean clock arrival at the registers, from which the port budgets
+count. ``make views-check`` reads the views as section 3 and 4 do and fails on
+a pin off its planned edge or layer and on a port over its budget.
+
+3. Pins
+=======
+
+Signal pins are 240 nm deep and 24 nm (M4, M5) or 32 nm (M6, M7) wide. They
+lie on M4 and M6 at the west and east edges and on M5 and M7 at the north
+edge, alternating between the two layers of an edge. Buses run with bit 0 at
+the south end on the west and east edges and at the east end on the north
+edge. The pin groups are given below in order along each edge, with
+positions measured from the die's south-west corner (y on the west and east
+edges, x on the north edge).
+
+===== ================================================== ================== ======
+Edge  Pins, in order                                     Position (um)      Pitch
+                                                                            (um)
+===== ================================================== ================== ======
+West  ``desc_valid``, ``desc_ready``, ``desc_data``       191.70 to 160.38   0.47
+West  ``m_axi_ar*`` (valid, ready, addr, id, len, size,   159.89 to 130.96   0.48
+      burst)
+West  ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid``,  130.48 to 2.22     0.48
+      ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rdata``
+East  ``tile_rd_data[511:256]``                          191.77 to 104.78   0.34
+East  ``tile_ready``, ``tile_release``, ``tile_rd_en``,   104.46 to 89.48    0.34
+      ``tile_rd_addr``, ``tile_info``
+East  ``tile_rd_data[255:0]``                            89.10 to 2.17      0.34
+North ``s_axil_aw*``, ``w*``, ``b*``, ``ar*``, ``r*``,    4.52 to 118.86     1.09
+      ``irq``
+North ``lite_rst_n``, ``lite_clk``, ``clk``, ``rst_n``,   123.92 to 126.93   1.0
+      all on M7
+North ``test_mode``, ``scan_en``, ``scan_in``,            132.06 to 154.77   1.3
+      ``scan_out``
+===== ================================================== ================== ======
+
+The clocks and resets lie within 1.6 um of the north edge's centre at
+125.41 um. The tile read port's registers sit in the east strip, so the tensor
+engine's port should abut the east edge. The supply pins are the M9 straps
+(section 8).
+
+4. Port timing
+==============
+
+External delays count from the mean clock arrival at the block's port
+registers, which lie within 30 ps of that mean. For an input, the figure below
+is the model's setup at the pin plus the mean arrival, which is how long
+before the capturing edge at the registers the data must be at the pin. For an
+output, it is the model's clock-to-output at 10 fF less the mean arrival. The
+internal share is the period less the external budget, and the margin is that
+share less the 25 ps setup uncertainty and the figure. The hold margin of an
+input is the mean arrival less the model's hold and the 10 ps hold
+uncertainty, against the budgets' minimum external delay of 0. The worst port
+of each interface is given below, from run 12's views (``make views
+FLOW_VARIANT=base``, ``make views-check``).
+
+=================== ====== ======== ======== ============ ============ ======== ========
+Interface           Side   External Internal SS figure,   FF figure,   Hold, SS Hold, FF
+                           budget   share    margin       margin
+=================== ====== ======== ======== ============ ============ ======== ========
+AXI4 read manager   in     400      489      368.9, 95.1  233.8, 230.2 74.7     27.4
+AXI4 read manager   out    400      489      339.5, 124.5 183.3, 280.7
+Descriptors         in     356      533      401.4, 106.6 248.1, 259.9 73.0     25.8
+Descriptors         out    356      533      380.6, 127.4 202.5, 305.5
+Tile read port      in     577.9    311.1    182.3, 103.9 92.4, 193.8  87.9     49.0
+Tile read port      out    577.9    311.1    220.7, 65.5  119.0, 167.1
+AXI4-Lite, ``irq``  in     889      889      635.5, 228.5 320.1, 543.9 64.6     24.9
+AXI4-Lite, ``irq``  out    889      889      301.0, 563.0 158.3, 705.7
+Scan, in ``func``   in     444.5    444.5    213.0, 206.5 109.2, 310.3 33.1     17.9
+Scan, in ``func``   out    444.5    444.5    258.2, 161.3 214.6, 204.9
+=================== ====== ======== ======== ============ ============ ======== ========
+
+All figures are in ps. At SS the worst ports are ``m_axi_arready``,
+``m_axi_rready``, ``desc_valid``, ``desc_ready``, ``tile_rd_addr[2]``,
+``tile_ready``, ``s_axil_bready``, ``s_axil_awready``, ``scan_in[6]`` and
+``scan_out[1]``. The input setup of the AXI4-Lite port is large because
+``s_axil_bready`` and ``s_axil_rready`` drive the load enables of their
+response registers directly. The models carry no derate, and
+sign-off times the same ports with 5% on every cell and net, so its margins are
+smaller. The earliest change of an output is not in the models and is held by
+sign-off against the minimum external delay of 0.
+
+Sign-off times every port with a driver of ``BUFx4_ASAP7_75t_L`` strength and
+10 fF of load. The models leave both out, so a pin's capacitance in them is
+the block's own wire and cells. At SS the functional inputs present 10.7 to
+16.3 fF, except ``m_axi_rvalid`` at 34.8 fF. The scan inputs present up to
+29.0 fF, and ``scan_in[2]``, which in run 12 reaches its scan flop without a
+port buffer, 54.6 fF. The ECO buffers it, and the next run starts every chain
+behind its port's input buffer. The outputs
+``m_axi_araddr[4:0]``, ``m_axi_arburst``, ``m_axi_arsize``, ``m_axi_arlen[7:6]``,
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant and the inputs
+``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not read, so they have
+no arc.
+
+5. Clocks
 =========
 
-The block takes two clocks. Their relation must hold at the block's pins.
+The block takes two clocks, given below.
 
 ============ =========== ============================================================
 Clock        Frequency   Relation
@@ -30,13 +158,45 @@ Clock        Frequency   Relation
                          second rising edge of ``clk``
 ============ =========== ============================================================
 
-Paths between the two clocks are timed as synchronous, with no synchronizer.
-The chip must deliver both clocks from the same source and balance them to the
-block's pins. Inside the block the two trees are built to the same insertion
-delay (about 300 ps, to be measured), which is reported in the clock-tree run
-record. In scan shift both clock ports run at 200 MHz in phase.
+Paths between the two clocks are timed as synchronous, with no synchronizer,
+so the chip must deliver both from the same source with their rising edges
+aligned at the block's pins. The block's two trees are built to the same
+insertion delay, and any skew between the two pins adds to the gap between
+them. The insertion delays of run 12 are given below, measured with
+``make clock-insertion`` on the routed database with its SPEF. They are late
+arrivals with the 5% derate at the clock pins of every flop, with both clock
+pins driven by ``BUFx4_ASAP7_75t_L``.
 
-3. Resets
+====== ============================== ============================== ==============
+Corner ``clk`` mean (min to max), ps  ``lite_clk`` mean (min to max) ``lite_clk``
+                                      ps                             after ``clk``
+====== ============================== ============================== ==============
+SS     410.5 (305.5 to 492.5)         445.9 (427.1 to 469.0)         35.4 ps
+FF     242.7 (176.3 to 299.5)         257.5 (245.3 to 271.0)         14.8 ps
+====== ============================== ============================== ==============
+
+The gap at SS is over the 30 ps allowed inside the block. The tree stage of
+the next run balances ``lite_clk`` 26 ps ahead of ``clk`` on placement
+parasitics to cover the offset that extraction showed here.
+
+The Liberty models count from an ideal edge at each clock pin and carry no
+derate, so their figures are lower than those above. They give each clock
+pin's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, and the mean register arrival in their headers, as given below.
+
+====== ====================== ====================== ============= =============
+Corner ``clk`` tree, ps       ``lite_clk`` tree, ps  ``clk`` mean  ``lite_clk``
+                                                     ps            mean, ps
+====== ====================== ====================== ============= =============
+SS     236.8 to 423.6         368.1 to 417.8         338.6         391.2
+FF     144.6 to 266.6         215.8 to 245.1         208.7         229.9
+====== ====================== ====================== ============= =============
+
+The chip's tree must treat the two pins as one group and deliver their rising
+edges together. The ``clk`` pin presents 22.4 fF and the ``lite_clk`` pin
+11.1 fF. In scan shift both clock ports run at 200 MHz in phase.
+
+6. Resets
 =========
 
 ``rst_n`` resets the core domain and is also the ARESETn of the AXI4 read
@@ -44,116 +204,150 @@ interface, so the NoC port must drop outstanding reads with it. The tile
 consumer must be reset by ``rst_n`` as well (section 7). ``lite_rst_n`` resets
 the configuration registers and is the ARESETn of the AXI4-Lite interface, so
 the control network's manager port must be reset with it. Both assert
-asynchronously and release on the second rising edge of their own clock. The
-two resets can be asserted separately. The first accepting edge of each port
-and the outcome of each reset alone are in ``interface.rst``, section 8.
-``test_mode`` must be low in functional mode.
+asynchronously and release on the second rising edge of their own clock, and
+either can be asserted alone. Every valid and ready output of a domain is low
+while its reset pin is low. Edge C1 is the first rising edge of ``clk`` at which
+``rst_n`` is sampled high, and L1 the first rising edge of ``lite_clk`` at
+which ``lite_rst_n`` is sampled high. The first edge at which each port can
+transfer is given below.
 
-4. Port budgets and edges
-=========================
+======================== ============================== ==============================
+Port                     First high                     First transfer
+======================== ============================== ==============================
+``desc_ready``           after C5, if ``CTRL.ENABLE``   C6
+                         is 1
+``m_axi_rready``         after C5                       C6
+``m_axi_arvalid``        after C6                       C7
+``tile_ready``           when a tile is produced
+AXI4-Lite AW, W and AR   after L5                       L6
+======================== ============================== ==============================
 
-External delays count from the mean clock arrival at the block's port
-registers, which lie within 30 ps of that mean. The budgets and pin edges are
-given below.
+The outcome of a reset of one domain alone is given in *kv_gather: Ports,
+Formats and Registers*, section 8.5. The reset inputs are timed in ``func``
+to reach their synchronizers within half a ``clk`` period (444.5 ps) from the
+pin.
 
-===================== ====== ============ ==================== =============
-Interface             Edge   Layers       External in and out  Clock
-===================== ====== ============ ==================== =============
-AXI4 read manager     west   M4, M6       400 ps               ``clk``
-Gather descriptors    west   M4, M6       356 ps               ``clk``
-Tile read port        east   M4, M6       578 ps (65%)         ``clk``
-AXI4-Lite, ``irq``    north  M5, M7       889 ps (50%)         ``lite_clk``
-Clocks and resets     north  M7, centre   asynchronous resets
-Test                  north  M5, M7       2.0 ns in shift,     both
-                                          444.5 ps otherwise
-===================== ====== ============ ==================== =============
-
-Every port has a driver of ``BUFx4_ASAP7_75t_L`` strength and 10 fF of load
-assumed in timing. Pins are spread evenly along each edge on the two layers
-given. On the west edge the descriptors and AR lie at the north end and the R
-channel below them. On the east edge ``tile_rd_data[511:256]`` lies at the
-north end, the handshake and ``tile_info`` in the middle and
-``tile_rd_data[255:0]`` at the south end. On the north edge the AXI4-Lite
-ports and ``irq`` lie west of the centre, the clocks and resets within 2 um of
-it and the test ports east of it. The tile read port's registers sit at the
-east edge, so the tensor engine's port should abut it.
-
-5. Power connection
-===================
-
-The block uses VDD and VSS only. Its supply pins are the M9 straps of its
-mesh, 1.6 um wide at a pitch of 21.6 um, and the supply is taken at bump sites
-on a 50 um grid with VDD and VSS alternating, each site a supply point on the
-M9 strap under it. Signals inside the block route on M2 to M7, and M8 and M9
-carry power only. The static IR drop inside the
-block is at most 3% per rail with the chip supplying it directly from the bumps.
-A chip grid between the bumps and these straps takes its drop from the same
-budget, so the chip must connect the M9 straps straight to the bumps above the
-block.
-
-6. Hand-off views
+7. Tile read port
 =================
 
-``make`` builds the views below from a clean checkout.
+The tile read port runs on ``clk`` at the east edge. A read sampled at edge
+``k`` (``tile_rd_en`` high, ``tile_rd_addr = a``) drives word ``a`` on
+``tile_rd_data`` from edge ``k + 4``, and the consumer samples it at edge
+``k + 5``. The data holds until the next read data arrives, and a read can be
+sampled at every edge. A tile is presented while ``tile_ready`` is high, with
+``tile_info`` valid and unchanged. The rules at the pins are given below.
 
-============== ================================================================
-View           Content
-============== ================================================================
-GDS            Routed block layout
-LEF            Abstract with pins, blockages and the M9 supply straps
-Liberty        SS (0.63 V, 100 C) and FF models of the block's pins
-Netlist        Verilog netlist after the final ECO, with scan chains
-SPEF           Parasitics of the routed block
-SDC            Constraints of both modes (``func``, ``shift``) by clock and
-               interface
-============== ================================================================
+=================================================== ==================================================
+Event                                               Rule
+=================================================== ==================================================
+Release sampled at edge ``r``                       Frees the presented tile. Reads sampled up to and
+                                                    including ``r`` return that tile
+``tile_ready`` after a release                      Low after edge ``r + 1`` and through the cycle
+                                                    after ``r + 2``. High again after ``r + 3`` at
+                                                    the earliest, with the other tag
+Consumer after a release                            Neither reads nor releases until ``tile_ready`` is
+                                                    high with the other tag
+Read or release while no tile is presented          Dropped, never reaches a macro
+``tile_ready`` falls without a release              Only at a core reset. The tile is abandoned and
+                                                    the next tile has tag 0
+=================================================== ==================================================
 
-7. Integrator's obligations
-===========================
+To hold 68 cycles per page at 32 lanes the consumer samples its first read
+no later than the second edge after ``tile_ready`` rises, reads on
+consecutive edges and releases with its last read. One edge more gives 69
+cycles per page. This build has 16 lanes and takes 128 cycles to drain a
+tile, so a later first read costs no rate as long as the consumer finishes
+each tile within that time.
 
-* The tile consumer must keep the rule of ``interface.rst``, section 5.3: after
-  a release it neither reads nor releases until ``tile_ready`` is high with the
-  other tag.
-* The tile consumer must share the core reset ``rst_n``. ``tile_ready`` falls
-  without a release only at a core reset, which abandons the presented tile.
-  The consumer then restarts its tile handling and expects tag 0 for the next
-  tile.
-* To hold 68 cycles per page at 32 lanes the consumer samples its first read
-  no later than the second edge after ``tile_ready`` rises, reads on
-  consecutive edges and releases with its last read. One edge more (``d = 3``)
-  gives 69 cycles per page. This build has 16 lanes and takes 128 cycles to
-  drain a tile, so a later first read costs no rate as long as the consumer
-  finishes each tile within that time.
-* Software must set ``DATA_BASE`` 2 KB aligned and ``SCALE_BASE`` 128-byte
+8. Power
+========
+
+The block uses VDD and VSS only. Its supply pins are the M9 straps of its mesh,
+1.6 um wide at a pitch of 21.6 um from y 2.15 to 191.71 um. VDD has 12
+straps centred at x 10.76 to 248.36 um and VSS 12 at x 7.56 to 245.16 um.
+M8 and M9 carry power only. The supply is taken at 20 bump sites, 5 by 4 on a
+50 um grid centred in the die (x 25.41 to 225.41 um, y 21.966 to
+171.966 um), with VDD on the south-west site and the two nets alternating.
+Each bump has a 16 um pad and feeds the M9 strap of its net under the pad
+every 2 um along it. Four bumps have no strap of their net under the pad and
+move across to the nearest one within their pitch cell. These are VDD at
+x 175.41 um and VSS at x 125.41 um in the rows at y 71.966 and 171.966 um.
+``scripts/bump_sources.tcl`` derives the feed points from the floorplan
+database, and sign-off's IR analysis takes them as its sources.
+
+The static IR drop is analysed with the macro powers below and the cells'
+power from sign-off's own analysis.
+
+=========================== ===== ============
+Macro                       Count Power (mW)
+=========================== ===== ============
+``fakeram_256x128``         4     5 each
+``fakeram7_64x256``         4     5 each
+``fakeram_256x64``          1     3
+``fakeram7_256x32``         1     3
+Total                       10    46
+=========================== ===== ============
+
+On run 12 with these sources the worst drop is 4.47% (31.3 mV) on VDD and
+4.72% (33.0 mV) on VSS, at the die's centre beside the clock root, against a
+limit of 3% (19 mV at 0.63 V). The limit is the block's whole share, taken
+with the chip feeding the straps from bumps directly above them. A chip grid
+between the bumps and the straps adds its drop to the block's, so the chip's
+bumps must sit on the sites above and connect straight down to the M9 straps.
+The block's own drop has to come down first, and a denser M8 and M9 mesh is
+the next step. Standard-cell power on run 12 is 33.42 mW at full load, 5.19 mW
+idle and 12.37 mW at a quarter load, at the typical corner.
+
+9. Test
+=======
+
+The block has eight scan chains of 2,426 to 2,427 flops (19,415 scan flops
+in run 12), from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the
+``lite_clk`` flops and changes to ``clk`` once through one lockup latch, so
+``scan_in[0]`` is captured by ``lite_clk`` and every ``scan_out`` is launched
+by ``clk``. The four flops of the two reset synchronizers are in no chain. The
+netlist is the reference for the order of each chain. The test controls are
+given below.
+
+============= ======= ======= ========================================================
+Port          func    shift   Function
+============= ======= ======= ========================================================
+``scan_en``   0       1       Scan shift enable, also the test enable of every clock
+                              gate
+``test_mode`` 0       1       Functional resets follow ``rst_n`` and ``lite_rst_n``
+                              directly, past their synchronizers
+``clk``,      as in   200 MHz Both clock ports in phase
+``lite_clk``  sec. 5
+============= ======= ======= ========================================================
+
+In ``shift`` every port has 2.0 ns outside on each side. In ``func`` the scan
+ports are timed on ``clk`` with half the period on each side (section 4).
+
+10. Estimates
+=============
+
+The four SRAM macros have a typical Liberty view only, which timing reads at
+both corners with a derate of 10% in place of 5%. Every figure that rests on
+it is an estimate. That covers the timing of every path into and out of a
+macro (the landing, scale and block-table reads and the tile buffer's writes
+and reads) and the macros' clock-pin loads in the insertion delays of
+section 5. Every port is registered next to its pin, so no port arc of
+section 4 passes through a macro. The IR drop of section 8 takes the macro
+powers as assumed figures, not from the models.
+
+11. Integrator's obligations
+============================
+
+The block relies on the rules below.
+
+* The tile consumer keeps the rules of section 7 and shares the core reset
+  ``rst_n``. After a core reset it drops whatever it holds of the abandoned
+  tile and expects tag 0 for the next tile.
+* Software sets ``DATA_BASE`` 2 KB aligned and ``SCALE_BASE`` 128-byte
   aligned. The low bits read 0, so a misaligned value is silently rounded down.
-* Software must set ``CTRL.FLUSH`` after it rewrites a valid block-table entry
+* Software sets ``CTRL.FLUSH`` after it rewrites a valid block-table entry
   that the unit may hold, writing 0x3 to CTRL so that ENABLE stays set, and
-  must reprogram the bases and shifts only with ``CTRL.ENABLE`` low.
-* The NoC must return at most one burst per ID at a time in AXI4 order within
-  an ID, and must not split a burst across 4 KB boundaries (the unit never
-  issues such a burst).
-
-8. Current state
-================
-
-The state of the block's figures is given below. Page times at 16 lanes are
-also given scaled by 16/32, as the goals of 68 and 72 cycles are written for
-32 lanes.
-
-========================================== ==============================================
-Item                                       State
-========================================== ==============================================
-Lane count                                 16, from the first synthesis
-Peak page rate (``test=peak``)             128 cycles per page, 64 scaled, RTL simulation
-Sustained page rate (``test=workload``)    128 cycles per page, 64 scaled, RTL simulation
-Cells after synthesis                      79,442 cells, 19,318 flops, 10,995 um2
-Core outline                               244.78 x 188.19 um, 52.0% at floorplan
-Placed timing at SS, before repair         WNS -101.8 ps, TNS -10.1 ns. Fixes in the RTL,
-                                           not yet placed
-Clock insertion delay of both trees        to be measured
-Routing                                    not yet run
-Static IR drop per rail                    to be measured
-Power at workload, quarter and idle loads  to be measured
-Sign-off status                            Bench (16 lanes) and mutants (32 lanes)
-                                           pass. Layout not yet run
-========================================== ==============================================
+  reprograms the bases and shifts only with ``CTRL.ENABLE`` low.
+* The NoC returns at most one burst per ID at a time, in AXI4 order within an
+  ID. The unit never issues a burst across a 4 KB boundary.
+* ``test_mode`` and ``scan_en`` are held low in functional operation.
