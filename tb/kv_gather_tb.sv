@@ -2166,8 +2166,8 @@ module kv_gather_tb;
     check_registers("after core reset");
     check_error_info(21'h0, 1'b0, "after core reset");
 
-    // Tile released 0, 1 and 2 edges before rst_n falls. The next tile must
-    // carry tag 0 whatever tag the consumer last released.
+    // rst_n falls in the first, second and third cycle after a release. The
+    // next tile must carry tag 0 whatever tag the consumer last released.
     for (int k = 0; k < 3; k++) begin
       for (int d = 0; d < 6; d++) begin
         offer(descriptor(pointer, 16 * d + 64, 64, d + 8, d & 1));
