@@ -17,10 +17,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
+# Static drop on run 12's database (sign-off's ir, bumps fed along their
+# pads) was 4.5% with M8 and M9 at a 21.6 um pitch, most of it in the
+# mesh; at 10.8 um it fell to 3.4%, worst at row ends beside a macro, up
+# to 10.8 um from the nearest M5 strap. M5 at 5.4 um halves that run and
+# the 2.0 um straps (the LEF's widest) lower the mesh further. M8 and M9
+# carry no signal routing. A 7.2 um mesh pitch stops pdngen (PDN-0179).
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.600 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.600 -pitch 10.8 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
