@@ -33,16 +33,36 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# Function
-step function signoff_step build/ci/function.log signoff/kv_gather.toml \
-  --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/function
+# The function checks run beside the flow, each side pinned: sign-off's
+# simulations at four jobs, the flow at its own eight threads. In
+# sequence the two took 25 minutes.
+(
+  step function signoff_step build/ci/function.log signoff/kv_gather.toml \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j 4 --out build/ci/function
 
-# Four-state reset check, and the own target checks on their faulty cases
-step xcheck make xcheck
-step target-check-faults make power-checks-faults
+  # Four-state reset check, and the own target checks on their faulty cases
+  step xcheck make xcheck
+  step target-check-faults make power-checks-faults
+
+  echo "$passed ${failures[*]:-}" > build/ci/side.result
+) > build/ci/side.log 2>&1 &
+side=$!
 
 # Flow through global placement, with the own floorplan and scan checks
 step flow make flow-ci
+
+if wait "$side" && [ -s build/ci/side.result ]; then
+  read -r side_passed side_failures < build/ci/side.result
+else
+  side_passed=0
+  side_failures="function-side"
+fi
+cat build/ci/side.log
+passed=$((passed + side_passed))
+for name in $side_failures; do
+  failed=$((failed + 1))
+  failures+=("$name")
+done
 
 # Constraints and taps on the placed database
 step early signoff_step build/ci/early.log signoff/kv_gather.toml \
