@@ -8,6 +8,12 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 # database had lite_clk 35.4 ps after clk at the slow corner (limit 30);
 # the tree stage now aims 26 ps ahead of clk, so none by default.
 export KVG_ECO_LITE_DELAY_REMOVE ?= 0
+# The ECO times the extracted database, which sign-off reads alike (run
+# 12: the same setup and hold figures), so it repairs to small margins
+# and not to the flow's.
+ECO_SETUP_MARGIN ?= 1
+ECO_HOLD_MARGIN  ?= 2
+
 ECO_RESULTS := $(dir $(FLOW_RESULTS))$(ECO_VARIANT)
 ECO_LOGS    := $(dir $(FLOW_LOGS))$(ECO_VARIANT)
 
@@ -25,7 +31,8 @@ eco:
 	rm -f $(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
 		6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	KVG_ECO_OUT_VARIANT=$(ECO_VARIANT) $(ORFS) LOG_DIR=$(ECO_LOGS) run \
+	KVG_ECO_OUT_VARIANT=$(ECO_VARIANT) $(ORFS) LOG_DIR=$(ECO_LOGS) \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run \
 		RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -336,6 +336,13 @@ close $report
 
 global_route -end_incremental -congestion_report_file $out_reports/6_eco_congestion.rpt
 
+# With nothing to route, the detailed router would still take its first
+# pass over the whole die (30 minutes at 14 threads on run 12).
+set route_needed [expr {[llength $rerouted] > 0}]
+if {!$route_needed} {
+  puts "ECO: no cell or net changed, the routed wires stand"
+}
+
 # The router settings follow the flow's detailed route.
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -354,7 +361,7 @@ lappend route_args -verbose 1 -output_drc $out_reports/6_eco_drc.rpt
 # The router can stop with DRT-1231 on a pin of an untouched net that
 # a new cell now crowds. That net is routed afresh too, up to three
 # times, since the error names only the pin.
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {$route_needed} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set log [utl::teeStringEnd]
@@ -386,7 +393,7 @@ for {set attempt 1} {1} {incr attempt} {
 if {![design_is_routed]} {
   error "eco.tcl: the design has unrouted nets"
 }
-set violations [drt::detailed_route_num_drvs]
+set violations [expr {$route_needed ? [drt::detailed_route_num_drvs] : 0}]
 if {$violations > 0} {
   write_db $out_results/6_eco-failed.odb
   error "eco.tcl: $violations routing violations remain, see $out_reports/6_eco_drc.rpt"
