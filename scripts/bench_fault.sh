@@ -42,7 +42,7 @@ patch -d "$src" -p1 --quiet < "$patch_file"
 # ------------------------------------------------------------------
 
 status=0
-(cd "$src" && signoff run signoff/kv_gather.toml --only design,bench --out "$out/signoff") \
+(cd "$src" && signoff run signoff/kv_gather.toml --only design,bench --out "$out/signoff" -j 4) \
   > "$out/signoff.log" 2>&1 || status=$?
 
 log=$out/signoff/bench/run.$run.log
