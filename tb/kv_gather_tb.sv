@@ -1922,6 +1922,7 @@ module kv_gather_tb;
     end
     check_error_info({1'b0, 4'd14, 12'd4095, 4'd1}, 1'b1, "range past 65,535");
     check_registers("range past 65,535");
+    done_beside_rejected(pointer);
 
     // Errors on consecutive cycles: the same error beat in eight bursts
     // released together and returned round robin
@@ -2072,6 +2073,30 @@ module kv_gather_tb;
     check_registers("missing rlast");
     acknowledge(2'b11);
     check_registers("all acknowledged");
+  endtask
+
+  // The last tile of a one-page descriptor is released at the edge at which
+  // a rejected descriptor transfers, and one and two edges before and after
+  // it. The consumer takes the held tile at the edge after it is let go and
+  // releases it 64 edges later. Each pair adds 2 to DONE_COUNT.
+  task automatic done_beside_rejected(input logic [34:0] pointer);
+    longint taken;
+    for (int offset = -2; offset <= 2; offset++) begin
+      consumer_pause = 1'b1;
+      offer(descriptor(pointer, 16 * (offset + 34), 16, 9, 1'(offset & 1)));
+      wait (tile_ready && !consumer_busy);
+      @(negedge clk);
+      taken = cycle + 1;
+      offer(descriptor(pointer, 65530, 8, offset + 4, 1'(offset & 1)), taken + 63 + offset);
+      consumer_pause = 1'b0;
+      wait_drained($sformatf("descriptor done %0d edges from a rejection", offset));
+      if (release_edge != taken + 64 || last_accept_cycle != release_edge + offset) begin
+        fail($sformatf("done beside a rejection: release at cycle %0d and rejected descriptor at %0d, expected %0d and %0d",
+                       release_edge, last_accept_cycle, taken + 64, taken + 64 + offset));
+      end
+      check_error_info(last_error_info, 1'b0, $sformatf("descriptor done %0d edges from a rejection", offset));
+      check_registers($sformatf("descriptor done %0d edges from a rejection", offset));
+    end
   endtask
 
   // Holds rst_n low with one descriptor offered through the reset, which
@@ -2252,6 +2277,8 @@ module kv_gather_tb;
     longint fall;
     longint second_lite_edge;
     int accepted_before;
+    logic [34:0] kept;
+    int lines;
     max_cycles = 40000;
     startup();
     a = make_config(40'h0A_0000_0000, 40'h0B_0000_0000, 1, 1);
@@ -2367,6 +2394,17 @@ module kv_gather_tb;
     end
     check_registers("after quick re-enable");
 
+    // One flush before the idle lite reset, so that the reset clears a flush
+    // toggle that is set. The lines read after the flush are then cached.
+    kept = 35'h0_0510_0000;
+    build_table(kept, 16, 50, 28'h0004_800);
+    flush_table_cache();
+    wait_cycles(16);
+    offer(descriptor(kept, 0, 144, 7, 1'b0));
+    wait_drained("table lines read after one flush");
+    expect_line_reads(table_line(kept, 0), 1, "table lines read after one flush");
+    expect_line_reads(table_line(kept, 1), 1, "table lines read after one flush");
+
     // Lite reset of an idle, enabled unit: desc_ready is high up to edge
     // LA + 1 and low after it. ERR_INFO and the counters are kept.
     offer(descriptor(pointer, 65528, 12, 6, 1'b1));
@@ -2389,6 +2427,17 @@ module kv_gather_tb;
     accept_deadline = -1;
     check_registers("after the idle lite reset");
     check_error_info(last_error_info, 1'b0, "after the idle lite reset");
+
+    // The reset caused no flush: the same pages hit the cached lines
+    lines = memory.line_requests;
+    configure(d, 2'b00);
+    offer(descriptor(kept, 0, 144, 8, 1'b1));
+    wait_drained("cached lines after a lite reset with the flush toggle set");
+    if (memory.line_requests != lines) begin
+      fail($sformatf("lite reset with the flush toggle set: %0d table lines requested again, expected none",
+                     memory.line_requests - lines));
+    end
+    check_registers("after a lite reset with the flush toggle set");
   endtask
 
   // Checks desc_ready after edge LA (second lite_clk edge of the reset) and
