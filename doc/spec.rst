@@ -762,7 +762,7 @@ The memory model returns beats out of order across IDs. The runs are given
 below.
 
 ================== ==============================================================
-Run                Purpose
+Run                Cases
 ================== ==============================================================
 ``workload``       Mixed FP8 and INT4, latency 150 to 350 cycles, reordered returns
                    with stretches interleaved beat by beat across eight pages and
@@ -771,39 +771,55 @@ Run                Purpose
 ``peak``           FP8, fixed latency, warm cache, consumer reading from the
                    second edge after ``tile_ready`` and releasing with its last
                    read. Reports ``peak_page_cycles``
-``idle``           Register access rules while disabled, then enabled and
-                   configured with no descriptors
+``idle``           Register reset values, base bits that read 0, byte strobes,
+                   read-only and unmapped offsets, writes streamed with W ahead
+                   of, with and behind AW, reads queued behind a held response,
+                   then enabled with no descriptors
 ``quarter``        One-page descriptors at a quarter of the peak page rate
-``special``        Every special code and scale value of ``interface.rst`` 6.3,
-                   pages at tokens 65,280 to 65,535
-``errors``         Error codes 1 to 5 with ``ERR_INFO`` after each, error beats on
-                   consecutive cycles across eight bursts, two descriptors past
-                   token 65,535 with no fetch
+``special``        Every special code and scale value of the dequantization
+                   rules, pages at tokens 65,280 to 65,535, addresses that wrap
+                   at 2^40, and every base bit set with the smallest shifts,
+                   with at least 16 bursts ending on a 4 KB boundary
+``errors``         Error codes 1 to 5 with ``ERR_INFO`` after each and no fetch
+                   for a rejected descriptor, error beats on consecutive cycles
+                   and in every landing slot, an error on the first beat of a
+                   burst whose rest comes 1,200 cycles later, an early ``rlast``
+                   with the ID reused at once, a W1C with an event between its
+                   AW and W, and a last tile released at the edge at which a
+                   rejected descriptor transfers and up to two edges either side
 ``core_reset``     Core reset in mid-traffic with a descriptor held on the port,
-                   outputs low during reset, transfer at C6
+                   counters read during the reset, transfer at C6 and port
+                   accesses from C1 that must be dropped, ``rst_n`` falling one
+                   to three cycles after a release and with a tile half read,
+                   and a truncated burst that holds its page until the reset
 ``lite_reset``     Lite reset in mid-traffic with ``desc_valid`` held, transfer at
                    L6, configuration writes while enabled, re-enable with a new
-                   base while descriptors are queued and a tile is held
+                   base while descriptors are queued and a tile is held, and a
+                   lite reset while idle after one flush, after which the cached
+                   lines still hit
 ``backpressure``   ``m_axi_arready`` with gaps, held low and held high,
                    ``s_axil_bready`` and ``s_axil_rready`` held low and toggled,
                    gaps in R data, a slow consumer reading in random order
 ``release``        Consumer that reads and releases in the two cycles after each
-                   release, reads and a release with no tile presented
+                   release, reads and releases with no tile presented before the
+                   first tile and after the last, STATUS with a tile held
 ``bt_cache``       Entries appended between descriptors, a valid entry rewritten
-                   with and without a flush, a flush while a line is in flight,
-                   four table lines returned back to back
+                   with and without a flush, flushes with one and three lines in
+                   flight, four table lines returned back to back, prefetch of
+                   lines +1 and +2 and its stop at the last accepted page, and
+                   error lines ahead of the walker and after a flush
 ================== ==============================================================
 
 Every run checks each tile word against the model, ``tile_info``, the
 ``tile_ready`` turnaround, the registers after each phase, one burst per ID,
-burst alignment and one response per AXI4-Lite request. The bench reads
+burst alignment, no burst across a 4 KB boundary, no table line outside the
+accepted descriptors and one response per AXI4-Lite request. The bench reads
 ``lanes`` from the ID register. Two conditions are checked by RTL assertions in
 ``kvg_tile_buffer`` rather than by the bench: no read of the pair being written
 and no write to the presented pair. Four table lines outstanding at once are
-reached only when a flush leaves stale lines in flight. The model's case of an
-error response on the first beat of a burst whose slot is reused at once
-(section 11.3) is not yet a bench case. Power for the three loads comes from
-the activity of ``workload``, ``idle`` and ``quarter`` on the final netlist.
+reached only when a flush leaves stale lines in flight. Power for the three
+loads comes from the activity of ``workload``, ``idle`` and ``quarter`` on the
+final netlist.
 Mutants run from the first landing whose testbench passes and coverage from RTL
 freeze.
 
@@ -920,8 +936,8 @@ Three rules were decided while writing the models, and the RTL follows them:
   closed. With the page completed at its first error, the message model found a
   page whose scale burst returned an error on its first beat, was taken and
   freed, and whose second beat then arrived for a free slot, and a new page
-  would reuse the slot and its ID. The ``errors`` run has error responses in
-  mid-burst but not yet this case.
+  would reuse the slot and its ID. The ``errors`` run has this case for a
+  data and a scale burst.
 * A page is complete only when its beats are written into the macros, not when
   they enter the write buffer. Counting at the buffer gave a take before the
   data was written in the pipeline model.
