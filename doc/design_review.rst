@@ -329,8 +329,9 @@ below with the state of the RTL and the run that covers each.
      - Minor
      - A lite reset causes no flush. The receiver follows the toggle while
        either reset is asserted and for one cycle after.
-     - ``test=lite_reset``. An odd number of flushes before the reset is not
-       yet covered
+     - ``test=lite_reset``, with one flush before a lite reset of the idle
+       unit, so that the reset clears a toggle that is set. The table lines
+       read after the flush are not requested again after the reset
    * - M10
      - The tile write rate was given as two words per cycle at 32 lanes and one
        at 16.
@@ -343,4 +344,6 @@ below with the state of the RTL and the run that covers each.
        row covers 5,618 um2, not 1,400.
      - Minor
      - Figures corrected. The strap plan is argued from current per strap.
-     - Static IR analysis, not yet run
+     - Static IR analysis of run 12's routed block
+       (``runs/12-rtl-names-small-gates.rst``) gave 4.47% on VDD and 4.72%
+       on VSS against the limit of 3%, so the grid is still open
