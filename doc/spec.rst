@@ -839,10 +839,9 @@ Figure                     Goal   At 16 lanes  Scaled       Run
 ``lanes``                         16                        ID register
 ========================== ====== ============ ============ ===================
 
-Code coverage is 99.7% of lines and 97.9% of branches, measured before the
-select copies of section 3.3 and the output-gate change of section 7. The
-mutant run on the 32-lane RTL (commit 7a75e04) passed with five survivors,
-and the bench has since gained cases that kill all five.
+On the same RTL with the bench of commit 4b7cd6e, code coverage is 99.8% of
+lines (1,146 of 1,148) and 98.6% of branches (569 of 577), and the bench
+catches 30 of 30 drawn mutants and 20 of 20 in control logic.
 
 The first synthesis is given below (``runs/01-first-synthesis.rst``). Cell
 area is the standard-cell area without the macros.
