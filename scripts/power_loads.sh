@@ -77,6 +77,15 @@ for file in "${bench_files[@]}"; do
   [ -f "$file" ] || fail "bench file $file not found"
 done
 
+# Macro power as the limits state it for the IR analysis
+limits=$root/signoff/kv_gather.limits.toml
+[ -f "$limits" ] || fail "limits $limits not found"
+declare -A macro_limit_mw
+for macro in "${macros[@]}"; do
+  macro_limit_mw[$macro]=$(python3 -c "import sys, tomllib; print(tomllib.load(open(sys.argv[1], 'rb'))['power']['macro_mw'][sys.argv[2]])" \
+    "$limits" "$macro" 2>/dev/null) || fail "no macro_mw for $macro in $limits"
+done
+
 # ------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------
@@ -89,6 +98,13 @@ if [[ $design == *.odb ]]; then
     || fail "netlist not written from $design, see $out/netlist.log"
 fi
 grep -q '^module kv_gather *(' "$netlist" || fail "no module kv_gather in $netlist"
+
+macros_limits_mw=0
+for macro in "${macros[@]}"; do
+  count=$(grep -c "^ *$macro " "$netlist" || true)
+  macros_limits_mw=$(python3 -c "import sys; print(float(sys.argv[1]) + int(sys.argv[2]) * float(sys.argv[3]))" \
+    "$macros_limits_mw" "$count" "${macro_limit_mw[$macro]}")
+done
 
 # ------------------------------------------------------------------
 # Cell models
@@ -211,7 +227,7 @@ done
 start=$SECONDS
 for load in "${loads[@]}"; do
   KVG_LIBS="${cell_libs[*]} ${macro_libs[*]}" KVG_NETLIST=$netlist KVG_SPEF=$spef KVG_SDC=$sdc \
-    KVG_SAIF=$out/$load.saif KVG_SCOPE=kv_gather_tb/dut/core KVG_LOAD=$load \
+    KVG_SAIF=$out/$load.saif KVG_SCOPE=kv_gather_tb/dut/core KVG_LOAD=$load KVG_INSTANCES=$out/$load.instances.tsv \
     sta -no_init -no_splash -threads 1 -exit scripts/power_report.tcl > "$out/$load.power.log" 2>&1 &
 done
 wait
@@ -219,12 +235,10 @@ echo "power analysed in $((SECONDS - start)) s"
 
 # Pins that the dump misses would fall back to default activity
 min_annotated_pct=95
-declare -A cell_mw
 for load in "${loads[@]}"; do
   line=$(grep "^POWER $load " "$out/$load.power.log" || true)
   [ -n "$line" ] || fail "no power figure for $load, see $out/$load.power.log"
   read -r _ _ total_mw macro_mw cell annotated_pct <<< "$line"
-  cell_mw[$load]=$cell
   echo "$load: total $total_mw mW, macros $macro_mw mW, standard cells $cell mW, activity on $annotated_pct% of pins"
   python3 -c "import sys; sys.exit(float(sys.argv[1]) < float(sys.argv[2]))" "$annotated_pct" "$min_annotated_pct" \
     || fail "$load activity reaches only $annotated_pct% of pins, below $min_annotated_pct%"
@@ -234,25 +248,51 @@ done
 # Verdict
 # ------------------------------------------------------------------
 
-python3 - "${cell_mw[workload]}" "${cell_mw[idle]}" "${cell_mw[quarter]}" \
-  "$idle_limit_pct" "$quarter_limit_pct" "$out/summary.txt" <<'EOF'
+python3 - "$out" "$idle_limit_pct" "$quarter_limit_pct" "$macros_limits_mw" "${loads[@]}" <<'EOF'
+import re
 import sys
-workload, idle, quarter, idle_limit, quarter_limit = map(float, sys.argv[1:6])
+
+out = sys.argv[1]
+idle_limit, quarter_limit, macros_limits = map(float, sys.argv[2:5])
+loads = sys.argv[5:]
+classes = ["clock_tree", "clock_gates", "flops", "combinational"]
+
+split = {}
+for load in loads:
+    text = open(f"{out}/{load}.power.log").read()
+    split[load] = {name: float(mw) for name, mw in
+                   re.findall(rf"^POWER_CLASS {load} (\w+) ([0-9.]+) [0-9]+$", text, re.M)}
+    missing = [name for name in classes + ["macros"] if name not in split[load]]
+    if missing:
+        print(f"POWER FAIL no {', '.join(missing)} power for {load}, see {out}/{load}.power.log")
+        sys.exit(1)
+    split[load]["cells"] = sum(split[load][name] for name in classes)
+
+workload = split["workload"]["cells"]
 if workload <= 0.0:
     print("POWER FAIL workload power is not positive")
     sys.exit(1)
-rows = [("idle", idle, idle_limit), ("quarter", quarter, quarter_limit)]
-lines = [f"{'load':<10}{'cells_mw':>10}{'pct':>8}{'limit':>8}  verdict",
-         f"{'workload':<10}{workload:>10.3f}{100.0:>8.1f}{'':>8}"]
+
+limits = {"workload": None, "idle": idle_limit, "quarter": quarter_limit}
+lines = [f"{'load':<10}" + "".join(f"{name:>15}" for name in classes)
+         + f"{'cells_mw':>10}{'pct':>8}{'limit':>8}{'macros_limits':>15}{'macros_lib':>12}  verdict"]
 failed = False
-for name, power, limit in rows:
-    share = 100.0 * power / workload
-    verdict = "PASS" if share <= limit else "FAIL"
-    failed |= verdict == "FAIL"
-    lines.append(f"{name:<10}{power:>10.3f}{share:>8.1f}{limit:>8.1f}  {verdict}")
+for load in loads:
+    row = split[load]
+    share = 100.0 * row["cells"] / workload
+    limit = limits[load]
+    verdict = ""
+    limit_text = f"{'':>8}"
+    if limit is not None:
+        verdict = "PASS" if share <= limit else "FAIL"
+        failed |= verdict == "FAIL"
+        limit_text = f"{limit:>8.1f}"
+    line = f"{load:<10}" + "".join(f"{row[name]:>15.3f}" for name in classes) \
+        + f"{row['cells']:>10.3f}{share:>8.1f}{limit_text}{macros_limits:>15.3f}{row['macros']:>12.3f}  {verdict}"
+    lines.append(line.rstrip())
 text = "\n".join(lines)
 print(text)
-open(sys.argv[6], "w").write(text + "\n")
+open(f"{out}/summary.txt", "w").write(text + "\n")
 print("POWER FAIL" if failed else "POWER PASS")
 sys.exit(1 if failed else 0)
 EOF
