@@ -10,12 +10,16 @@ POWER_OUT     ?= build/power
 POWER_OPENROAD = openroad -no_init -no_splash -exit
 POWER_CASE     = KVG_DESIGN=tests/cases/cell_mix_faults.v KVG_TOP=cell_mix_faults
 
-.PHONY: power-checks power-loads clock-gating-share vt-share power-checks-faults
+.PHONY: power-checks power-loads lane-isolation clock-gating-share vt-share power-checks-faults
 
 power-checks: power-loads clock-gating-share vt-share
 
 power-loads:
 	OUT=$(POWER_OUT)/loads bash scripts/power_loads.sh $(POWER_DESIGN) $(POWER_SPEF)
+
+# Figure of the last power-loads run, from its quarter-load log
+lane-isolation:
+	python3 scripts/lane_isolation.py report $(POWER_OUT)/loads/quarter.log
 
 clock-gating-share:
 	KVG_DESIGN=$(POWER_DESIGN) $(POWER_OPENROAD) scripts/clock_gating_share.tcl
@@ -46,3 +50,12 @@ power-checks-faults:
 	  > $(POWER_OUT)/faults/power_loads_design.log; then \
 	  echo "power loads passed without a design"; exit 1; fi
 	grep '^POWER FAIL design file .* not found$$' $(POWER_OUT)/faults/power_loads_design.log
+	if python3 scripts/lane_isolation.py monitor tests/cases/cell_mix_faults.v > $(POWER_OUT)/faults/isolation_monitor.log; then \
+	  echo "lane isolation monitor written without lanes"; exit 1; fi
+	grep '^ISOLATION FAIL no lane input registers in ' $(POWER_OUT)/faults/isolation_monitor.log
+	if python3 scripts/lane_isolation.py report $(POWER_OUT)/faults/missing.log > $(POWER_OUT)/faults/isolation_log.log; then \
+	  echo "lane isolation passed without a bench log"; exit 1; fi
+	grep '^ISOLATION FAIL bench log .* not readable' $(POWER_OUT)/faults/isolation_log.log
+	if python3 scripts/lane_isolation.py report $(POWER_OUT)/faults/clock_gating.log > $(POWER_OUT)/faults/isolation_counts.log; then \
+	  echo "lane isolation passed on a log without counts"; exit 1; fi
+	grep '^ISOLATION FAIL no toggle counts in ' $(POWER_OUT)/faults/isolation_counts.log

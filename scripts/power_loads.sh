@@ -149,6 +149,7 @@ cat > "$sim/trace.vlt" <<'EOF'
 tracing_off -scope "kv_gather_tb" -levels 1
 tracing_off -scope "kv_gather_tb.memory*"
 tracing_off -scope "kv_gather_tb.power_window*"
+tracing_off -scope "kv_gather_tb.lane_isolation*"
 tracing_off -scope "kvg_ref_model*"
 EOF
 
@@ -160,8 +161,12 @@ sed 's/^module kv_gather *(/module kv_gather_netlist(/' "$netlist" > "$sim_netli
 python3 scripts/power_shell.py "$sim_netlist" scan_out > "$sim/shell.v" \
   || fail "no shell written around $netlist"
 
+# Lane input toggles split by whether the lane's result is consumed
+python3 scripts/lane_isolation.py monitor "$sim_netlist" > "$sim/lane_isolation.sv" \
+  || fail "no lane isolation monitor for $netlist: $(tail -1 "$sim/lane_isolation.sv")"
+
 sources=("$sim/trace.vlt" "${bench_files[@]/#/$root/}" "${macro_models[@]}" "$models" "$sim_netlist"
-         "$sim/shell.v" "$root/scripts/kvg_power_window.sv")
+         "$sim/shell.v" "$root/scripts/kvg_power_window.sv" "$sim/lane_isolation.sv")
 stamp=$(cat "${sources[@]}" | sha256sum | cut -d' ' -f1)
 if [ ! -x "$sim/obj/Vbench" ] || [ "$(cat "$sim/stamp" 2>/dev/null)" != "$stamp" ]; then
   echo "building the gate-level bench in $sim"
@@ -243,6 +248,12 @@ for load in "${loads[@]}"; do
   python3 -c "import sys; sys.exit(float(sys.argv[1]) < float(sys.argv[2]))" "$annotated_pct" "$min_annotated_pct" \
     || fail "$load activity reaches only $annotated_pct% of pins, below $min_annotated_pct%"
 done
+
+# ------------------------------------------------------------------
+# Operand isolation
+# ------------------------------------------------------------------
+
+python3 scripts/lane_isolation.py report "$out/quarter.log" | tee "$out/isolation.txt"
 
 # ------------------------------------------------------------------
 # Verdict
