@@ -8,6 +8,12 @@ set out [open $::env(KVG_IMAGE_BOXES) w]
 
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+
+# Instances with their names and signal nets
+#
+# Synthesis flattens the design and names a register after its output
+# net, so the picture script sorts cells by these names and finds the
+# unnamed ones through the nets.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$inst getPlacementStatus] eq "NONE"} {
@@ -21,9 +27,24 @@ foreach inst [$block getInsts] {
   } elseif {[string match "TAPCELL*" [$master getName]]} {
     set kind tap
   }
+
+  set output -
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lappend nets [$net getId]
+    if {[$iterm isOutputSignal]} {
+      set output [$net getName]
+    }
+  }
+
   set box [$inst getBBox]
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName] $output [join $nets ,]"
 }
+
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   puts $out "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
