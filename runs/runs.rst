@@ -38,3 +38,17 @@ sign-off's deck found 14,799 markers in the power grid's via stacks
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
 --record`` (run 12's full run on the routed database before the ECO); it
 is not edited by hand.
+
+Placement by unit
+=================
+
+The picture below is run 13's globally placed database (3_3_place_gp.odb)
+with the ten SRAM macros outlined and the standard cells coloured by unit,
+from the fetch front end at the west edge through the landing row and the
+lanes to the tile block at the east edge. It is a generated file, drawn by
+``scripts/layout_image.py --units`` from the boxes that
+scripts/layout_image.tcl reads from the database, and it sorts registers by
+name and gives every other cell the unit most common among its neighbours on
+shared nets.
+
+.. image:: images/run13_placed_units.png
