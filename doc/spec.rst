@@ -542,10 +542,10 @@ power only.
 ===========
 
 ``clk`` enters at the north centre. The register tree is built on M5 wiring with
-LVT buffers, and the macros' clock pins hang on the same tree. The expected
-insertion delay is about 300 ps (to be measured). Port registers keep their
-arrival within 30 ps of the tree's mean, so no useful skew is given to them, and
-port budgets count from that mean.
+LVT buffers, and the macros' clock pins hang on the same tree. The insertion
+delay was planned at about 300 ps. Port registers keep their arrival within
+30 ps of the tree's mean, so no useful skew is given to them, and port budgets
+count from that mean.
 
 ``lite_clk`` is ``clk``'s source divided by two and is timed as a synchronous
 clock. Its tree is built to the same insertion delay as the ``clk`` tree. A
@@ -553,6 +553,24 @@ short ``lite_clk`` tree against a 300 ps ``clk`` tree would cost hold buffers on
 every crossing bit at the fast corner and about 240 ps of setup in the other
 direction. Each unit has an RTL clock gate (section 9.3) placed near the root of
 its branch, so the gated branches are balanced by the tree like any other.
+
+The mean ``lite_clk`` arrival must lie within 30 ps of the mean ``clk``
+arrival at both corners. The insertion delays measured on run 12's routed
+tree with extracted parasitics (``make clock-insertion``, 19,119 ``clk``
+flops) are given below.
+
+======== ========== ========= ========= ============= ==============
+Corner   ``clk``    ``clk``   ``clk``   ``lite_clk``  ``lite_clk``
+         mean       min       max       mean          after ``clk``
+======== ========== ========= ========= ============= ==============
+SS       410.5 ps   305.5 ps  492.5 ps  445.9 ps      35.4 ps
+FF       242.7 ps   176.3 ps  299.5 ps  257.5 ps      14.8 ps
+======== ========== ========= ========= ============= ==============
+
+The gap misses the 30 ps limit at SS. The ECO on run 12 takes one
+``lite_clk`` delay buffer out of the tree, but it was stopped in its detailed
+route, so its gap is not measured yet. It will be measured with ``make
+clock-insertion`` on the ECO database of run 13.
 
 
 7. Reset
@@ -611,17 +629,22 @@ given below.
 Layer     Width (um)   Pitch (um) Use
 ========= ============ ========== ================================================
 M1, M2    0.018        0.54       Cell rails along the rows
-M5        0.120        10.8       Straps over the core
+M5        0.120        5.4        Straps over the core
 M6        0.288        10.8       Straps over the core
 M5        0.120        2.16       Straps over each macro, on its M4 supply bars
-M8, M9    1.600        21.6       Mesh. The M9 straps are the block's supply pins
+M8, M9    2.000        10.8       Mesh. The M9 straps are the block's supply pins
 ========= ============ ========== ================================================
+
+Run 12 was built with an earlier grid, with M5 at a 10.8 um pitch and M8 and
+M9 straps of 1.6 um at 21.6 um, and the figures of section 9.2 are for that
+grid.
 
 The fakeram supply pins are M4 bars across the whole macro, and the denser M5
 straps over each macro pick them up and meet the core grid's M6. The supply
 enters at bump sites on a 50 um grid with VDD and VSS alternating. The core
-holds about 5 by 4 sites, about 10 for each net. For analysis each site is a
-supply point on the M9 strap under it.
+holds about 5 by 4 sites, about 10 for each net. For analysis each site
+feeds the M9 straps of its net under its 16 um pad, at points every 2 um along
+each strap (``make bump-sources``).
 
 9.2 Static IR drop
 ------------------
@@ -630,22 +653,39 @@ The limit is 3% of the supply per rail (19 mV at 0.63 V), taken as the block's
 whole share because the chip supplies it from bumps directly above. The loads
 are the 256x128 and 64x256 macros at 5 mW each, the 256x64 and 256x32 at 3 mW
 each, which is 46 mW, and the cells from the power analysis of the workload
-run. With about 45 mW of cells (to be measured) the block draws about 145 mA at
-0.63 V, about 15 mA per VDD site. The landing row draws the largest current in
-one place, 20 mW or about 32 mA on 5,618 um2. By area the block-table cache (3
-mW on 351 um2, 8.5 mW per 1,000 um2) and the scale buffer (4.3) are denser than
-the landing row (3.6), but their currents are small. The grid as built is
-uniform over the core, with the denser M5 straps over every macro, and the IR
-analysis of the routed block shows whether the landing row needs more. That
-analysis has not been run.
+run. The cells were planned at about 45 mW. In run 12 the workload draws
+33.42 mW in the standard cells (section 9.3). With the macros' estimated
+46 mW the block draws about 79 mW, about 126 mA at 0.63 V or about 13 mA per
+VDD site. The landing row draws the largest current in one place, 20 mW or
+about 32 mA on 5,618 um2. By area the block-table cache (3 mW on 351 um2,
+8.5 mW per 1,000 um2) and the scale buffer (4.3) are denser than the landing
+row (3.6), but their currents are small. The grid is uniform over
+the core, with the denser M5 straps over every macro.
+
+Sign-off's static IR analysis of run 12's routed block is given below. Both
+rails miss the limit, and the worst drop lies at the die's centre beside the
+clock root, not in the landing row.
+
+======== ================== ================== ========
+Rail     Bumps fed along    One point a bump   Limit
+         their pads         (commit bb1ba96)
+         (commit 3c6333b)
+======== ================== ================== ========
+VDD      4.47% (31.3 mV)    7.56% (52.9 mV)    3%
+VSS      4.72% (33.0 mV)    6.44% (45.1 mV)    3%
+======== ================== ================== ========
+
+The grid of section 9.1 has not been through the IR analysis yet. Sign-off's
+ir check on run 13's routed database will measure it.
 
 9.3 Clock gating and operand isolation
 --------------------------------------
 
 Clock gating has two levels. A ``kvg_clock_gate`` switches each unit by its
 busy state, and below it synthesis gates every register bank that has an
-enable. At least 90% of flops sit behind a gate. The RTL gates, their enables
-and the flops that they switch are given below.
+enable. At least 90% of flops sit behind a gate, and in run 12's routed
+database 19,085 of 19,419 do (98.3%, ``make clock-gating-share``). The RTL
+gates, their enables and the flops that they switch are given below.
 
 =========================== ======================================== ==================================
 Gate                        Enable                                   Flops switched
@@ -677,6 +717,28 @@ drains correctly while the corner-turn gate is closed. The lite domain has no
 clock gate. The operand isolation
 of the lanes (section 3.4) is measured by the quarter-load run. Idle power must
 be at most 15% and quarter-load power at most 40% of the workload figure.
+
+The standard-cell power of the three loads on run 12's routed netlist, at the
+typical corner with extracted parasitics (``make power-loads``), is given
+below.
+
+============ ============== ============= ========== ========
+Load         Standard cells Share of full Limit      Result
+                            load
+============ ============== ============= ========== ========
+Workload     33.42 mW       100%
+Idle         5.19 mW        15.5%         15%        Missed
+Quarter      12.37 mW       37.0%         40%        Met
+============ ============== ============= ========== ========
+
+The macros are not in these figures. At full load they are estimated at the
+46 mW of section 9.2. Every macro power is an estimate, because the SRAM Liberty
+models exist only at the typical corner. At idle most of the cells' power is
+drawn by the ungated ``clk`` tree, which drives 451 clock gates, and by the
+flops that no gate stops, mostly in the fetch unit and the descriptor queue.
+Gating those units at idle is the next step. Its idle figure is not measured
+yet and will be measured by ``make power-loads`` on the first routed database
+that includes it.
 
 
 10. Timing plan
