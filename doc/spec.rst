@@ -67,6 +67,18 @@ the first synthesis (``runs/01-first-synthesis.rst``). The pass and tile-loop
 timing of sections 3.3 and 4.5 is derived for 32 lanes, where it is tightest,
 and each section also gives the figures at 16 lanes.
 
+The block was estimated at about 50,000 cells. The first synthesis gave
+79,442 cells at 16 lanes (section 11.2), because most of the count is
+storage that the plan fixes: the corner-turn and its return entries (5,120
+flops), the scale staging (2,048), the landing write buffer and read channel
+(about 2,100), the block-table line staging (1,024) and the tile read
+pipeline. The eight write-source select copies of
+section 3.3 added about 3,400 cells (run 04). In run 12 the frozen RTL
+(commit 8bb096e) synthesizes to 83,469 cells at 16 lanes (sign-off's count),
+with every register kept as the RTL names it. Scan, the clock tree and
+timing repair bring run 12's routed database to 89,248 cells without taps
+and fill, inside the ceiling of 100,000 in the specification's limits.
+
 =================== ========================== ==============================================
 Unit                Module                     Function
 =================== ========================== ==============================================
@@ -423,6 +435,10 @@ die adds a margin of 2.16 um (``CORE_MARGIN``) on each side, and the grid
 rounds it up to 249.15 by 192.64 um. Coordinates below are from the die origin,
 so the core starts at 2.16 um.
 
+The outline was frozen with the RTL from run 12, whose netlist and macros
+fill 24,305 um2 at floorplan. The same settings then give a core of 246.46
+by 189.54 um at 52.0% and a die of 250.825 by 193.932 um.
+
 5.2 Regions
 -----------
 
@@ -609,11 +625,13 @@ clock gate takes its test enable from ``scan_en``, so every flop shifts in
 
 After floorplan every flop except the asynchronous reset stages is replaced by
 a scan flop (``SDFH``) of the same drive and threshold voltage. After global
-placement the 19,318 scan flops of the 16-lane netlist are stitched by
-location into eight chains of 2,414 or 2,415. Chain 0 holds the ``lite_clk``
-flops and changes to ``clk`` once, through one ``DLLx1`` lockup latch. Every
-other chain holds ``clk`` flops only. The four asynchronous flops of the two reset
-synchronizers are in no chain.
+placement the scan flops are stitched by location into eight chains, and again
+in clock-group order after the clock tree. Run 12's routed netlist has 19,415
+scan flops in chains of 2,426 or 2,427, and ``make scan-sim`` shifts a pattern
+through every chain in 2,683 cycles without a mismatch. Chain 0 holds the
+``lite_clk`` flops and changes to ``clk`` once, through one ``DLLx1`` lockup
+latch. Every other chain holds ``clk`` flops only. The four asynchronous flops
+of the two reset synchronizers are in no chain.
 
 
 9. Power
@@ -808,7 +826,8 @@ the pad wire, one flop and the uncertainty.
 ----------------------
 
 Flops, clock buffers and logic are LVT. SLVT is used only by timing repair and
-is held to 28% of cells.
+is held to 28% of cells. Run 12's routed database has 2,984 SLVT cells of
+89,248 (3.3%, ``make vt-share``).
 
 
 11. Verification
@@ -936,13 +955,47 @@ Run 02 led to the fixed placement of the core reset synchronizer, which run 03
 includes. Run 03 led to the select copies of section 3.3 and to the output
 gate of section 7, which it does not include. Its one other failing endpoint
 is ``tile_ready`` at -73.8 ps. The floorplan check (``scripts/check_floorplan.py``)
-passes on the placed database of run 03. The flow in CI, from synthesis
-through global placement with the own checks, takes about 30 minutes, and the
-whole CI about 45 minutes against the 20 aimed at.
+passes on the placed database of run 03. ``make ci`` took 1,525 s (25
+minutes) on a clean checkout at commit 0382bf6, against the 20 minutes aimed
+at.
 
-Placement with the select copies and the new output gate has not been run.
-Timing after the clock tree, routing, the clock insertion delay, power at the
-three loads and the static IR drop are not yet measured.
+Run 04 placed the RTL with the select copies and the new output gate (commit
+93ee33f) and met setup at SS after global placement, with a WNS of +7.2 ps
+and 34.5 ps of slack on ``tile_ready``. The floorplan check passes on its
+database.
+
+Run 12 took the frozen RTL (commit 8bb096e) from synthesis to a routed GDS,
+and the full sign-off ran on its routed database in both modes at every
+corner, with extracted parasitics. Its results are given below. The clock
+insertion delay, the static IR drop and the power at the three loads are
+given in sections 6, 9.2 and 9.3.
+
+=============================== ====================================== =========================
+Figure                          Run 12, routed database before the ECO Goal
+=============================== ====================================== =========================
+Cells after synthesis           83,469 (sign-off's count)              at most 100,000
+Cells after routing             89,248 without taps and fill           at most 100,000
+Setup at SS                     -5.5 ps on 2 of 42,875 endpoints       no violation
+Hold at FF                      -9.7 ps on 29 endpoints                no violation
+Hold at TT                      -1.4 ps on 2 endpoints                 no violation
+Slew at SS                      45 pins over 320 ps, worst 342.7 ps    at most 320 ps
+Port buffers                    ``scan_in[2]`` without a buffer        every port
+Detailed route                  0 violations after 7 iterations        no violation
+Wire length                     811,102 um
+DRC, sign-off deck              94 M7.W.2 and 14,705 V8.S.1-2 markers  none beyond a stock block's
+LVS                             Passes, 7 of 7 items                   clean
+Logic checks                    Pass (rtl, equiv, gatesim, crossings,  pass
+                                structure)
+=============================== ====================================== =========================
+
+Every DRC marker lies in the power grid's via stacks from M6 to M9, which the
+grid of section 9.1 lays at V8's cut pitch with four columns. The full run
+also reported a recovery miss of -147 ps on the reset synchronizers. It was
+a fault of the constraints, and sign-off's slack check alone on the same
+database no longer shows it with the constraints of commit d6dcacc. The ECO
+on run 12 repairs setup, hold, slew and the port buffer, but it was stopped in
+its detailed route, so its figures are not measured yet. The ECO and the full
+sign-off on run 13's routed database will measure them.
 
 11.3 Model checking of the fetch tracker
 ----------------------------------------
