@@ -2,7 +2,7 @@
 # flow.mk    implementation targets and hand-off views
 # ------------------------------------------------------------------
 
-FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 FLOW_WORK    := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kv_gather/$(FLOW_VARIANT)
