@@ -30,5 +30,12 @@ foreach corner $::env(CORNERS) {
 }
 close $report
 
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/6_worst_setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/6_worst_hold_fast.rpt
+# Three worst paths of each check at each corner, across path groups,
+# with the launch and capture clock network delays
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    report_checks -path_delay $side -scenes $corner -group_path_count 3 -sort_by_slack -digits 1 \
+      > $::env(REPORTS_DIR)/6_worst_${check}_${corner}.rpt
+  }
+}
