@@ -230,3 +230,78 @@ lite_clk after clk, SS   35.4 ps     4.8 ps      make clock-insertion
 lite_clk after clk, FF   14.8 ps     -1.6 ps     make clock-insertion
 clk mean, SS and FF      410.5, 242.7  411.3, 243.1  make clock-insertion
 =======================  ==========  ==========  ========================
+
+ECO on run 13
+=============
+
+``make eco FLOW_OVERRIDES=NUM_CORES=6`` ran beside sign-off's full run on
+the same database. Its repair on the extracted database::
+
+    Before the ECO
+    corner      setup          tns  failing       hold          tns  failing
+    slow        -10.9        -25.8        4        8.8          0.0        0
+    fast        145.9          0.0        0       -5.4        -38.5       22
+
+    setup: 4 endpoints, 3 cells swapped to a faster Vt, worst +2.2 ps
+    hold:  33 endpoints, 39 hold buffers (BUFx2), worst +2.1 ps
+    ECO cells: 39 added, 3 resized, 0 removed; 90 nets to route again
+
+No input port needed a buffer and repair_design found nothing. The
+detailed route of the 90 nets reached 10% of its first iteration in
+8 minutes at six threads, on pace for about 80 minutes for that
+iteration alone, and was stopped so that sign-off could finish before
+the work was handed over. The ECO database therefore does not exist yet,
+and sign-off has not seen the repaired timing. The Vt swaps keep their
+cells' footprints and pins, so only the hold buffers need routing.
+
+Not run or unchecked
+====================
+
+- The ECO's detailed route, its final report, and sign-off on its
+  database (above).
+- Sign-off's rebuilt check errored in the full run, because make views
+  was rewriting build/views beside it; ``signoff --only rebuilt`` on the
+  committed views then passed 3 of 3 items.
+- The flow ran with the grid experiments, benches and power runs sharing
+  the machine, so its stage times are longer than run 12's (global
+  placement 36 against 13.5 minutes); the results do not depend on that
+  at a fixed thread count.
+
+Sign-off on run 13
+==================
+
+``signoff run --record -j 6`` on the base variant's routed database
+(commit e301890), both modes, SS, TT and FF::
+
+    SIGNOFF FAIL kv_gather (not signed off): 23 passed; failed: ir, drc,
+    clocks, electrical, rebuilt; open: slack
+
+    ir          fail pending/*: nothing fails under the pending row kv_gather:ir
+                VDD 2.33% (16.3 mV), VSS 2.02% (14.2 mV)
+    drc         fail pending/*: nothing fails under the pending row kv_gather:drc
+                no judged marker; 40,977 in 15 rules that stock blocks break too
+    electrical  fail pending/*: nothing fails under the pending row kv_gather:electrical
+    clocks      fail port_skew/func/SS/clk: 0.050897 ns (at most 0.04445),
+                u_fetch.u_page_walker.tag[3][18]_reg/CLK at 0.4353, mean 0.3844
+    slack       setup/func/SS -0.010861 ns (4 endpoints), hold/func/FF and
+                hold/shift/FF -0.005379 ns (22)
+    rebuilt     error: there is no file build/views/kv_gather.lef
+
+The ir, drc and electrical checks now pass every item of their own; they
+failed only because their pending rows stood, and the rows are removed.
+The port-skew miss is new: the register sits behind the page walker's
+unit gate copy 14 and a register gate (_142415_), each driving a
+two-level tree of its own, eleven buffer and gate stages from the clk
+port; run 12 passed this item. It stands in signoff/pending.
+
+=========================  ====================  ====================
+Check                      Run 12                Run 13
+=========================  ====================  ====================
+drc                        14,799 grid markers   pass
+ir                         4.47% / 4.72%         2.33% / 2.02%
+electrical                 45 slew, 1 port       pass
+slack                      -5.5 / -9.7 ps        -10.9 / -5.4 ps
+clocks                     pass                  1 port register
+lite_clk after clk, SS     35.4 ps               4.8 ps
+idle power                 15.5%                 15.5%
+=========================  ====================  ====================

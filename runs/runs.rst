@@ -22,6 +22,7 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 10   global route   cdd1a92  +0.03    0        +5.0     0         \-    94,499   15,185   10-padded-route
 11   global route   9b59513  +0.36    0        +5.0     0         \-    89,642   14,257   11-leaf-gates-direct
 12   routed         bb1ba96  -5.5     -0.008   -9.7     0         0     89,248   14,158   12-rtl-names-small-gates
+13   routed         e301890  -10.9    -0.026   -5.4     0         0     90,899   14,275   13-grid-margins-eco
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
@@ -35,8 +36,12 @@ at FF, extracted); its DRC column is the detailed router's count, while
 sign-off's deck found 14,799 markers in the power grid's via stacks
 (runs/12). The earlier rows' timing is the flow's own.
 
+Run 13 starts again from synthesis (netlist identical to run 12's); its
+figures are sign-off's on the routed database before the ECO, whose
+detailed route was stopped (runs/13).
+
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
---record`` (run 12's full run on the routed database before the ECO); it
+--record`` (run 13's full run on the routed database before the ECO); it
 is not edited by hand.
 
 Placement by unit

@@ -5,106 +5,138 @@ pseudo-channel, dequantizes FP8 E4M3 or INT4 codes with per-token BF16 scales,
 and presents the result to a tensor engine as transposed BF16 tiles of 16
 tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros. The repository holds its specification, RTL, testbench, models,
-constraints and flow scripts. Run 12 took the full design from synthesis to
-a routed GDS with no detailed-route violation, and the complete sign-off
-has run on it in both modes at every corner (runs/12). The design is not
-signed off: the misses stand in `signoff/pending`.
+constraints and flow scripts. Run 13 took the frozen RTL from synthesis to a routed GDS with no
+detailed-route violation, and the complete sign-off has run on it in both
+modes at every corner (runs/13). The design is not signed off: the misses
+stand in `signoff/pending`.
 
-![Routed layout, run 12](runs/images/run12_routed.png)
+![Routed layout, run 13](runs/images/run13_routed.png)
 
-The picture is run 12's GDS drawn by layer (scripts/gds_image.py): landing
+The picture is run 13's GDS drawn by layer (scripts/gds_image.py): landing
 row and caches west, corner-turn and lanes in the centre, tile buffer east;
-the ten SRAMs are the dark blocks, M8 and M9 straps hatched.
+the ten SRAMs are the dark blocks, the M8 and M9 mesh at 10.8 um drawn over
+everything. runs/images/run13_placed_units.png shows the placed cells by
+unit.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the run and commit that produced it. Run 12's flow is commit
-bb1ba96 up to the routed database (synthesis as of 271a25d, tree stage
-975a85b); the ECO on it (commit d6dcacc, variant base_eco) was stopped in its
-detailed route, so it has no figures (runs/12). Commit 3c6333b changes
-the grid's via stacks for the next run (checked with pdngen on the
-floorplan only) and the bump feed points (checked with sign-off's ir on
-run 12).
+figure, with the run and commit that produced it. Run 13 is the latest full
+run: the frozen RTL through the flow at commit 8235292 (grid, margins and
+scripts; feed points from its floorplan at 3c1d235), its final report and
+corner report at e301890 (variant base), and sign-off's full run on that routed database
+(`--record`, runs/signoff.csv). The ECO on it (variant base_eco) was still
+in its detailed route when this was written, so it has no figures
+(runs/13).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | missed before the ECO: setup -5.5 ps at SS (2 endpoints), hold -9.7 ps at FF (29) and -1.4 ps at TT (2); the full run's recovery miss of -147 ps on the reset synchronizers was an SDC fault, gone with d6dcacc (`--only slack` on the same database); the ECO (make eco) repairs setup and hold and has not been through sign-off | runs/12 | d6dcacc |
-| Port registers against the mean clock arrival | within 30 ps at every corner | sign-off clocks check passes, 16 of 16 items (routed database before the ECO) | runs/12 | bb1ba96 |
-| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | bb1ba96 |
-| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | bb1ba96 |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 83,469 after synthesis (sign-off count); 89,248 without taps and fill after routing, before the ECO | runs/12 | bb1ba96 |
-| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 410.5 ps at SS (305.5 to 492.5), 242.7 ps at FF; lite_clk 35.4 ps after clk at SS (missed) and 14.8 ps at FF, extracted | `make clock-insertion` on runs/12 | bb1ba96 |
-| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the routed database; rtl passes since synthesis keeps every register as the RTL names it | runs/12 | bb1ba96 |
-| Detailed route | routed, no violation | 0 violations after 7 iterations, 1 h 40 min at 14 threads, 811,102 um of wire | runs/12 | bb1ba96 |
-| DRC (sign-off deck) | no class of error beyond a stock block's | fails: 94 M7.W.2 and 14,705 V8.S.1-2 markers, all in the grid's via stacks (fixed in pdn.tcl at 3c6333b for the next run) | runs/12 | bb1ba96 |
-| LVS | clean | passes, 7 of 7 items | runs/12 | bb1ba96 |
-| Static IR drop per rail | at most 3% | fails: VDD 4.47%, VSS 4.72% with the bumps fed along their pads (3c6333b); 7.56% and 6.44% with one point a bump (bb1ba96) | runs/12 | 3c6333b |
-| Slew, capacitance, port buffers (sign-off electrical) | Liberty limits, a buffer at every port | fails before the ECO: 45 pins over 320 ps at SS (worst 343 ps), scan_in[2] without a buffer; the ECO repairs them and has not been through sign-off | runs/12 | bb1ba96 |
+| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | missed before the ECO: setup -10.9 ps at SS (4 endpoints, corner-turn to lane registers), hold -5.4 ps at FF (22, clk counters to lite_clk acknowledge registers); TT meets (+6.6 ps hold) | runs/13 | e301890 |
+| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | missed on one of 1,300: u_fetch.u_page_walker.tag[3][18]_reg 50.9 ps after the port registers' mean at SS, behind two clock gates with trees of their own; the other 15 items of sign-off's clocks check pass | runs/13 | e301890 |
+| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | e301890 |
+| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | e301890 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 83,469 after synthesis (sign-off count); 90,899 without taps and fill after routing | runs/13 | e301890 |
+| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 411.3 ps at SS (304.9 to 518.9), 243.1 ps at FF; lite_clk 4.8 ps after clk at SS and 1.6 ps before it at FF, extracted | `make clock-insertion` on runs/13 | e301890 |
+| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the routed database | runs/13 | e301890 |
+| Detailed route | routed, no violation | 0 violations after 8 iterations, 2 h 02 min at 14 threads, 818,252 um of wire | runs/13 | e301890 |
+| DRC (sign-off deck) | no class of error beyond a stock block's | passes: no marker in any judged rule (40,977 markers in 15 rules that stock blocks break too, as the deck ran on 104 of 520 windows); run 12 had 94 M7.W.2 and 14,705 V8.S.1-2 markers in the grid's via stacks | runs/13 | e301890 |
+| LVS | clean | passes, 7 of 7 items | runs/13 | e301890 |
+| Static IR drop per rail | at most 3% | passes: VDD 2.33% (16.3 mV), VSS 2.02% (14.2 mV) with the bumps fed along their pads; run 12 had 4.47% and 4.72% | runs/13 | e301890 |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | every item passes (0 slew misses, every port buffered); the check fails only on its stale pending row, now removed | runs/13 | e301890 |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.0% (cells and macros 24,305 um2 in a core of 246.46 x 189.54 um) | runs/12 | bb1ba96 |
-| Outline | about 1.3 to 1 | die 250.825 x 193.932 um | runs/12 | bb1ba96 |
-| Flops behind clock gates | at least 90% | 98.3%, 19,085 of 19,419 (routed database) | `make clock-gating-share` | bb1ba96 |
-| SLVT share of cells | at most 28% | 3.3%, 2,984 of 89,248 (routed database) | `make vt-share` | bb1ba96 |
-| Idle power | at most 15% of full load | 15.5%, missed (5.19 of 33.42 mW, routed netlist with extracted parasitics) | `make power-loads` | bb1ba96 |
-| Quarter-load power | at most 40% of full load | 37.0% (12.37 of 33.42 mW, routed netlist with extracted parasitics) | `make power-loads` | bb1ba96 |
-| RTL line and branch coverage | at least 90% | passes in sign-off (3 of 3 items) and in CI; 99.7% lines, 98.4% branches at 2522821 | `signoff --only coverage` | bb1ba96 |
-| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items) | `signoff --only mutants` | bb1ba96 |
-| Scan shift through every chain (own check) | pattern in, pattern out | passes on the routed netlist: eight chains of 2,426 to 2,427 flops, 2,683 shift cycles, no mismatch | `make scan-sim` | bb1ba96 |
+| Outline | die at most 48,650 um2 (frozen) | die 250.825 x 193.932 um, 48,643 um2 | runs/13 | e301890 |
+| Flops behind clock gates | at least 90% | 98.3%, 19,085 of 19,419 (routed database) | `make clock-gating-share` | e301890 |
+| SLVT share of cells | at most 28% | 4.0%, 3,598 of 90,899 (routed database) | `make vt-share` | e301890 |
+| Idle power | at most 15% of full load | 15.5%, missed (5.17 of 33.39 mW of standard-cell power, routed netlist with extracted parasitics); the ungated clock tree draws 3.29 mW of it | `make power-loads` | e301890 |
+| Quarter-load power | at most 40% of full load | 37.0% (12.35 of 33.39 mW); lane inputs still in every cycle whose result is not consumed (0 toggles in 94,640 lane cycles, 0.50 per code bit per consumed cycle) | `make power-loads` | e301890 |
+| RTL line and branch coverage | at least 90% | passes in sign-off (3 of 3 items) and in CI; 99.8% lines, 98.6% branches | `signoff --only coverage` | a3bf42a |
+| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items), 30 of 30 and 20 of 20 | `signoff --only mutants` | a3bf42a |
+| Scan shift through every chain (own check) | pattern in, pattern out | passes on the routed netlist: eight chains of 2,426 to 2,427 flops, 2,683 shift cycles, no mismatch | `make scan-sim` | e301890 |
 
 Power figures come from the bench's three loads on the routed netlist at the
 typical corner with the extracted parasitics (scripts/power_loads.sh); the
-SRAM powers rest on the macros' typical-only Liberty.
+SRAM powers rest on the macros' typical-only Liberty and are estimates.
+
+### Power figures
+
+Two power figures are reported, and they count different things. Sign-off's
+power check recorded 108.5 mW on run 12 (108.55 mW on run 13, `power_mw` in
+runs/signoff.csv), while `make power-loads` gave 33.4 mW. Both read run 12's routed netlist
+with the same extracted parasitics at the typical corner, at the same clock
+periods, with leakage and without glitches. The project's figure is the
+standard cells alone. Sign-off's is the whole block: 33.7 mW of standard
+cells, 28.8 mW of SRAM power from the fakeram Liberty, and then the limits'
+`macro_mw` figures (46 mW for the ten SRAMs), which sign-off adds to each
+macro's Liberty power. The requirements give those figures as the SRAMs'
+power for the IR analysis, so sign-off's total and its IR analysis count
+the SRAMs twice, which makes the IR figure conservative. The split below
+comes from sign-off's instances.tsv and the project's per-instance table
+(mW, workload run, run 12).
+
+| Class | Sign-off | `make power-loads` | Difference and cause |
+|---|---:|---:|---|
+| Clock tree buffers and dummy loads | 10.25 | 10.23 | activity (own seed and window) |
+| Clock gates | 2.89 | 2.89 | activity |
+| Flops and latches | 8.80 | 8.51 | 0.27 from sign-off's copy of the SRAM Liberty, whose read data is timed as combinational, 0.03 activity |
+| Combinational | 11.74 | 11.80 | activity |
+| Standard cells | 33.68 | 33.42 | as above |
+| SRAMs, fakeram Liberty (estimate) | 28.85 | 28.15 (stated beside) | read-data switching under sign-off's Liberty copy |
+| SRAMs, limits' figures (estimate) | 46.00 | stated separately | added by sign-off on top of the Liberty power |
+| Total | 108.53 | 33.42 | |
+
+Neither figure is edited to match the other. The SRAM figures rest on
+typical-only models and are estimates.
 
 ## Status
 
-RTL freeze is declared at commit 8bb096e, the RTL of run 12, with a die of
-250.825 x 193.932 um and 89,248 cells (runs/rtl-freeze.rst). From here
-an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze is declared at commit 8bb096e, with a die of 250.825 x 193.932 um
+(runs/rtl-freeze.rst). The design is not signed off: the misses stand in
+`signoff/pending` with their figures.
 
 Closed:
-- specification (`doc/spec.rst`), interface (`doc/interface.rst`), the review
-  tables of both design reviews (`doc/design_review.rst`) and integration notes;
+- specification (`doc/spec.rst`, with the measured figures of run 12 and
+  13), interface (`doc/interface.rst`), the review tables
+  (`doc/design_review.rst`, every cover of the second review now a bench
+  case or a layout run) and integration notes (`doc/integration.rst`);
 - the two Murphi models of the fetch tracker (`make model`);
-- the reference model, the full RTL and the self-checking bench, which passes
-  under the sign-off command on the RTL and the routed netlist, with mutants
-  and coverage in CI;
-- synthesis that keeps every register as the RTL names it, so that sign-off's
-  rtl check pairs them all (runs/12);
+- the reference model, the full RTL and the self-checking bench with the
+  review covers, which passes under the sign-off command on the RTL and the
+  netlists, with mutants and coverage in CI;
 - scan: eight chains stitched by location and again in clock-group order
-  after the tree, shifted through on the routed netlist (`make scan-sim`);
-- the clock tree: register gates cloned over compact groups that they drive
-  directly, small groups merged, unloaded copies removed, the port registers
-  moved to their clock's mean arrival (sign-off's clocks check passes), the
-  lite_clk tree lengthened to clk's insertion delay;
-- routing: no overflow at global route, no violation after detailed route
-  (1 h 40 min at 14 threads), fill, GDS, LVS clean;
-- the full sign-off run in both modes at every corner on the routed database
-  (runs/12), with its figures recorded in runs/signoff.csv;
+  after the tree, each starting behind its port's input buffer;
+- the clock tree, with lite_clk balanced to clk on the offset that the
+  extraction showed (4.8 ps at SS, limit 30);
+- the power grid: via stacks within the deck's M7 width and V8 spacing,
+  M8 and M9 straps of 2.0 um at 10.8 um and M5 at 5.4 um (runs/13);
+- electrical: fanout bound in the SDC and slew targets under the limit,
+  no slew miss and every port buffered in sign-off (runs/13);
+- routing: no overflow, no violation after detailed route, fill, GDS, LVS
+  clean;
+- the hand-off views (`make views`), with the LEF and Liberty committed
+  under `views/` and held to the rebuilt ones by sign-off;
 - the project's own checks: floorplan and scan settings, four-state reset
-  simulation in Icarus, scan shift through every chain, clock-gated share,
-  SLVT share, insertion delay and lite_clk against clk, and power at three
-  loads, each seen failing on a bad input.
+  simulation, scan shift through every chain, clock-gated share, SLVT
+  share, insertion delay and lite_clk gap, power at three loads with its
+  split and the lane isolation figure, the views against the floorplan and
+  the port budgets, each seen failing on a bad input.
 
-Open (the misses stand in `signoff/pending` with their figures):
-- DRC: the grid's via stacks from M6 to M9 break two rules (M7 width, V8
-  spacing); pdn.tcl is fixed, and the flow has to run again from the
-  floorplan (about 3.5 hours to a routed database at the settings of run 12);
-- static IR drop: 4.5% and 4.7% against 3%, worst at the die's centre; the
-  M8 and M9 mesh has to carry more metal (2.0 um straps stopped pdngen);
-- the ECO on run 12 (make eco): hold and setup repair, slew repair, a buffer
-  at scan_in[2] and one lite_clk delay buffer out; its repair ran (87 hold
-  buffers, 4 slew buffers), and it was stopped in its detailed route, so
-  its figures and its sign-off are still to come;
-- idle power 15.5% against 15%: the ungated clk tree above the 451 gates on
-  it and the flops that no gate stops draw most of it; unit-level gating of
-  the fetch unit and the descriptor queue at idle is the next step;
-- lite_clk 35.4 ps after clk at SS on the extracted tree (limit 30), which
-  the ECO addresses;
-- insertion delay 410 ps at SS against the 300 ps planned (information);
-- the hand-off views, which make views writes from run 12's routed database
-  in 12 minutes (the LEF and Liberty under `views/` are those files) and
-  which are to be written again from the signed-off database.
+Open (the misses stand in `signoff/pending`):
+- setup -10.9 ps at SS and hold -5.4 ps at FF on run 13 before the ECO;
+  the ECO (`make eco`: 39 hold buffers, 3 resized cells, 90 nets to route
+  again) was in its detailed route when this session ended its runs, and
+  has to run again and go through sign-off;
+- idle power (see the table): at idle the ungated clk tree above the
+  gates on it draws most of the power; the fix is a unit-level gate above
+  the free-running register groups that opens on any incoming request, an
+  RTL change with the power breakdown as its reason;
+- port skew at SS on one clk port register (50.9 ps, limit 44.45 ps),
+  behind two clock gates each with its own two-level tree; the tree
+  stage's port alignment works on placement parasitics and left it within
+  20 ps there;
+- the insertion delay is 411 ps at SS against the 300 ps planned
+  (information, no limit);
+- release 1.0 waits for a signed-off database.
 
 ## Use
 
@@ -122,11 +154,11 @@ for `make model` only, the Debian package `rumur`.
 | `make flow-check`, `make flow-timing` | the own floorplan and scan check, and placed timing at SS |
 | `make cts`, `make global_route`, `make route`, `make final`, `make views` | the later stages and the hand-off views; each builds a missing earlier stage first |
 | `make views-check`, `make views-update` | the pins and port timing of the views against the floorplan and the budgets; the generated LEF and Liberty copied into `views/` |
-| `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | repair on the routed database into a new variant (buffers at bare input ports, slew, setup, hold, and KVG_ECO_LITE_DELAY_REMOVE lite_clk delay buffers out, 1 by default), then its final report, GDS and corner report |
+| `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | repair on the routed, extracted database into a new variant (buffers at bare input ports, slew, setup to 1 ps and hold to 2 ps; KVG_ECO_LITE_DELAY_REMOVE lite_clk delay buffers out, none by default), routing only when a cell or net changed, then its final report, GDS and corner report |
 | `make bump-sources` | the supply feed points at the bumps, written into the sign-off configuration from the floorplan database |
 | `make scan-sim`, `make power-checks` | scan shift simulation, and the gating, Vt and power checks |
 | `make clock-insertion` | insertion delay of both trees and the lite_clk to clk gap, one corner per session, on the routed database with its SPEF |
-| `make signoff` | the full sign-off run |
+| `make signoff` | from a clean checkout: the flow, the ECO, the views, then sign-off with `--record` on the ECO's database and every own check (scripts/signoff_checks.sh), failing if any fails |
 
 `signoff run signoff/kv_gather.toml -D variant=NAME -D stage=5_1_grt --only
 logic,...` judges a flow variant or an earlier stage's database. The flow
@@ -136,10 +168,12 @@ the same thread count. The detailed route and the ECO's route peak at 38 to
 42 GB, so nothing else large may run beside them on a 48 GB machine (run 12's
 first ECO was killed for memory while sign-off ran).
 
-`make ci` took 1,525 s (25 minutes) in CI on a clean checkout at the last
-landing (commit 0382bf6): the bench with coverage and mutants, the own
-checks, the flow through global placement and the early sign-off run on the
-placed database. `build/` holds every result and is never committed.
+`make ci` took 1,878 s (31 minutes) in CI on a clean checkout at the last
+landing (commit 495b908). The bench, coverage and mutants now run beside
+the flow through global placement (commit 3b3a1c8), each pinned (sign-off
+at four jobs, the flow at eight threads); a clean clone took 35
+minutes while run 13's placement and clock tree shared the machine, so
+its time in CI is still to be read. `build/` holds every result and is never committed.
 
 ## Layout of the repository
 
