@@ -305,3 +305,38 @@ clocks                     pass                  1 port register
 lite_clk after clk, SS     35.4 ps               4.8 ps
 idle power                 15.5%                 15.5%
 =========================  ====================  ====================
+
+Hand-off views of run 13
+========================
+
+``make views FLOW_VARIANT=base`` wrote the views from the routed database
+before the ECO (committed under views/), and ``make views-check`` passes
+with no miss. Port timing against the budgets, from the models (ps)::
+
+    interface                    side   clock    corner        worst port            used ps share ps margin ps  hold ps
+    desc_*                       input  clk      kv_gather_ss  desc_valid              365.4    533.0     142.6     81.4
+    desc_*                       input  clk      kv_gather_ff  desc_valid              219.3    533.0     288.7     29.5
+    desc_*                       output clk      kv_gather_ss  desc_ready              395.4    533.0     112.6        -
+    desc_*                       output clk      kv_gather_ff  desc_ready              207.0    533.0     301.0        -
+    m_axi_*                      input  clk      kv_gather_ss  m_axi_arready           380.1    489.0      83.9     68.0
+    m_axi_*                      input  clk      kv_gather_ff  m_axi_rvalid            234.6    489.0     229.4     29.1
+    m_axi_*                      output clk      kv_gather_ss  m_axi_rready            336.3    489.0     127.7        -
+    m_axi_*                      output clk      kv_gather_ff  m_axi_rready            178.5    489.0     285.5        -
+    s_axil_* irq                 input  lite_clk kv_gather_ss  s_axil_bready           608.9    889.0     255.1     74.8
+    s_axil_* irq                 input  lite_clk kv_gather_ff  s_axil_bready           312.7    889.0     551.3     33.9
+    s_axil_* irq                 output lite_clk kv_gather_ss  s_axil_awready          334.2    889.0     529.8        -
+    s_axil_* irq                 output lite_clk kv_gather_ff  s_axil_awready          169.9    889.0     694.1        -
+    scan_in* scan_out*           input  clk      kv_gather_ss  scan_in[6]              214.7    444.5     204.8     42.8
+    scan_in* scan_out*           input  clk      kv_gather_ff  scan_in[2]              143.5    444.5     276.0     22.5
+    scan_in* scan_out*           input  lite_clk kv_gather_ss  scan_in[0]              162.2    444.5     257.3    106.7
+    scan_in* scan_out*           input  lite_clk kv_gather_ff  scan_in[0]               77.9    444.5     341.6     45.9
+    scan_in* scan_out*           output clk      kv_gather_ss  scan_out[2]             252.1    444.5     167.4        -
+    scan_in* scan_out*           output clk      kv_gather_ff  scan_out[3]             187.0    444.5     232.5        -
+    tile_*                       input  clk      kv_gather_ss  tile_rd_addr[1]         191.1    311.1      95.1     84.5
+    tile_*                       input  clk      kv_gather_ff  tile_rd_addr[1]          99.5    311.1     186.6     37.7
+    tile_*                       output clk      kv_gather_ss  tile_rd_data[503]       206.9    311.1      79.2        -
+    tile_*                       output clk      kv_gather_ff  tile_ready              114.5    311.1     171.6        -
+
+The integration notes still give run 12's table; the models' mean
+register arrivals are clk 338.7 ps and lite_clk 363.4 ps at SS, 208.5 ps
+and 214.8 ps at FF.
