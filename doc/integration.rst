@@ -269,10 +269,9 @@ M8 and M9 carry power only. The supply is taken at 20 bump sites, 5 by 4 on a
 50 um grid centred in the die (x 25.41 to 225.41 um, y 21.966 to
 171.966 um), with VDD on the south-west site and the two nets alternating.
 Each bump has a 16 um pad and feeds the M9 strap of its net under the pad
-every 2 um along it. Four bumps have no strap of their net under the pad and
-move across to the nearest one within their pitch cell. These are VDD at
-x 175.41 um and VSS at x 125.41 um in the rows at y 71.966 and 171.966 um.
-``scripts/bump_sources.tcl`` derives the feed points from the floorplan
+every 2 um along it. With the M8 and M9 straps at a 10.8 um pitch (run 13
+on), every pad covers at least one strap of its net, and most cover two,
+so no bump has to move. ``scripts/bump_sources.tcl`` derives the feed points from the floorplan
 database, and sign-off's IR analysis takes them as its sources.
 
 The static IR drop is analysed with the macro powers below and the cells'
@@ -288,15 +287,18 @@ Macro                       Count Power (mW)
 Total                       10    46
 =========================== ===== ============
 
-On run 12 with these sources the worst drop is 4.47% (31.3 mV) on VDD and
-4.72% (33.0 mV) on VSS, at the die's centre beside the clock root, against a
-limit of 3% (19 mV at 0.63 V). The limit is the block's whole share, taken
-with the chip feeding the straps from bumps directly above them. A chip grid
-between the bumps and the straps adds its drop to the block's, so the chip's
-bumps must sit on the sites above and connect straight down to the M9 straps.
-The block's own drop has to come down first, and a denser M8 and M9 mesh is
-the next step. Standard-cell power on run 12 is 33.42 mW at full load, 5.19 mW
-idle and 12.37 mW at a quarter load, at the typical corner.
+On run 13 the worst drop is 2.33% (16.3 mV) on VDD and 2.02% (14.2 mV) on
+VSS, both at SRAM supply pins, against a limit of 3% (21 mV at the 0.7 V
+that sign-off analyses). Run 12, with a mesh of half the density, read
+4.47% and 4.72%. Sign-off adds the macro powers above to each SRAM's own
+Liberty power, so the SRAMs' current in the analysis is about 1.6 times
+the figures in the table, and the drop is a conservative estimate. The
+limit is the block's whole share, taken with the chip feeding the straps
+from bumps directly above them. A chip grid between the bumps and the
+straps adds its drop to the block's, so the chip's bumps must sit on the
+sites above and connect straight down to the M9 straps. Standard-cell
+power on run 13 is 33.39 mW at full load, 5.17 mW idle and 12.35 mW at a
+quarter load, at the typical corner.
 
 9. Test
 =======
