@@ -263,16 +263,17 @@ each tile within that time.
 ========
 
 The block uses VDD and VSS only. Its supply pins are the M9 straps of its mesh,
-1.6 um wide at a pitch of 21.6 um from y 2.15 to 191.71 um. VDD has 12
-straps centred at x 10.76 to 248.36 um and VSS 12 at x 7.56 to 245.16 um.
+2.0 um wide at a pitch of 10.8 um from y 2.15 to 191.71 um (run 13's
+views). VDD has 22 straps centred at x 11.16 to 237.96 um and VSS 23 at
+x 7.56 to 245.16 um.
 M8 and M9 carry power only. The supply is taken at 20 bump sites, 5 by 4 on a
 50 um grid centred in the die (x 25.41 to 225.41 um, y 21.966 to
 171.966 um), with VDD on the south-west site and the two nets alternating.
 Each bump has a 16 um pad and feeds the M9 strap of its net under the pad
 every 2 um along it. With the M8 and M9 straps at a 10.8 um pitch (run 13
 on), every pad covers at least one strap of its net, and most cover two,
-so no bump has to move. ``scripts/bump_sources.tcl`` derives the feed points from the floorplan
-database, and sign-off's IR analysis takes them as its sources.
+so no bump has to move. ``scripts/bump_sources.tcl`` derives the feed
+points from the floorplan database, and sign-off's IR analysis takes them as its sources.
 
 The static IR drop is analysed with the macro powers below and the cells'
 power from sign-off's own analysis.
