@@ -25,9 +25,9 @@ figure, with the run and commit that produced it. Run 13 is the latest full
 run: the frozen RTL through the flow at commit 8235292 (grid, margins and
 scripts; feed points from its floorplan at 3c1d235), its final report and
 corner report at e301890 (variant base), and sign-off's full run on that routed database
-(`--record`, runs/signoff.csv). The ECO on it (variant base_eco) was still
-in its detailed route when this was written, so it has no figures
-(runs/13).
+(`--record`, runs/signoff.csv). The ECO on it (variant base_eco) repaired
+setup and hold on the extracted database and was stopped in its detailed
+route so that sign-off could finish, so it has no database yet (runs/13).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -124,8 +124,8 @@ Closed:
 Open (the misses stand in `signoff/pending`):
 - setup -10.9 ps at SS and hold -5.4 ps at FF on run 13 before the ECO;
   the ECO (`make eco`: 39 hold buffers, 3 resized cells, 90 nets to route
-  again) was in its detailed route when this session ended its runs, and
-  has to run again and go through sign-off;
+  again) was stopped in its detailed route, and has to run again alone
+  at 14 threads and go through sign-off;
 - idle power (see the table): at idle the ungated clk tree above the
   gates on it draws most of the power; the fix is a unit-level gate above
   the free-running register groups that opens on any incoming request, an
