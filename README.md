@@ -171,9 +171,10 @@ first ECO was killed for memory while sign-off ran).
 `make ci` took 1,878 s (31 minutes) in CI on a clean checkout at the last
 landing (commit 495b908). The bench, coverage and mutants now run beside
 the flow through global placement (commit 3b3a1c8), each pinned (sign-off
-at four jobs, the flow at eight threads); a clean clone took 35
-minutes while run 13's placement and clock tree shared the machine, so
-its time in CI is still to be read. `build/` holds every result and is never committed.
+at four jobs, the flow at eight threads). A clean clone of commit da5c907
+ran `.ci/run` in 1,962 s (33 minutes) on this machine with nothing else
+running: the side checks finished well inside the flow, whose global
+placement sets the time, so the 20 minutes aimed at are not reached. `build/` holds every result and is never committed.
 
 ## Layout of the repository
 
