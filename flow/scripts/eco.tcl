@@ -126,7 +126,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set before [timing_summary "Before the ECO"]
+source [file join [file dirname [info script]] eco_port_align.tcl]
+
+set before "[timing_summary {Before the ECO}]\n[eco_port_skew_summary {Port registers against their mean, slow corner}]"
 puts $before
 
 
@@ -188,6 +190,10 @@ if {[env_var_exists_and_non_empty KVG_ECO_LITE_DELAY_REMOVE] && $::env(KVG_ECO_L
   # Its wires still end at the removed buffer's pin
   lappend eco_reroute_nets [$lite_port_net getName]
 }
+
+# Port registers that extracted far from their clock's mean move onto
+# another net of their gated clock (eco_port_align.tcl).
+eco_port_align
 
 # Input ports that meet logic without a buffer get one at the port. On run
 # 12 the scan stitching had joined a chain head to scan_in[2] itself, and
@@ -423,7 +429,7 @@ foreach corner $::env(CORNERS) {
 }
 file delete $spef
 
-set after [timing_summary "After the ECO"]
+set after "[timing_summary {After the ECO}]\n[eco_port_skew_summary {Port registers against their mean, slow corner}]"
 puts $after
 
 set report [open $out_reports/6_eco_timing.rpt w]
