@@ -11,6 +11,9 @@ export KVG_ECO_LITE_DELAY_REMOVE ?= 0
 # The ECO times the extracted database, which sign-off reads alike (run
 # 12: the same setup and hold figures), so it repairs to small margins
 # and not to the flow's.
+# swap: threshold-voltage swaps only, with no placement or routing step;
+# route: buffers and resizing with an incremental route (eco.tcl).
+export KVG_ECO_MODE ?= swap
 ECO_SETUP_MARGIN ?= 1
 ECO_HOLD_MARGIN  ?= 2
 

@@ -1,0 +1,209 @@
+# ------------------------------------------------------------------
+# eco_swap.tcl    threshold-voltage swaps on the routed database
+# ------------------------------------------------------------------
+#
+# The three Vt flavours of a cell have the same outline and pins and differ
+# only in their implant layers, so a swap needs no placement or routing
+# step. On run 13 an ECO with 46 hold buffers took 44 minutes for the
+# detailed router's first pass over the die, left 1,517 violations and
+# then stopped on a pin without access point; this one writes the
+# database as soon as the swaps are made. Sourced by eco.tcl with the
+# routed database's SPEF and the project SDC read.
+
+set eco_vt_order {R L SL}
+
+# Master of the same cell one flavour slower (-1) or faster (+1), or NULL
+proc eco_vt_neighbour {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+    return NULL
+  }
+  set index [expr {[lsearch $::eco_vt_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::eco_vt_order]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster "$stem[lindex $::eco_vt_order $index]"]
+}
+
+# Worst slack in ps of the paths through a pin at one corner
+proc eco_pin_slack {pin corner side} {
+  set ends [find_timing_paths -through $pin -path_delay $side -scenes $corner \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# Worst slack in ps at an endpoint pin at one corner
+proc eco_end_slack {pin corner side} {
+  set ends [find_timing_paths -to $pin -path_delay $side -scenes $corner \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# Cells on the data part of a path, launching register first and the
+# capturing register left out, each with its output pin on the path
+proc eco_data_cells {path_end} {
+  set pins [lreverse [[$path_end path] pins]]
+  set start 0
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+      set start $i
+    }
+  }
+  set cells {}
+  foreach pin [lrange $pins $start end-1] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} {
+      lappend cells [list [$iterm getInst] $pin]
+    }
+  }
+  return $cells
+}
+
+# Swap inst one flavour in direction step if the other check keeps its
+# margin on the paths through the cell's output; returns 1 when kept
+proc eco_try_swap {inst pin step guard_corner guard_side guard_margin} {
+  set master [$inst getMaster]
+  set other  [eco_vt_neighbour $master $step]
+  if {$other eq "NULL"} {
+    return 0
+  }
+  set before [eco_pin_slack $pin $guard_corner $guard_side]
+  $inst swapMaster $other
+  set after [eco_pin_slack $pin $guard_corner $guard_side]
+  if {$after < $guard_margin && $after < $before} {
+    $inst swapMaster $master
+    return 0
+  }
+  lappend ::eco_swaps [list [$inst getName] [$master getName] [$other getName]]
+  return 1
+}
+
+# ------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------
+
+# Each failing endpoint in turn: the cells on its worst path move one
+# flavour at a time, from the launching register on, until the endpoint
+# meets its margin or no cell can move without breaking the other check.
+proc eco_swap_repair {side corner margin guard_corner guard_margin} {
+  set step        [expr {$side eq "max" ? 1 : -1}]
+  set guard_side  [expr {$side eq "max" ? "min" : "max"}]
+  set ends [find_timing_paths -path_delay $side -scenes $corner -slack_max [expr {$margin * 1e-12}] \
+    -group_path_count 100000 -endpoint_path_count 1]
+  # Path ends go stale once a cell is swapped, so only their pins are kept.
+  set end_pins {}
+  foreach path_end $ends {
+    lappend end_pins [[$path_end path] pin]
+  }
+  set fixed 0
+  set left  {}
+  foreach end_pin $end_pins {
+    set tried {}
+    for {set round 0} {$round < 12} {incr round} {
+      set slack [eco_end_slack $end_pin $corner $side]
+      if {$slack >= $margin} {
+        incr fixed
+        break
+      }
+      set worst [lindex [find_timing_paths -to $end_pin -path_delay $side -scenes $corner \
+        -group_path_count 1 -endpoint_path_count 1] 0]
+      set moved 0
+      foreach cell [eco_data_cells $worst] {
+        lassign $cell inst pin
+        if {[dict exists $tried [$inst getName]]} {
+          continue
+        }
+        dict set tried [$inst getName] 1
+        if {[eco_try_swap $inst $pin $step $guard_corner $guard_side $guard_margin]} {
+          set moved 1
+          break
+        }
+      }
+      if {!$moved} {
+        break
+      }
+    }
+    set slack [eco_end_slack $end_pin $corner $side]
+    if {$slack < $margin} {
+      lappend left [format "%s %.1f" [get_full_name $end_pin] $slack]
+    }
+  }
+  utl::info FLW 931 [format "eco_swap: %s at %s, %d endpoints under %.1f ps, %d left" \
+    [expr {$side eq "max" ? "setup" : "hold"}] $corner [llength $ends] $margin [llength $left]]
+  foreach line $left {
+    puts "  left: $line"
+  }
+}
+
+# ------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------
+
+# A port register later than the window after its clock's port-register
+# mean gets the clock cells on its own branch one flavour faster, nearest
+# first and at most six, until it is inside the window less 5 ps. Cells
+# that clock more than 64 registers are left alone, so that the rest of
+# the tree stays where the repair found it.
+proc eco_swap_port_skew {window} {
+  set port_pins [port_register_pins 1]
+  foreach clock {clk lite_clk} {
+    set members {}
+    foreach pin [flop_clock_pins $clock] {
+      dict set members [get_full_name $pin] 1
+    }
+    set pins {}
+    foreach pin $port_pins {
+      if {[dict exists $members [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+    set mean [mean_arrival $pins]
+    foreach pin $pins {
+      set arrival [clock_arrival $pin]
+      if {$arrival eq "" || $arrival - $mean <= $window} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set swapped 0
+      while {$swapped < 6 && [clock_arrival $pin] - $mean > $window - 5.0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[llength [$net getITerms]] > 65} {
+          break
+        }
+        set faster [eco_vt_neighbour [$inst getMaster] 1]
+        if {$faster ne "NULL"} {
+          lappend ::eco_swaps [list [$inst getName] [[$inst getMaster] getName] [$faster getName]]
+          $inst swapMaster $faster
+          incr swapped
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+          set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+      utl::info FLW 932 [format "eco_swap: %s from %+.1f to %+.1f ps of the %s port-register mean, %d clock cells faster" \
+        [get_full_name $pin] [expr {$arrival - $mean}] [expr {[clock_arrival $pin] - $mean}] $clock $swapped]
+    }
+  }
+}
