@@ -32,6 +32,8 @@ bench-faults:
 	  test=special "crosses a 4 KB boundary"
 	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_prefetch_past_last_page.patch \
 	  test=bt_cache "no accepted descriptor has a page in it"
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_skid_reload_at_idle.patch \
+	  test=idle "main_data_held"
 
 # Four-state reset check in Icarus, and its deliberate failure
 xcheck:

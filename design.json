@@ -66,6 +66,7 @@
       "+test=workload",
       "+test=peak",
       "+test=idle",
+      "+test=idle_wake",
       "+test=quarter",
       "+test=special",
       "+test=errors",

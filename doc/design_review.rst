@@ -73,7 +73,7 @@ yet covered or not yet run.
      - ``m_axi_rready`` accounts for every destination, beats are handled as
        they arrive, eight scale staging beats, a line requested only with free
        staging.
-     - ``test=workload`` (clustered scale bursts, 102 R stall cycles at 16
+     - ``test=workload`` (clustered scale bursts, 64 R stall cycles at 16
        lanes),
        ``test=bt_cache`` (four lines back to back, reached only after a flush
        leaves stale lines outstanding), ``make model``
@@ -277,7 +277,9 @@ below with the state of the RTL and the run that covers each.
        step and stage flags stay on the free-running clock, and the drain reads
        the array without a clock.
      - ``test=quarter`` (single pages with the gates closed between them),
-       ``test=idle``
+       ``test=idle``, ``test=idle_wake`` (a descriptor and its first R beat
+       each taken at the first edge after 300 to 500 idle cycles, and its
+       tiles checked against the model)
    * - M4
      - The INT4 or FP8 and group-half select of the array input follows the
        pass being filled, and was not among the replicated controls.

@@ -600,6 +600,11 @@ The core takes its configuration copy at C5 when ``CTRL.ENABLE`` is 1, so
 ``desc_ready`` first rises after C5 when the lite side is out of reset and
 enabled at that edge.
 
+While the unit is idle, ``desc_ready`` (with a valid configuration copy),
+``m_axi_rready`` and the AXI4-Lite ready outputs stay high. A transfer offered
+after an idle stretch of any length is therefore taken at the first edge at
+which it is offered.
+
 8.4 Configuration copy
 ----------------------
 

@@ -731,10 +731,15 @@ sequencer, the corner-turn's slice copies of write enable, pair, axis and drain
 step, every lane group's drain, first-step, mask, INT4 and stage-valid flags,
 the tile buffer's write registers and the tile port. The drain reads the code
 array through multiplexers, so it needs no clock on the array, and a pass
-drains correctly while the corner-turn gate is closed. The lite domain has no
-clock gate. The operand isolation
-of the lanes (section 3.4) is measured by the quarter-load run. Idle power must
-be at most 15% and quarter-load power at most 40% of the workload figure.
+drains correctly while the corner-turn gate is closed. Where a register on the
+free-running clock has an enable, it is written only when a transfer is
+accepted or its state moves, so that the synthesis gate in front of it is
+closed at idle. A data register that is read only with its valid flag keeps
+its last value. Synthesis does not gate a register whose reset overrides its
+enable, so such a register takes its reset under the enable. The lite domain
+has no clock gate. The operand isolation of the lanes (section 3.4) is
+measured by the quarter-load run. Idle power must be at most 15% and
+quarter-load power at most 40% of the workload figure.
 
 The standard-cell power of the three loads on run 12's routed netlist, at the
 typical corner with extracted parasitics (``make power-loads``), is given
@@ -754,9 +759,11 @@ The macros are not in these figures. At full load they are estimated at the
 models exist only at the typical corner. At idle most of the cells' power is
 drawn by the ungated ``clk`` tree, which drives 451 clock gates, and by the
 flops that no gate stops, mostly in the fetch unit and the descriptor queue.
-Gating those units at idle is the next step. Its idle figure is not measured
-yet and will be measured by ``make power-loads`` on the first routed database
-that includes it.
+Those flops belonged to registers that were written at every edge, such as the
+skid buffers' main entries and the page queue's head entries. They now load
+only on an accepted transfer or a change of state, as described above. The
+idle figure with this change is not measured yet and will be measured by
+``make power-loads`` on the first routed database that includes it.
 
 
 10. Timing plan
@@ -855,7 +862,12 @@ Run                Cases
 ``idle``           Register reset values, base bits that read 0, byte strobes,
                    read-only and unmapped offsets, writes streamed with W ahead
                    of, with and behind AW, reads queued behind a held response,
-                   then enabled with no descriptors
+                   then enabled with no descriptors for 3,000 cycles
+``idle_wake``      An idle stretch of 300 to 500 cycles after reset and another
+                   after a drained workload, each followed by a descriptor, an
+                   AXI4-Lite read and an AXI4-Lite write on random cycles. Each
+                   must transfer at the first edge at which it is offered, as
+                   must the first R beat
 ``quarter``        One-page descriptors at a quarter of the peak page rate
 ``special``        Every special code and scale value of the dequantization
                    rules, pages at tokens 65,280 to 65,535, addresses that wrap
@@ -895,10 +907,17 @@ Every run checks each tile word against the model, ``tile_info``, the
 ``tile_ready`` turnaround, the registers after each phase, one burst per ID,
 burst alignment, no burst across a 4 KB boundary, no table line outside the
 accepted descriptors and one response per AXI4-Lite request. The bench reads
-``lanes`` from the ID register. Two conditions are checked by RTL assertions in
-``kvg_tile_buffer`` rather than by the bench: no read of the pair being written
-and no write to the presented pair. Four table lines outstanding at once are
-reached only when a flush leaves stale lines in flight. Power for the three
+``lanes`` from the ID register. Whenever a valid is low, the payload behind it
+is driven with random values (``desc_data``, the R payload, the AXI4-Lite
+addresses, data and strobes), and so is ``tile_rd_addr`` while ``tile_rd_en``
+is low. Three conditions are checked by RTL assertions rather than by the bench: no
+read of the pair being written and no write to the presented pair in
+``kvg_tile_buffer``, and in ``kvg_skid`` that an edge with no transfer leaves
+both data entries as they were. In the idle stretches of ``idle`` and
+``idle_wake`` no input is valid, so nothing is accepted. There the bench
+checks that ``desc_ready``, ``m_axi_rready`` and the AXI4-Lite ready outputs
+stay high. Four table lines outstanding at once
+are reached only when a flush leaves stale lines in flight. Power for the three
 loads comes from the activity of ``workload``, ``idle`` and ``quarter`` on the
 final netlist.
 Mutants run from the first landing whose testbench passes and coverage from RTL

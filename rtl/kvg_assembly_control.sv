@@ -343,13 +343,19 @@ module kvg_assembly_control
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_valid   <= 1'b0;
-      pairs_written <= 4'd0;
+      ready_valid <= 1'b0;
     end else begin
       ready_valid <= (ready_valid && !start_now) || (fill_done && !(start_now && !ready_valid));
-      if (fill_done) begin
+    end
+  end
+
+  // Reset is taken under the enable here and below, because synthesis
+  // gates no register whose reset overrides its enable.
+  always_ff @(posedge clk) begin
+    if (!reset_n || fill_done || array_write) begin
+      if (!reset_n || fill_done) begin
         pairs_written <= 4'd0;
-      end else if (array_write) begin
+      end else begin
         pairs_written <= pairs_written + 4'd1;
       end
     end
@@ -424,17 +430,15 @@ module kvg_assembly_control
                              || (release_accept && (release_pair == next_pair));
   assign start_now         = candidate_written && ahead_done && scales_staged && pair_open;
 
+  // drain_step is below LAST_STEP only while drain_active is set, so
+  // nothing here changes without start_now or drain_active.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      drain_active    <= 1'b0;
-      drain_step      <= LAST_STEP;
-      drain_seq       <= 2'd3;
-      next_pair       <= 1'b0;
-      pair_busy       <= 2'b00;
-      slots_free      <= 1'b0;
-    end else begin
-      slots_free <= start_now && (record_group[start_seq_candidate] == 2'd3);
-      if (start_now) begin
+    if (!reset_n || start_now || drain_active) begin
+      if (!reset_n) begin
+        drain_active <= 1'b0;
+        drain_step   <= LAST_STEP;
+        drain_seq    <= 2'd3;
+      end else if (start_now) begin
         drain_active <= 1'b1;
         drain_step   <= 5'd0;
         drain_seq    <= start_seq_candidate;
@@ -443,6 +447,16 @@ module kvg_assembly_control
       end else begin
         drain_active <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      next_pair  <= 1'b0;
+      pair_busy  <= 2'b00;
+      slots_free <= 1'b0;
+    end else begin
+      slots_free <= start_now && (record_group[start_seq_candidate] == 2'd3);
       for (int pair = 0; pair < 2; pair++) begin
         if (tile_begin && (next_pair == 1'(pair))) begin
           pair_busy[pair] <= 1'b1;
@@ -492,12 +506,14 @@ module kvg_assembly_control
   logic            write_pending;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage_valid   <= 3'd0;
-      write_pending <= 1'b0;
-    end else begin
-      stage_valid   <= {stage_valid[2:1], drain_active};
-      write_pending <= stage_valid[3];
+    if (!reset_n || drain_active || (stage_valid != 3'd0) || write_pending) begin
+      if (!reset_n) begin
+        stage_valid   <= 3'd0;
+        write_pending <= 1'b0;
+      end else begin
+        stage_valid   <= {stage_valid[2:1], drain_active};
+        write_pending <= stage_valid[3];
+      end
     end
   end
 

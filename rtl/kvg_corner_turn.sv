@@ -114,12 +114,20 @@ module kvg_corner_turn
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         slice_write[slice] <= 1'b0;
-        slice_step[slice]  <= LAST_STEP;
       end else begin
         slice_write[slice] <= write_next && (write_orient_next || (write_pair_next[2:1] == 2'(slice)));
-        if (pass_start) begin
+      end
+    end
+
+    // Reset is taken under the enable, because synthesis gates no register
+    // whose reset overrides its enable.
+    always_ff @(posedge clk) begin
+      if (!reset_n || pass_start || (slice_step[slice] != LAST_STEP)) begin
+        if (!reset_n) begin
+          slice_step[slice] <= LAST_STEP;
+        end else if (pass_start) begin
           slice_step[slice] <= 5'd0;
-        end else if (slice_step[slice] != LAST_STEP) begin
+        end else begin
           slice_step[slice] <= slice_step[slice] + 5'd1;
         end
       end

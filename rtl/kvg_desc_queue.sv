@@ -92,19 +92,19 @@ module kvg_desc_queue (
   assign head_valid = count != 3'd0;
   assign pop        = head_pop && head_valid;
 
+  // Reset is taken under the enable, because synthesis gates no register
+  // whose reset overrides its enable.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      write_ptr <= 2'd0;
-      read_ptr  <= 2'd0;
-      count     <= 3'd0;
-    end else begin
-      if (push) begin
-        write_ptr <= write_ptr + 2'd1;
+    if (!reset_n || push || pop) begin
+      if (!reset_n) begin
+        write_ptr <= 2'd0;
+        read_ptr  <= 2'd0;
+        count     <= 3'd0;
+      end else begin
+        write_ptr <= write_ptr + {1'b0, push};
+        read_ptr  <= read_ptr + {1'b0, pop};
+        count     <= count + {2'd0, push} - {2'd0, pop};
       end
-      if (pop) begin
-        read_ptr <= read_ptr + 2'd1;
-      end
-      count <= count + {2'd0, push} - {2'd0, pop};
     end
   end
 

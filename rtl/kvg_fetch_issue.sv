@@ -85,18 +85,28 @@ module kvg_fetch_issue (
   assign alloc_parity = parity;
   assign alloc_fetch  = !walk_error;
 
+  // Reset is taken under each enable in this module, because synthesis
+  // gates no register whose reset overrides its enable.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      alloc_ptr  <= 4'd0;
-      slots_used <= 5'd0;
-      parity     <= 1'b0;
-    end else begin
-      if (walk_take) begin
+    if (!reset_n || walk_take) begin
+      if (!reset_n) begin
+        alloc_ptr <= 4'd0;
+        parity    <= 1'b0;
+      end else begin
         alloc_ptr <= alloc_ptr + (two_slots ? 4'd2 : 4'd1);
         parity    <= !parity;
       end
-      slots_used <= slots_used + (walk_take ? (two_slots ? 5'd2 : 5'd1) : 5'd0)
-                               - (slots_free ? (slots_free_int4 ? 5'd1 : 5'd2) : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || walk_take || slots_free) begin
+      if (!reset_n) begin
+        slots_used <= 5'd0;
+      end else begin
+        slots_used <= slots_used + (walk_take ? (two_slots ? 5'd2 : 5'd1) : 5'd0)
+                                 - (slots_free ? (slots_free_int4 ? 5'd1 : 5'd2) : 5'd0);
+      end
     end
   end
 
@@ -143,11 +153,13 @@ module kvg_fetch_issue (
   logic ar_load;
   logic data_take;
   logic scale_take;
+  logic ar_take;
 
   assign ar_load       = !m_axi_arvalid || m_axi_arready;
   assign line_req_take = ar_load && line_req_valid;
   assign data_take     = ar_load && !line_req_valid && data_req_valid;
   assign scale_take    = ar_load && !line_req_valid && !data_req_valid && scale_req_valid;
+  assign ar_take       = line_req_take || data_take || scale_take;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -174,19 +186,24 @@ module kvg_fetch_issue (
     end
   end
 
+  // The common enable comes first so that synthesis does not take the
+  // constant fields of a line request for a reset, which would leave
+  // these registers ungated.
   always_ff @(posedge clk) begin
-    if (line_req_take) begin
-      m_axi_araddr <= {line_req_line, 5'd0};
-      m_axi_arid   <= {4'b1000, line_req_id};
-      m_axi_arlen  <= 8'd0;
-    end else if (data_take) begin
-      m_axi_araddr <= {data_req_address, 11'd0};
-      m_axi_arid   <= {2'b00, data_req_slot};
-      m_axi_arlen  <= data_req_int4 ? 8'd31 : 8'd63;
-    end else if (scale_take) begin
-      m_axi_araddr <= {scale_req_address, 7'd0};
-      m_axi_arid   <= {2'b01, scale_req_slot};
-      m_axi_arlen  <= 8'd3;
+    if (ar_take) begin
+      if (line_req_take) begin
+        m_axi_araddr <= {line_req_line, 5'd0};
+        m_axi_arid   <= {4'b1000, line_req_id};
+        m_axi_arlen  <= 8'd0;
+      end else if (data_take) begin
+        m_axi_araddr <= {data_req_address, 11'd0};
+        m_axi_arid   <= {2'b00, data_req_slot};
+        m_axi_arlen  <= data_req_int4 ? 8'd31 : 8'd63;
+      end else begin
+        m_axi_araddr <= {scale_req_address, 7'd0};
+        m_axi_arid   <= {2'b01, scale_req_slot};
+        m_axi_arlen  <= 8'd3;
+      end
     end
   end
 
@@ -245,33 +262,48 @@ module kvg_fetch_issue (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      write_ptr          <= 4'd0;
-      read_ptr           <= 4'd0;
-      count              <= 5'd0;
-      page_valid         <= 1'b0;
-      next_valid         <= 1'b0;
-      page_complete      <= 1'b0;
-    end else begin
-      if (walk_take) begin
-        write_ptr <= write_ptr + 4'd1;
+    if (!reset_n || walk_take || take) begin
+      if (!reset_n) begin
+        write_ptr  <= 4'd0;
+        read_ptr   <= 4'd0;
+        count      <= 5'd0;
+        page_valid <= 1'b0;
+        next_valid <= 1'b0;
+      end else begin
+        write_ptr  <= write_ptr + {3'd0, walk_take};
+        read_ptr   <= read_next;
+        count      <= count_next;
+        page_valid <= count_next != 5'd0;
+        next_valid <= count_next > 5'd1;
       end
-      read_ptr           <= read_next;
-      count              <= count_next;
-      page_valid         <= count_next != 5'd0;
-      next_valid         <= count_next > 5'd1;
-      page_complete      <= head_error_walk || (!head_is_new && slot_complete[head_slot]);
     end
   end
 
   always_ff @(posedge clk) begin
-    page_entry      <= head_entry;
-    second_entry <= next_entry;
-    page_error      <= head_error_walk || (!head_is_new && slot_error[head_slot]);
-    if (head_error_walk) begin
-      page_error_code <= head_error_line ? 4'd3 : 4'd2;
+    if (!reset_n) begin
+      page_complete <= 1'b0;
     end else begin
-      page_error_code <= slot_rlast_error[head_slot] ? 4'd5 : 4'd4;
+      page_complete <= head_error_walk || (!head_is_new && slot_complete[head_slot]);
+    end
+  end
+
+  // The head entries load only when the queue moves, and the error flags
+  // only while a page is queued, so that their clock gates stay closed at
+  // idle. Each is read only while its valid is set.
+  always_ff @(posedge clk) begin
+    if (take || head_is_new) begin
+      page_entry <= head_entry;
+    end
+    if (take || next_is_new) begin
+      second_entry <= next_entry;
+    end
+    if (count_next != 5'd0) begin
+      page_error <= head_error_walk || (!head_is_new && slot_error[head_slot]);
+      if (head_error_walk) begin
+        page_error_code <= head_error_line ? 4'd3 : 4'd2;
+      end else begin
+        page_error_code <= slot_rlast_error[head_slot] ? 4'd5 : 4'd4;
+      end
     end
   end
 

@@ -38,19 +38,23 @@ module kvg_lane_array
     logic       stage3_valid;
     logic       group_clock;
 
+    // Reset is taken under the enable, because synthesis gates no register
+    // whose reset overrides its enable. first is set only along with drain.
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        drain        <= 1'b0;
-        first        <= 1'b0;
-        stage1_valid <= 1'b0;
-        stage2_valid <= 1'b0;
-        stage3_valid <= 1'b0;
-      end else begin
-        drain        <= pass_start || (drain && pass_continue);
-        first        <= pass_start && !first;
-        stage1_valid <= drain;
-        stage2_valid <= stage1_valid;
-        stage3_valid <= stage2_valid;
+      if (!reset_n || pass_start || drain || stage1_valid || stage2_valid || stage3_valid) begin
+        if (!reset_n) begin
+          drain        <= 1'b0;
+          first        <= 1'b0;
+          stage1_valid <= 1'b0;
+          stage2_valid <= 1'b0;
+          stage3_valid <= 1'b0;
+        end else begin
+          drain        <= pass_start || (drain && pass_continue);
+          first        <= pass_start && !first;
+          stage1_valid <= drain;
+          stage2_valid <= stage1_valid;
+          stage3_valid <= stage2_valid;
+        end
       end
     end
 

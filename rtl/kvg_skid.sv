@@ -56,18 +56,36 @@ module kvg_skid #(
   end
 
   // Data
+  // main_data loads only when an input is accepted or the spare moves up,
+  // so that its clock gate stays closed while the channel is idle.
   always_ff @(posedge clk) begin
-    if (out_fire) begin
-      if (spare_full) begin
-        main_data <= spare_data;
-      end else begin
-        main_data <= in_data;
-      end
-    end else if (!main_full) begin
+    if (out_fire && spare_full) begin
+      main_data <= spare_data;
+    end else if (in_fire && (out_fire || !main_full)) begin
       main_data <= in_data;
     end
     if (in_fire && main_full && !(out_fire && !spare_full)) begin
       spare_data <= in_data;
+    end
+  end
+
+  // Held data check
+  // An edge with no transfer must leave both entries as they were. The
+  // copies exist only for the assertion and are swept out with it.
+  logic [WIDTH-1:0] held_main;
+  logic [WIDTH-1:0] held_spare;
+  logic             held;
+
+  always_ff @(posedge clk) begin
+    held_main  <= main_data;
+    held_spare <= spare_data;
+    held       <= reset_n && !in_fire && !out_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (held) begin
+      main_data_held : assert (main_data === held_main);
+      spare_data_held : assert (spare_data === held_spare);
     end
   end
 

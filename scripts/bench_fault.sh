@@ -7,8 +7,8 @@
 #
 # The patch is applied to a copy of the sources under the output folder,
 # and the bench runs there through the sign-off command. The step passes
-# only if run RUN (for example test=special) fails with a BENCH FAIL line
-# that contains TEXT. OUT sets the output folder (default build/bench_fault).
+# only if run RUN (for example test=special) fails with a BENCH FAIL or
+# failed-assertion line that contains TEXT. OUT sets the output folder (default build/bench_fault).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -51,13 +51,14 @@ if [ ! -f "$log" ]; then
   echo "no log of run $run (sign-off exit $status), see $out/signoff.log"
   exit 1
 fi
-grep -m1 '^BENCH FAIL' "$log" || true
+# A failed RTL assertion stops the run with its own line instead
+grep -m1 -E '^BENCH FAIL|Assertion failed' "$log" || true
 
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
-if grep '^BENCH FAIL' "$log" | grep -qF -- "$text"; then
+if grep -E '^BENCH FAIL|Assertion failed' "$log" | grep -qF -- "$text"; then
   echo "expected failure seen with $(basename "$patch_file") in $run"
 else
   echo "$run did not fail with '$text' under $(basename "$patch_file"), see $log"

@@ -257,6 +257,7 @@ module kv_gather_tb;
   offer_t offers [$];
   int     desc_gap_pct;
   bit     offered;
+  longint offer_edge;
 
   function automatic logic [63:0] descriptor(input logic [34:0] pointer, input int first, input int count,
                                              input int head, input bit kv);
@@ -388,6 +389,7 @@ module kv_gather_tb;
           desc_valid = 1'b1;
           desc_data = offers[0].data;
           offered = 1'b1;
+          offer_edge = cycle + 1;
         end else begin
           desc_valid = 1'b0;
           desc_data = {$urandom, $urandom};
@@ -395,6 +397,70 @@ module kv_gather_tb;
       end
     end
   end
+
+  // ----------------------------------------------------------------
+  // Don't-care inputs
+  // ----------------------------------------------------------------
+
+  // Every driver sets its valid at the falling clk edge, so the payloads
+  // that are then don't-care are drawn just after that edge
+  initial begin : dont_care_driver
+    forever begin
+      @(negedge clk);
+      #0.01;
+      if (s_axil_awvalid !== 1'b1) begin
+        s_axil_awaddr = 12'($urandom);
+      end
+      if (s_axil_wvalid !== 1'b1) begin
+        s_axil_wdata = $urandom;
+        s_axil_wstrb = 4'($urandom);
+      end
+      if (s_axil_arvalid !== 1'b1) begin
+        s_axil_araddr = 12'($urandom);
+      end
+      if (tile_rd_en !== 1'b1) begin
+        tile_rd_addr = 6'($urandom);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Idle stretches
+  // ----------------------------------------------------------------
+
+  // idle_hold is high at the edges at which no input is valid. The unit
+  // accepts nothing there and its ready outputs must stay high.
+  bit idle_hold;
+
+  always @(posedge clk) begin
+    if (idle_hold && rst_n) begin
+      if (desc_valid !== 1'b0 || m_axi_rvalid !== 1'b0 || tile_rd_en !== 1'b0 || tile_release !== 1'b0
+          || s_axil_awvalid !== 1'b0 || s_axil_wvalid !== 1'b0 || s_axil_arvalid !== 1'b0) begin
+        fail($sformatf("idle stretch: desc_valid %b rvalid %b tile_rd_en %b tile_release %b awvalid %b wvalid %b arvalid %b, expected all 0",
+                       desc_valid, m_axi_rvalid, tile_rd_en, tile_release, s_axil_awvalid, s_axil_wvalid,
+                       s_axil_arvalid));
+      end
+      if (desc_ready !== 1'b1 || m_axi_rready !== 1'b1 || m_axi_arvalid !== 1'b0 || tile_ready !== 1'b0) begin
+        fail($sformatf("idle stretch: desc_ready %b m_axi_rready %b m_axi_arvalid %b tile_ready %b, expected 1 1 0 0",
+                       desc_ready, m_axi_rready, m_axi_arvalid, tile_ready));
+      end
+      if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1 || s_axil_bvalid !== 1'b0
+          || s_axil_rvalid !== 1'b0) begin
+        fail($sformatf("idle stretch: awready %b wready %b arready %b bvalid %b rvalid %b, expected 1 1 1 0 0",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      end
+    end
+  end
+
+  task automatic hold_idle(input int cycles);
+    @(negedge clk);
+    note($sformatf("idle stretch of %0d edges from edge %0d", cycles, cycle + 1));
+    idle_hold = 1'b1;
+    repeat (cycles) begin
+      @(negedge clk);
+    end
+    idle_hold = 1'b0;
+  endtask
 
   // ----------------------------------------------------------------
   // Tile consumer
@@ -1632,16 +1698,19 @@ module kv_gather_tb;
     c = make_config(40'h01_0000_0000, 40'h02_0000_0000, 2, 2);
     configure(c, 2'b11);
     wait_cycles(200);
-    for (int n = 0; n < 3000; n++) begin
-      @(posedge clk);
-      if (m_axi_arvalid !== 1'b0 || tile_ready !== 1'b0 || desc_ready !== 1'b1 || m_axi_rready !== 1'b1) begin
-        fail($sformatf("idle: m_axi_arvalid %b tile_ready %b desc_ready %b m_axi_rready %b, expected 0 0 1 1",
-                       m_axi_arvalid, tile_ready, desc_ready, m_axi_rready));
+    fork
+      hold_idle(3000);
+      for (int n = 0; n < 3000; n++) begin
+        @(posedge clk);
+        if (m_axi_arvalid !== 1'b0 || tile_ready !== 1'b0 || desc_ready !== 1'b1 || m_axi_rready !== 1'b1) begin
+          fail($sformatf("idle: m_axi_arvalid %b tile_ready %b desc_ready %b m_axi_rready %b, expected 0 0 1 1",
+                         m_axi_arvalid, tile_ready, desc_ready, m_axi_rready));
+        end
+        if (irq !== 1'b0) begin
+          fail("idle: irq high");
+        end
       end
-      if (irq !== 1'b0) begin
-        fail("idle: irq high");
-      end
-    end
+    join
     check_registers("idle");
   endtask
 
@@ -1688,6 +1757,154 @@ module kv_gather_tb;
     write_ok(REG_CTRL, 32'h0000_0002);
     read_expect(REG_CTRL, 32'h0, 32'h0000_0003, "CTRL after a flush (FLUSH reads 0)");
     read_expect(REG_IRQ_STATUS, 32'h0, 32'h0000_0003, "IRQ_STATUS after reset");
+  endtask
+
+  // Transfers after an idle stretch
+  task automatic test_idle_wake();
+    config_t c;
+    logic [34:0] pointer;
+    int first;
+    max_cycles = 24000;
+    startup();
+    c = make_config(40'h03_1234_5800, 40'h04_8765_4380, 1, 2);
+    configure(c, 2'b00);
+    pointer = 35'h0_0C00_0000;
+    build_table(pointer, 48, 50, 28'h0011_000);
+    memory.latency_min = 30;
+    memory.latency_max = 250;
+    memory.order_mode = 2;
+    consumer_mode = 0;
+    wait_cycles(100);
+
+    // After reset, with the block-table cache empty
+    hold_idle($urandom_range(300, 500));
+    first = $urandom_range(400);
+    wake(c, descriptor(pointer, first, $urandom_range(1, 64), $urandom_range(15), $urandom_range(1)), "after reset");
+    wait_drained("transfers after the idle stretch after reset");
+    read_config(c, "after the idle stretch after reset");
+    check_registers("after the idle stretch after reset");
+
+    // A workload drained, then the same on warm table lines
+    offer(descriptor(pointer, 0, 256, 14, 1'b1));
+    offer(descriptor(pointer, 256, 128, 15, 1'b0));
+    for (int n = 0; n < 6; n++) begin
+      offer(descriptor(pointer, $urandom_range(380), $urandom_range(1, 128), n, n & 1));
+    end
+    wait_drained("workload before the second idle stretch");
+    check_registers("workload before the second idle stretch");
+    wait_cycles(100);
+    hold_idle($urandom_range(300, 500));
+    first = 16 * $urandom_range(20);
+    wake(c, descriptor(pointer, first, $urandom_range(16, 48), $urandom_range(15), $urandom_range(1)),
+         "after a workload");
+    wait_drained("transfers after the idle stretch after a workload");
+    read_config(c, "after the idle stretch after a workload");
+    check_registers("after the idle stretch after a workload");
+  endtask
+
+  // A descriptor, an AXI4-Lite read and an AXI4-Lite write are each offered
+  // on a random cycle, and each must transfer at the first edge at which it
+  // is offered, as must the first R beat that follows
+  task automatic wake(input config_t c, input logic [63:0] d, input string where);
+    int accepted_before;
+    accepted_before = desc_accepted;
+    offer(d, cycle + $urandom_range(1, 48));
+    fork
+      begin
+        wait (desc_accepted == accepted_before + 1);
+        if (last_accept_cycle != offer_edge) begin
+          fail($sformatf("%s: descriptor offered for edge %0d accepted at edge %0d", where, offer_edge,
+                         last_accept_cycle));
+        end
+        note($sformatf("%s: descriptor %h accepted at edge %0d, the first it was offered for", where, d,
+                       last_accept_cycle));
+      end
+      expect_first_beat_taken(where);
+      lite_read_first_edge(REG_DATA_BASE_LO, {c.data_base[31:11], 11'h0}, $urandom_range(24), where);
+      lite_write_first_edge(REG_SHIFTS, $urandom, SLVERR, $urandom_range(24), where);
+    join
+  endtask
+
+  task automatic expect_first_beat_taken(input string where);
+    longint start;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: no R beat within 4000 cycles", where));
+      end
+    end while (m_axi_rvalid !== 1'b1);
+    if (m_axi_rready !== 1'b1) begin
+      fail($sformatf("%s: first R beat (ID %0d) offered at edge %0d with m_axi_rready low", where, m_axi_rid, cycle));
+    end
+    note($sformatf("%s: first R beat (ID %0d) taken at edge %0d", where, m_axi_rid, cycle));
+  endtask
+
+  task automatic lite_read_first_edge(input logic [11:0] address, input logic [31:0] expected, input int delay,
+                                      input string where);
+    int target;
+    int steps;
+    repeat (delay + 1) begin
+      lite_step();
+    end
+    target = lite_r_count + 1;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = address;
+    @(posedge lite_clk);
+    if (s_axil_arready !== 1'b1) begin
+      fail($sformatf("%s: AXI4-Lite read of %h offered at lite edge %0d with arready low", where, address, lite_cycle));
+    end
+    note($sformatf("%s: AXI4-Lite read of %h taken at lite edge %0d", where, address, lite_cycle));
+    @(negedge clk);
+    s_axil_arvalid = 1'b0;
+    steps = 0;
+    while (lite_r_count < target) begin
+      lite_step();
+      steps++;
+      if (steps > 100) begin
+        fail($sformatf("%s: no R response to the AXI4-Lite read of %h", where, address));
+      end
+    end
+    if (lite_rresp !== OKAY || lite_rdata !== expected) begin
+      fail($sformatf("%s: AXI4-Lite read of %h returned %h with response %0d, expected %h with OKAY", where, address,
+                     lite_rdata, lite_rresp, expected));
+    end
+  endtask
+
+  task automatic lite_write_first_edge(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected,
+                                       input int delay, input string where);
+    int target;
+    int steps;
+    repeat (delay + 1) begin
+      lite_step();
+    end
+    target = lite_b_count + 1;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    @(posedge lite_clk);
+    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1) begin
+      fail($sformatf("%s: AXI4-Lite write of %h offered at lite edge %0d with awready %b wready %b", where, address,
+                     lite_cycle, s_axil_awready, s_axil_wready));
+    end
+    note($sformatf("%s: AXI4-Lite write of %h taken at lite edge %0d", where, address, lite_cycle));
+    @(negedge clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    steps = 0;
+    while (lite_b_count < target) begin
+      lite_step();
+      steps++;
+      if (steps > 100) begin
+        fail($sformatf("%s: no B response to the AXI4-Lite write of %h", where, address));
+      end
+    end
+    if (lite_bresp !== expected) begin
+      fail($sformatf("%s: AXI4-Lite write of %h returned response %0d, expected %0d", where, address, lite_bresp,
+                     expected));
+    end
   endtask
 
   task automatic test_quarter();
@@ -2857,6 +3074,8 @@ module kv_gather_tb;
     accept_deadline = -1;
     flush_cycle = 0;
     irq_must_be_low = 1'b0;
+    idle_hold = 1'b0;
+    offer_edge = -1;
     bready_mode = 0;
     rready_mode = 0;
     enable_model = 1'b0;
@@ -2911,6 +3130,14 @@ module kv_gather_tb;
     wait (run_started);
     if (test_name == "idle") begin
       test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "idle_wake") begin
+      test_idle_wake();
       finish_run();
     end
   end
@@ -2981,8 +3208,8 @@ module kv_gather_tb;
 
   initial begin
     wait (run_started);
-    if (!(test_name inside {"workload", "peak", "idle", "quarter", "special", "errors", "core_reset", "lite_reset",
-                            "backpressure", "release", "bt_cache"})) begin
+    if (!(test_name inside {"workload", "peak", "idle", "idle_wake", "quarter", "special", "errors", "core_reset",
+                            "lite_reset", "backpressure", "release", "bt_cache"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
   end

@@ -398,15 +398,23 @@ module kvg_axi_read_memory (
     previous_stall = 1'b0;
     arready = 1'b0;
     rvalid = 1'b0;
-    rdata = '0;
-    rid = '0;
-    rresp = '0;
-    rlast = 1'b0;
+    scramble_payload();
   end
+
+  // R payload is a don't-care while rvalid is low, so it is driven at random
+  function automatic void scramble_payload();
+    for (int w = 0; w < 8; w++) begin
+      rdata[32*w +: 32] = $urandom;
+    end
+    rid = 6'($urandom);
+    rresp = 2'($urandom);
+    rlast = 1'($urandom);
+  endfunction
 
   always @(negedge rst_n) begin
     clear_bursts();
     rvalid = 1'b0;
+    scramble_payload();
     previous_stall = 1'b0;
   end
 
@@ -506,6 +514,7 @@ module kvg_axi_read_memory (
     @(negedge clk);
     if (!rst_n) begin
       rvalid = 1'b0;
+      scramble_payload();
       arready = 1'b0;
     end else begin
       case (arready_mode)
@@ -527,6 +536,7 @@ module kvg_axi_read_memory (
         end
         if (id < 0) begin
           rvalid = 1'b0;
+          scramble_payload();
         end else begin
           current_id = id;
           beat = burst_beat[id];
