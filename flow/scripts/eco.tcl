@@ -144,8 +144,25 @@ if {$eco_mode eq "swap"} {
   source [file join [file dirname [info script]] eco_swap.tcl]
   set ::eco_swaps {}
   eco_swap_port_skew $::eco_align_window
-  eco_swap_repair max slow $::env(SETUP_SLACK_MARGIN) fast $::env(HOLD_SLACK_MARGIN)
-  eco_swap_repair min fast $::env(HOLD_SLACK_MARGIN) slow $::env(SETUP_SLACK_MARGIN)
+
+  # The timer keeps each net's reduced parasitics, so a swap that changes
+  # the pin capacitance on a clock net does not reach the arrivals of its
+  # other registers. Run 13 read hold +2.0 ps after the swaps and -0.1 ps
+  # once extracted again, on a flop beside 30 that had been swapped. The
+  # SPEF is read again before each round, and rounds go on until one
+  # finds nothing to swap.
+  for {set round 1} {$round <= 4} {incr round} {
+    set swaps_before [llength $::eco_swaps]
+    eco_swap_repair max slow $::env(SETUP_SLACK_MARGIN) fast $::env(HOLD_SLACK_MARGIN)
+    eco_swap_repair min fast $::env(HOLD_SLACK_MARGIN) slow $::env(SETUP_SLACK_MARGIN)
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    utl::info FLW 933 "eco_swap: round $round, [expr {[llength $::eco_swaps] - $swaps_before}] swaps"
+    if {[llength $::eco_swaps] == $swaps_before} {
+      break
+    }
+  }
 
   set report [open $out_reports/6_eco_cells.rpt w]
   puts $report "[llength $::eco_swaps] threshold-voltage swaps"
