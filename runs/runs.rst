@@ -23,6 +23,8 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 11   global route   9b59513  +0.36    0        +5.0     0         \-    89,642   14,257   11-leaf-gates-direct
 12   routed         bb1ba96  -5.5     -0.008   -9.7     0         0     89,248   14,158   12-rtl-names-small-gates
 13   routed         e301890  -10.9    -0.026   -5.4     0         0     90,899   14,275   13-grid-margins-eco
+13e  ECO (Vt swaps) 784e5c5  +4.9     0        +0.1     0         0     90,899   14,275   13-eco-swaps
+14   global route   7ff792b  -36.3    -0.475   +10.0    0         \-    90,564   14,251   14-idle-enables-grt
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
@@ -37,12 +39,14 @@ sign-off's deck found 14,799 markers in the power grid's via stacks
 (runs/12). The earlier rows' timing is the flow's own.
 
 Run 13 starts again from synthesis (netlist identical to run 12's); its
-figures are sign-off's on the routed database before the ECO, whose
-detailed route was stopped (runs/13).
+figures are sign-off's on the routed database before the ECO. Row 13e is
+the ECO on that database (variant base_eco, threshold-voltage swaps only,
+so cells, area and wires are run 13's); its timing is sign-off's on the
+ECO's database. Run 14 takes the RTL of commit 7ff792b to global route,
+and its timing is the flow's own.
 
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
---record`` (run 13's full run on the routed database before the ECO); it
-is not edited by hand.
+--record`` (the full run on row 13e's database); it is not edited by hand.
 
 Placement by unit
 =================
