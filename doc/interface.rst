@@ -603,7 +603,9 @@ enabled at that edge.
 While the unit is idle, ``desc_ready`` (with a valid configuration copy),
 ``m_axi_rready`` and the AXI4-Lite ready outputs stay high. A transfer offered
 after an idle stretch of any length is therefore taken at the first edge at
-which it is offered.
+which it is offered. On the R channel that is the first beat after the AR
+handshake of its burst. A beat offered while no read burst is outstanding is
+also taken, and is discarded (section 4.4).
 
 8.4 Configuration copy
 ----------------------

@@ -726,20 +726,40 @@ Core control bank           Reset, a configuration load or any       Configurati
 
 The state that opens a gate, or that must move while a gate is closed, stays
 on the free-running clock. That covers the landing and scale grant flops, the R
-and descriptor skid buffers, the descriptor queue, fetch issue, the assembly
-sequencer, the corner-turn's slice copies of write enable, pair, axis and drain
-step, every lane group's drain, first-step, mask, INT4 and stage-valid flags,
-the tile buffer's write registers and the tile port. The drain reads the code
-array through multiplexers, so it needs no clock on the array, and a pass
-drains correctly while the corner-turn gate is closed. Where a register on the
-free-running clock has an enable, it is written only when a transfer is
-accepted or its state moves, so that the synthesis gate in front of it is
-closed at idle. A data register that is read only with its valid flag keeps
-its last value. Synthesis does not gate a register whose reset overrides its
-enable, so such a register takes its reset under the enable. The lite domain
-has no clock gate. The operand isolation of the lanes (section 3.4) is
-measured by the quarter-load run. Idle power must be at most 15% and
-quarter-load power at most 40% of the workload figure.
+and descriptor skid buffers, the tracker's burst count, the descriptor queue,
+fetch issue, the assembly sequencer, the corner-turn's slice copies of write
+enable, pair, axis and drain step, every lane group's drain, first-step, mask,
+INT4 and stage-valid flags, the tile buffer's write registers and the tile
+port. The drain reads the code array through multiplexers, so it needs no
+clock on the array, and a pass drains correctly while the corner-turn gate is
+closed. Where a register on the free-running clock has an enable, it is
+written only when a transfer is accepted or its state moves, so that the
+synthesis gate in front of it is closed at idle. A data register that is read
+only with its valid flag keeps its last value. Synthesis does not gate a
+register whose reset overrides its enable, so such a register takes its reset
+under the enable.
+
+The R skid buffer's data entries are the exception, because an enable taken
+from ``m_axi_rvalid`` cannot meet setup at their gate. The gate's copies sit
+high in the tree and are clocked well before the port registers whose mean
+arrival the 400 ps input budget is counted from, and run 14 missed setup on
+them by 36.3 ps. The entries therefore load in every cycle in which they are
+empty or moving while a read burst is outstanding, whether or not a beat is
+accepted, and an entry that took no beat is never read. The fetch tracker
+counts bursts from their AR handshake until it, or the walker for a table
+line, closes each one at its expected last beat, and registers whether the
+count is above zero. At most 36 bursts are outstanding (16 data, 16 scale and
+4 lines), so the count has six bits. The count and its flag have no enable,
+because one would put ``m_axi_arready`` on a gate. At idle the count is zero
+and the skid's gate is closed. A beat accepted while no burst is outstanding
+has no burst open on its ID, and the skid drops it (``interface.rst``,
+section 4.4). Two RTL assertions in the tracker check that every beat on an
+ID that the tracker or the walker holds open arrives while the count is above
+zero, and that the count is zero whenever nothing is open.
+
+The lite domain has no clock gate. The operand isolation of the lanes
+(section 3.4) is measured by the quarter-load run. Idle power must be at most
+15% and quarter-load power at most 40% of the workload figure.
 
 The standard-cell power of the three loads on run 12's routed netlist, at the
 typical corner with extracted parasitics (``make power-loads``), is given
@@ -910,10 +930,14 @@ accepted descriptors and one response per AXI4-Lite request. The bench reads
 ``lanes`` from the ID register. Whenever a valid is low, the payload behind it
 is driven with random values (``desc_data``, the R payload, the AXI4-Lite
 addresses, data and strobes), and so is ``tile_rd_addr`` while ``tile_rd_en``
-is low. Three conditions are checked by RTL assertions rather than by the bench: no
+is low. Five conditions are checked by RTL assertions rather than by the bench: no
 read of the pair being written and no write to the presented pair in
-``kvg_tile_buffer``, and in ``kvg_skid`` that an edge with no transfer leaves
-both data entries as they were. In the idle stretches of ``idle`` and
+``kvg_tile_buffer``; in ``kvg_skid``, that an edge with no output transfer
+leaves both data entries as they were while no input is accepted (for the R
+skid, while no read burst is outstanding); and in ``kvg_fetch_tracker``, that
+a beat on an open ID arrives only while a burst is outstanding and that the
+burst count is zero once nothing is open. Mutant runs ignore assertions, so
+a fault that only an assertion sees survives there. In the idle stretches of ``idle`` and
 ``idle_wake`` no input is valid, so nothing is accepted. There the bench
 checks that ``desc_ready``, ``m_axi_rready`` and the AXI4-Lite ready outputs
 stay high. Four table lines outstanding at once

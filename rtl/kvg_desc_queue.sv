@@ -38,6 +38,7 @@ module kvg_desc_queue (
   ) u_skid (
     .clk       (clk),
     .reset_n   (reset_n),
+    .in_window (1'b0),
     .in_valid  (desc_valid && cfg_valid),
     .in_ready  (skid_ready),
     .in_data   (desc_data),

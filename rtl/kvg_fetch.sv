@@ -125,6 +125,7 @@ module kvg_fetch (
   logic         line_beat_valid;
   logic [1:0]   line_beat_id;
   logic         line_beat_error;
+  logic [3:0]   line_in_flight;
   logic [255:0] beat_data;
   logic         walk_valid;
   logic         walk_take;
@@ -159,6 +160,7 @@ module kvg_fetch (
     .line_beat_id    (line_beat_id),
     .line_beat_error (line_beat_error),
     .line_beat_data  (beat_data),
+    .line_in_flight  (line_in_flight),
     .walk_valid      (walk_valid),
     .walk_take       (walk_take),
     .walk_block      (walk_block),
@@ -273,6 +275,9 @@ module kvg_fetch (
     .m_axi_rid          (m_axi_rid),
     .m_axi_rresp        (m_axi_rresp),
     .m_axi_rlast        (m_axi_rlast),
+    .m_axi_arvalid      (m_axi_arvalid),
+    .m_axi_arready      (m_axi_arready),
+    .line_in_flight     (line_in_flight),
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),
     .alloc_int4         (alloc_int4),

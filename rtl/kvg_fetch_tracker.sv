@@ -13,6 +13,10 @@ module kvg_fetch_tracker (
   input  logic [5:0]    m_axi_rid,
   input  logic [1:0]    m_axi_rresp,
   input  logic          m_axi_rlast,
+  // AR handshake and table lines in flight
+  input  logic          m_axi_arvalid,
+  input  logic          m_axi_arready,
+  input  logic [3:0]    line_in_flight,
   // slot allocation
   input  logic          alloc_valid,
   input  logic [3:0]    alloc_slot,
@@ -57,12 +61,15 @@ module kvg_fetch_tracker (
   logic [5:0]   beat_id;
   logic [1:0]   beat_resp;
   logic         beat_last;
+  logic         read_outstanding;
 
   kvg_skid #(
-    .WIDTH (265)
+    .WIDTH          (265),
+    .LOAD_IN_WINDOW (1'b1)
   ) u_skid (
     .clk       (clk),
     .reset_n   (reset_n),
+    .in_window (read_outstanding),
     .in_valid  (m_axi_rvalid),
     .in_ready  (m_axi_rready),
     .in_data   ({m_axi_rlast, m_axi_rresp, m_axi_rid, m_axi_rdata}),
@@ -156,6 +163,63 @@ module kvg_fetch_tracker (
   assign line_beat_valid = fire && beat_id[5:2] == 4'b1000;
   assign line_beat_id    = beat_id[1:0];
   assign line_beat_error = bad_resp;
+
+  // ----------------------------------------------------------------
+  // Bursts outstanding
+  // ----------------------------------------------------------------
+  // A burst counts from its AR handshake until the tracker or the walker
+  // closes it at its expected last beat, not at rlast, so that an early
+  // rlast keeps the window open for the rest of the burst. At most 36 are
+  // outstanding (16 data, 16 scale, 4 lines). The count and its flag have
+  // no enable, because an enable here would put m_axi_arready on a clock
+  // gate.
+  logic [5:0] open_bursts;
+  logic [5:0] open_bursts_next;
+  logic       burst_issued;
+  logic       burst_closed;
+
+  assign burst_issued     = m_axi_arvalid && m_axi_arready;
+  assign burst_closed     = (data_hit && data_end) || (scale_hit && scale_end) ||
+                            (line_beat_valid && line_in_flight[line_beat_id]);
+  assign open_bursts_next = open_bursts + {5'd0, burst_issued} - {5'd0, burst_closed};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      open_bursts      <= 6'd0;
+      read_outstanding <= 1'b0;
+    end else begin
+      open_bursts      <= open_bursts_next;
+      read_outstanding <= open_bursts_next != 6'd0;
+    end
+  end
+
+  // Beat window check
+  // A beat on an ID that the tracker or the walker holds open must arrive
+  // while a burst is outstanding, or the skid drops it. A beat on any other
+  // ID is discarded in either case.
+  logic beat_expected;
+
+  always_comb begin
+    case (m_axi_rid[5:4])
+      2'b00:   beat_expected = data_open[m_axi_rid[3:0]];
+      2'b01:   beat_expected = scale_open[m_axi_rid[3:0]];
+      default: beat_expected = m_axi_rid[5:2] == 4'b1000 && line_in_flight[m_axi_rid[1:0]];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && m_axi_rvalid && m_axi_rready && beat_expected) begin
+      beat_outstanding : assert (read_outstanding);
+    end
+  end
+
+  // Once nothing is open the count must be zero, or the skid's gate would
+  // stay open at idle with every port unchanged.
+  always_ff @(posedge clk) begin
+    if (reset_n && data_open == 16'd0 && scale_open == 16'd0 && line_in_flight == 4'd0) begin
+      bursts_closed : assert (open_bursts == 6'd0);
+    end
+  end
 
   // ----------------------------------------------------------------
   // Slot updates

@@ -101,6 +101,7 @@ module kvg_lite_regs (
   ) u_aw_skid (
     .clk       (lite_clk),
     .reset_n   (reset_n),
+    .in_window (1'b0),
     .in_valid  (aw_offer),
     .in_ready  (s_axil_awready),
     .in_data   (s_axil_awaddr),
@@ -114,6 +115,7 @@ module kvg_lite_regs (
   ) u_w_skid (
     .clk       (lite_clk),
     .reset_n   (reset_n),
+    .in_window (1'b0),
     .in_valid  (w_offer),
     .in_ready  (s_axil_wready),
     .in_data   ({s_axil_wstrb, s_axil_wdata}),
@@ -127,6 +129,7 @@ module kvg_lite_regs (
   ) u_ar_skid (
     .clk       (lite_clk),
     .reset_n   (reset_n),
+    .in_window (1'b0),
     .in_valid  (ar_offer),
     .in_ready  (s_axil_arready),
     .in_data   (s_axil_araddr),

@@ -24,6 +24,7 @@ module kvg_page_walker (
   input  logic [1:0]    line_beat_id,
   input  logic          line_beat_error,
   input  logic [255:0]  line_beat_data,
+  output logic [3:0]    line_in_flight,
   // walked pages
   output logic          walk_valid,
   input  logic          walk_take,
@@ -467,6 +468,13 @@ module kvg_page_walker (
         stage_data[k]  <= line_beat_data;
         stage_error[k] <= line_beat_error;
       end
+    end
+  end
+
+  // Lines in flight
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      line_in_flight[k] = stage_state[k] == S_OUT;
     end
   end
 

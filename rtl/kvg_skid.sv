@@ -3,10 +3,12 @@
 // ------------------------------------------------------------------
 
 module kvg_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH          = 8,
+  parameter bit LOAD_IN_WINDOW = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             in_window,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -20,12 +22,23 @@ module kvg_skid #(
   logic             main_full;
   logic             spare_full;
   logic             in_fire;
+  logic             in_take;
   logic             out_fire;
+  logic             load_open;
 
   assign in_fire   = in_valid && in_ready;
   assign out_fire  = main_full && out_ready;
   assign out_valid = main_full;
   assign out_data  = main_data;
+
+  // Load window
+  // With LOAD_IN_WINDOW the data entries load while in_window is high rather
+  // than on an accepted transfer, so that no input port reaches the enable of
+  // their clock gate. in_window must come from a register and be high in every
+  // cycle in which a transfer can arrive. A transfer accepted outside it is
+  // dropped, since no entry holds a copy of it.
+  assign in_take   = LOAD_IN_WINDOW ? in_fire && in_window : in_fire;
+  assign load_open = LOAD_IN_WINDOW ? in_window : in_fire;
 
   // Occupancy
   logic main_full_next;
@@ -35,9 +48,9 @@ module kvg_skid #(
     main_full_next  = main_full;
     spare_full_next = spare_full;
     if (out_fire) begin
-      main_full_next  = spare_full || in_fire;
-      spare_full_next = spare_full && in_fire;
-    end else if (in_fire) begin
+      main_full_next  = spare_full || in_take;
+      spare_full_next = spare_full && in_take;
+    end else if (in_take) begin
       main_full_next  = 1'b1;
       spare_full_next = main_full;
     end
@@ -56,22 +69,24 @@ module kvg_skid #(
   end
 
   // Data
-  // main_data loads only when an input is accepted or the spare moves up,
-  // so that its clock gate stays closed while the channel is idle.
+  // An entry is written only while it is empty or moving, and only when an
+  // input can arrive, so that its clock gate stays closed while the channel
+  // is idle. An empty entry may take a payload with no transfer behind it.
   always_ff @(posedge clk) begin
     if (out_fire && spare_full) begin
       main_data <= spare_data;
-    end else if (in_fire && (out_fire || !main_full)) begin
+    end else if (load_open && (out_fire || !main_full)) begin
       main_data <= in_data;
     end
-    if (in_fire && main_full && !(out_fire && !spare_full)) begin
+    if (load_open && main_full && !spare_full && !out_fire) begin
       spare_data <= in_data;
     end
   end
 
   // Held data check
-  // An edge with no transfer must leave both entries as they were. The
-  // copies exist only for the assertion and are swept out with it.
+  // An edge with no output transfer must leave both entries as they were
+  // when no input is accepted, or with LOAD_IN_WINDOW while the window is
+  // closed. The copies exist only for the assertion and are swept out with it.
   logic [WIDTH-1:0] held_main;
   logic [WIDTH-1:0] held_spare;
   logic             held;
@@ -79,7 +94,7 @@ module kvg_skid #(
   always_ff @(posedge clk) begin
     held_main  <= main_data;
     held_spare <= spare_data;
-    held       <= reset_n && !in_fire && !out_fire;
+    held       <= reset_n && !out_fire && !load_open;
   end
 
   always_ff @(posedge clk) begin
