@@ -17,16 +17,16 @@ south edge has no pins. The ports and registers are specified in
 *kv_gather: Ports, Formats and Registers*, and the floorplan in
 *kv_gather: Specification and Plan*, section 5.
 
-The figures in this document come from run 12's routed database (variant
-``base``, commit bb1ba96), which is not signed off. They will be replaced by
-the figures of the signed-off database when its views are written.
+The figures in this document come from run 13's routed database after its
+ECO (variant ``base_eco``), on which sign-off passes every check. The block
+is not signed off, because its idle power misses the specification, and the
+RTL that closes it will change the netlist and these figures.
 
 2. Hand-off views
 =================
 
 ``make views`` writes the views below into ``build/views`` from the routed
-database of ``FLOW_VARIANT`` (``base`` for run 12, ``base_eco`` once the ECO
-has run). Each view comes from an OpenROAD session of its own, so the two
+database of ``FLOW_VARIANT`` (``base_eco`` for the ECO of run 13). Each view comes from an OpenROAD session of its own, so the two
 timing models never share a corner. The LEF and both Liberty models are
 committed under ``views/`` as generated files (``make views-update``), and
 sign-off holds them equal to the ones just built.
@@ -104,29 +104,29 @@ internal share is the period less the external budget, and the margin is that
 share less the 25 ps setup uncertainty and the figure. The hold margin of an
 input is the mean arrival less the model's hold and the 10 ps hold
 uncertainty, against the budgets' minimum external delay of 0. The worst port
-of each interface is given below, from run 12's views (``make views
-FLOW_VARIANT=base``, ``make views-check``).
+of each interface is given below, from the views of run 13 after its ECO
+(``make views FLOW_VARIANT=base_eco``, ``make views-check``).
 
 =================== ====== ======== ======== ============ ============ ======== ========
 Interface           Side   External Internal SS figure,   FF figure,   Hold, SS Hold, FF
                            budget   share    margin       margin
 =================== ====== ======== ======== ============ ============ ======== ========
-AXI4 read manager   in     400      489      368.9, 95.1  233.8, 230.2 74.7     27.4
-AXI4 read manager   out    400      489      339.5, 124.5 183.3, 280.7
-Descriptors         in     356      533      401.4, 106.6 248.1, 259.9 73.0     25.8
-Descriptors         out    356      533      380.6, 127.4 202.5, 305.5
-Tile read port      in     577.9    311.1    182.3, 103.9 92.4, 193.8  87.9     49.0
-Tile read port      out    577.9    311.1    220.7, 65.5  119.0, 167.1
-AXI4-Lite, ``irq``  in     889      889      635.5, 228.5 320.1, 543.9 64.6     24.9
-AXI4-Lite, ``irq``  out    889      889      301.0, 563.0 158.3, 705.7
-Scan, in ``func``   in     444.5    444.5    213.0, 206.5 109.2, 310.3 33.1     17.9
-Scan, in ``func``   out    444.5    444.5    258.2, 161.3 214.6, 204.9
+AXI4 read manager   in     400      489      379.9, 84.1  234.5, 229.5 67.8     29.0
+AXI4 read manager   out    400      489      336.5, 127.5 178.6, 285.4
+Descriptors         in     356      533      365.2, 142.8 219.2, 288.8 81.2     29.4
+Descriptors         out    356      533      395.6, 112.4 207.1, 300.9
+Tile read port      in     577.9    311.1    190.9, 95.3  99.4, 186.7  84.3     37.6
+Tile read port      out    577.9    311.1    207.1, 79.0  114.6, 171.5
+AXI4-Lite, ``irq``  in     889      889      608.9, 255.1 312.7, 551.3 74.8     33.9
+AXI4-Lite, ``irq``  out    889      889      334.2, 529.8 169.9, 694.1
+Scan, in ``func``   in     444.5    444.5    214.5, 205.0 143.4, 276.1 42.6     22.4
+Scan, in ``func``   out    444.5    444.5    252.3, 167.2 180.4, 239.1
 =================== ====== ======== ======== ============ ============ ======== ========
 
 All figures are in ps. At SS the worst ports are ``m_axi_arready``,
-``m_axi_rready``, ``desc_valid``, ``desc_ready``, ``tile_rd_addr[2]``,
-``tile_ready``, ``s_axil_bready``, ``s_axil_awready``, ``scan_in[6]`` and
-``scan_out[1]``. The input setup of the AXI4-Lite port is large because
+``m_axi_rready``, ``desc_valid``, ``desc_ready``, ``tile_rd_addr[1]``,
+``tile_rd_data[503]``, ``s_axil_bready``, ``s_axil_awready``, ``scan_in[6]``
+and ``scan_out[2]``. The input setup of the AXI4-Lite port is large because
 ``s_axil_bready`` and ``s_axil_rready`` drive the load enables of their
 response registers directly. The models carry no derate, and
 sign-off times the same ports with 5% on every cell and net, so its margins are
@@ -136,10 +136,8 @@ sign-off against the minimum external delay of 0.
 Sign-off times every port with a driver of ``BUFx4_ASAP7_75t_L`` strength and
 10 fF of load. The models leave both out, so a pin's capacitance in them is
 the block's own wire and cells. At SS the functional inputs present 10.7 to
-16.3 fF, except ``m_axi_rvalid`` at 34.8 fF. The scan inputs present up to
-29.0 fF, and ``scan_in[2]``, which in run 12 reaches its scan flop without a
-port buffer, 54.6 fF. The ECO buffers it, and the next run starts every chain
-behind its port's input buffer. The outputs
+16.6 fF, except ``m_axi_rvalid`` at 38.7 fF. The scan inputs present 14.2 to
+32.0 fF, every one of them behind its port's input buffer. The outputs
 ``m_axi_araddr[4:0]``, ``m_axi_arburst``, ``m_axi_arsize``, ``m_axi_arlen[7:6]``,
 ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant and the inputs
 ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not read, so they have
@@ -162,22 +160,21 @@ Paths between the two clocks are timed as synchronous, with no synchronizer,
 so the chip must deliver both from the same source with their rising edges
 aligned at the block's pins. The block's two trees are built to the same
 insertion delay, and any skew between the two pins adds to the gap between
-them. The insertion delays of run 12 are given below, measured with
-``make clock-insertion`` on the routed database with its SPEF. They are late
-arrivals with the 5% derate at the clock pins of every flop, with both clock
-pins driven by ``BUFx4_ASAP7_75t_L``.
+them. The insertion delays of run 13 after its ECO are given below,
+measured with ``make clock-insertion`` on the routed database with its SPEF.
+They are late arrivals with the 5% derate at the clock pins of every flop,
+with both clock pins driven by ``BUFx4_ASAP7_75t_L``.
 
 ====== ============================== ============================== ==============
 Corner ``clk`` mean (min to max), ps  ``lite_clk`` mean (min to max) ``lite_clk``
                                       ps                             after ``clk``
 ====== ============================== ============================== ==============
-SS     410.5 (305.5 to 492.5)         445.9 (427.1 to 469.0)         35.4 ps
-FF     242.7 (176.3 to 299.5)         257.5 (245.3 to 271.0)         14.8 ps
+SS     411.1 (304.9 to 518.9)         416.1 (398.8 to 433.1)         5.0 ps
+FF     243.0 (176.9 to 320.9)         241.5 (232.1 to 247.9)         -1.5 ps
 ====== ============================== ============================== ==============
 
-The gap at SS is over the 30 ps allowed inside the block. The tree stage of
-the next run balances ``lite_clk`` 26 ps ahead of ``clk`` on placement
-parasitics to cover the offset that extraction showed here.
+The tree stage balances ``lite_clk`` 26 ps ahead of ``clk`` on placement
+parasitics, which covers the offset that extraction shows.
 
 The Liberty models count from an ideal edge at each clock pin and carry no
 derate, so their figures are lower than those above. They give each clock
@@ -188,13 +185,13 @@ arcs, and the mean register arrival in their headers, as given below.
 Corner ``clk`` tree, ps       ``lite_clk`` tree, ps  ``clk`` mean  ``lite_clk``
                                                      ps            mean, ps
 ====== ====================== ====================== ============= =============
-SS     236.8 to 423.6         368.1 to 417.8         338.6         391.2
-FF     144.6 to 266.6         215.8 to 245.1         208.7         229.9
+SS     233.4 to 448.1         341.7 to 383.9         338.5         363.4
+FF     144.0 to 286.4         203.3 to 223.3         208.4         214.8
 ====== ====================== ====================== ============= =============
 
 The chip's tree must treat the two pins as one group and deliver their rising
-edges together. The ``clk`` pin presents 22.4 fF and the ``lite_clk`` pin
-11.1 fF. In scan shift both clock ports run at 200 MHz in phase.
+edges together. The ``clk`` pin presents 22.0 fF and the ``lite_clk`` pin
+10.9 fF. In scan shift both clock ports run at 200 MHz in phase.
 
 6. Resets
 =========
@@ -288,7 +285,7 @@ Macro                       Count Power (mW)
 Total                       10    46
 =========================== ===== ============
 
-On run 13 the worst drop is 2.33% (16.3 mV) on VDD and 2.02% (14.2 mV) on
+On run 13 and its ECO the worst drop is 2.33% (16.3 mV) on VDD and 2.02% (14.2 mV) on
 VSS, both at SRAM supply pins, against a limit of 3% (21 mV at the 0.7 V
 that sign-off analyses). Run 12, with a mesh of half the density, read
 4.47% and 4.72%. Sign-off adds the macro powers above to each SRAM's own
@@ -305,7 +302,7 @@ quarter load, at the typical corner.
 =======
 
 The block has eight scan chains of 2,426 to 2,427 flops (19,415 scan flops
-in run 12), from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the
+in run 13), from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the
 ``lite_clk`` flops and changes to ``clk`` once through one lockup latch, so
 ``scan_in[0]`` is captured by ``lite_clk`` and every ``scan_out`` is launched
 by ``clk``. The four flops of the two reset synchronizers are in no chain. The

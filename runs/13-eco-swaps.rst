@@ -109,6 +109,39 @@ The worst paths after the ECO::
     hold FF   err_count[20]_reg (clk, 168.8 ps) to
               u_lite_regs.error_ack[20]_reg (lite_clk, 244.9 ps)                +0.1 ps
 
+Sign-off
+========
+
+Sign-off ran in full on the ECO's database (``signoff run
+signoff/kv_gather.toml -D variant=base_eco --record``, from a checkout of
+commit b1a9b36, which holds run 13's RTL and bench, with the views written
+again from this database). Every check passed on its own figures. The
+verdict read FAIL only because the pending rows of slack and clocks, which
+named run 13's misses, were still there::
+
+    FAIL  slack        45 of 46 items passed, 769 s
+            fail pending/*: nothing fails under the pending row kv_gather:slack: remove the row
+    FAIL  clocks       16 of 17 items passed, 2600 s
+            fail pending/*: nothing fails under the pending row kv_gather:clocks: remove the row
+    SIGNOFF FAIL kv_gather (not signed off): 26 passed; failed: slack, clocks
+
+Its figures: setup +4.4 ps at SS (``m_axi_arready`` to a clock-gate
+enable), hold +0.1 ps at FF (``err_count[20]`` to
+``u_lite_regs.error_ack[20]``), the worst port register 27.4 ps from the
+mean at SS and 26.5 ps at TT and FF (limit 44.45 ps), clock-pin slew
+51.8 ps (limit 60), IR drop 2.33% on VDD and 2.02% on VSS, no DRC marker in
+a judged rule, LVS and every logic check passing. The run was repeated
+with the two rows removed, and its record is runs/signoff.csv::
+
+    SIGNOFF PASS kv_gather: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The project's own checks on the same database: four-state reset
+simulation, scan shift (2,683 cycles, no mismatch), clock insertion
+(lite_clk 5.0 ps after clk at SS, 1.5 ps before it at FF), the views check,
+98.3% of flops gated and 4.0% SLVT pass. Idle power does not: 5.17 mW
+against 33.40 mW at full load, 15.5% (limit 15%), with quarter load at
+37.0%. The swaps changed neither figure noticeably.
+
 Open points
 ===========
 

@@ -5,58 +5,81 @@ pseudo-channel, dequantizes FP8 E4M3 or INT4 codes with per-token BF16 scales,
 and presents the result to a tensor engine as transposed BF16 tiles of 16
 tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros. The repository holds its specification, RTL, testbench, models,
-constraints and flow scripts. Run 13 took the frozen RTL from synthesis to a routed GDS with no
-detailed-route violation, and the complete sign-off has run on it in both
-modes at every corner (runs/13). The design is not signed off: the misses
-stand in `signoff/pending`.
+constraints and flow scripts. Run 13 took the frozen RTL from synthesis to a
+routed GDS with no detailed-route violation, and its ECO (variant base_eco)
+repaired timing and port skew by 46 threshold-voltage swaps, with no cell
+moved and no wire changed (runs/13-eco-swaps.rst). Sign-off's complete run on
+the ECO's database gives SIGNOFF PASS (28 checks, `--record` in
+runs/signoff.csv; a first full run read FAIL only because the pending rows of
+slack and clocks had gone stale). The design is not signed off: the
+project's own idle-power check misses (15.5% of full load against 15%).
+
+The RTL on main has moved on. Commit 7ff792b loads the registers on the
+free-running clock only on an accepted transfer, for idle power, and run 14
+took it to global route, where the R skid's clock-gate enables, which then
+depended on `m_axi_rvalid`, missed setup by 36.3 ps (runs/14). Commit
+46a8e32 opens those gates from a registered count of outstanding read
+bursts instead; it has passed the bench, coverage, mutants and the model
+checks, and has not been through the flow yet. The figures in the table
+come from run 13 and its ECO, on the RTL of commit b1a9b36.
 
 ![Routed layout, run 13](runs/images/run13_routed.png)
 
 The picture is run 13's GDS drawn by layer (scripts/gds_image.py): landing
 row and caches west, corner-turn and lanes in the centre, tile buffer east;
 the ten SRAMs are the dark blocks, the M8 and M9 mesh at 10.8 um drawn over
-everything. runs/images/run13_placed_units.png shows the placed cells by
-unit.
+everything. The ECO's GDS has the same wires and cells. runs/images/run13_placed_units.png
+shows the placed cells by unit.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Run 13 is the latest full
 run: the frozen RTL through the flow at commit 8235292 (grid, margins and
-scripts; feed points from its floorplan at 3c1d235), its final report and
-corner report at e301890 (variant base), and sign-off's full run on that routed database
-(`--record`, runs/signoff.csv). The ECO on it (variant base_eco) repaired
-setup and hold on the extracted database and was stopped in its detailed
-route so that sign-off could finish, so it has no database yet (runs/13).
+scripts; feed points from its floorplan at 3c1d235), and its final report at
+e301890 (variant base). Its ECO ran at commit 784e5c5 (variant base_eco),
+and sign-off and the own checks ran on the ECO's database from a checkout of
+commit b1a9b36, which holds run 13's RTL and bench (`--record`,
+runs/signoff.csv). Commit b1a9b36 and 784e5c5 differ only in the ECO script.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | missed before the ECO: setup -10.9 ps at SS (4 endpoints, corner-turn to lane registers), hold -5.4 ps at FF (22, clk counters to lite_clk acknowledge registers); TT meets (+6.6 ps hold) | runs/13 | e301890 |
-| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | missed on one of 1,300: u_fetch.u_page_walker.tag[3][18]_reg 50.9 ps after the port registers' mean at SS, behind two clock gates with trees of their own; the other 15 items of sign-off's clocks check pass | runs/13 | e301890 |
-| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | e301890 |
-| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | e301890 |
+| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes after the ECO: setup +4.4 ps at SS (`m_axi_arready` to a clock-gate enable), hold +0.1 ps at FF (`err_count[20]` to the lite_clk acknowledge register); before it, setup -10.9 ps at SS on 4 endpoints and hold -5.4 ps at FF on 22 | runs/13-eco-swaps | b1a9b36 |
+| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst 27.4 ps at SS, 26.5 ps at TT and FF, on the last register of scan chain 7 (50.9 ps before the ECO); lite_clk 16.6 ps; clock-pin slew 51.8 ps (limit 60) | runs/13-eco-swaps | b1a9b36 |
+| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | b1a9b36 |
+| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | b1a9b36 |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 83,469 after synthesis (sign-off count); 90,899 without taps and fill after routing | runs/13 | e301890 |
-| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 411.3 ps at SS (304.9 to 518.9), 243.1 ps at FF; lite_clk 4.8 ps after clk at SS and 1.6 ps before it at FF, extracted | `make clock-insertion` on runs/13 | e301890 |
-| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the routed database | runs/13 | e301890 |
+| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 411.1 ps at SS (304.9 to 518.9), 243.0 ps at FF; lite_clk 5.0 ps after clk at SS and 1.5 ps before it at FF, extracted | `make clock-insertion` on the ECO's database | b1a9b36 |
+| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the ECO's database | runs/13-eco-swaps | b1a9b36 |
 | Detailed route | routed, no violation | 0 violations after 8 iterations, 2 h 02 min at 14 threads, 818,252 um of wire | runs/13 | e301890 |
-| DRC (sign-off deck) | no class of error beyond a stock block's | passes: no marker in any judged rule (40,977 markers in 15 rules that stock blocks break too, as the deck ran on 104 of 520 windows); run 12 had 94 M7.W.2 and 14,705 V8.S.1-2 markers in the grid's via stacks | runs/13 | e301890 |
-| LVS | clean | passes, 7 of 7 items | runs/13 | e301890 |
-| Static IR drop per rail | at most 3% | passes: VDD 2.33% (16.3 mV), VSS 2.02% (14.2 mV) with the bumps fed along their pads; run 12 had 4.47% and 4.72% | runs/13 | e301890 |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | every item passes (0 slew misses, every port buffered); the check fails only on its stale pending row, now removed | runs/13 | e301890 |
+| DRC (sign-off deck) | no class of error beyond a stock block's | passes on the ECO's GDS: no marker in any judged rule (40,977 markers in 15 rules that stock blocks break too, as the deck ran on 104 of 520 windows); run 12 had 94 M7.W.2 and 14,705 V8.S.1-2 markers in the grid's via stacks | runs/13-eco-swaps | b1a9b36 |
+| LVS | clean | passes, 7 of 7 items, on the ECO's GDS | runs/13-eco-swaps | b1a9b36 |
+| Static IR drop per rail | at most 3% | passes on the ECO's database: VDD 2.33% (16.3 mV), VSS 2.02% (14.2 mV) with the bumps fed along their pads; run 12 had 4.47% and 4.72% | runs/13-eco-swaps | b1a9b36 |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | every item passes on the ECO's database (worst slew 294 ps at SS against 320, every port buffered) | runs/13-eco-swaps | b1a9b36 |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.0% (cells and macros 24,305 um2 in a core of 246.46 x 189.54 um) | runs/12 | bb1ba96 |
 | Outline | die at most 48,650 um2 (frozen) | die 250.825 x 193.932 um, 48,643 um2 | runs/13 | e301890 |
-| Flops behind clock gates | at least 90% | 98.3%, 19,085 of 19,419 (routed database) | `make clock-gating-share` | e301890 |
-| SLVT share of cells | at most 28% | 4.0%, 3,598 of 90,899 (routed database) | `make vt-share` | e301890 |
-| Idle power | at most 15% of full load | 15.5%, missed (5.17 of 33.39 mW of standard-cell power, routed netlist with extracted parasitics); the ungated clock tree draws 3.29 mW of it | `make power-loads` | e301890 |
-| Quarter-load power | at most 40% of full load | 37.0% (12.35 of 33.39 mW); lane inputs still in every cycle whose result is not consumed (0 toggles in 94,640 lane cycles, 0.50 per code bit per consumed cycle) | `make power-loads` | e301890 |
-| RTL line and branch coverage | at least 90% | passes in sign-off (3 of 3 items) and in CI; 99.8% lines, 98.6% branches | `signoff --only coverage` | a3bf42a |
-| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items), 30 of 30 and 20 of 20 | `signoff --only mutants` | a3bf42a |
-| Scan shift through every chain (own check) | pattern in, pattern out | passes on the routed netlist: eight chains of 2,426 to 2,427 flops, 2,683 shift cycles, no mismatch | `make scan-sim` | e301890 |
+| Flops behind clock gates | at least 90% | 98.3%, 19,085 of 19,419 (the ECO's database) | `make clock-gating-share` | b1a9b36 |
+| SLVT share of cells | at most 28% | 4.0%, 3,611 of 90,899 (the ECO's database; 13 cells swapped to SLVT) | `make vt-share` | b1a9b36 |
+| Idle power | at most 15% of full load | 15.5%, missed (5.17 of 33.40 mW of standard-cell power, the ECO's netlist with extracted parasitics); the clk tree draws 3.29 mW of it, feeding gates that stayed open because their registers reloaded at every idle edge (fixed in the RTL of 46a8e32, not yet through the flow) | `make power-loads` | b1a9b36 |
+| Quarter-load power | at most 40% of full load | 37.0% (12.35 of 33.40 mW); lane inputs still in every cycle whose result is not consumed (0 toggles in 94,640 lane cycles, 0.50 per code bit per consumed cycle) | `make power-loads` | b1a9b36 |
+| RTL line and branch coverage | at least 90% | passes in sign-off (3 of 3 items) and in CI; 99.83% lines, 98.61% branches on run 13's RTL (b1a9b36); 99.833% and 98.691% on the RTL of 46a8e32 | `signoff --only coverage` | b1a9b36, 46a8e32 |
+| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items): 30 of 30 and 20 of 20 on run 13's RTL; 29 of 30 and 20 of 20 on the RTL of 46a8e32, one survivor listed under Open | `signoff --only mutants` | b1a9b36, 46a8e32 |
+| Scan shift through every chain (own check) | pattern in, pattern out | passes on the ECO's netlist: eight chains of 2,426 to 2,427 flops, 2,683 shift cycles, no mismatch | `make scan-sim` | b1a9b36 |
 
 Power figures come from the bench's three loads on the routed netlist at the
 typical corner with the extracted parasitics (scripts/power_loads.sh); the
 SRAM powers rest on the macros' typical-only Liberty and are estimates.
+
+The own checks ran on the ECO's database with scripts/signoff_checks.sh from
+the checkout of b1a9b36: four-state reset simulation, scan shift,
+clock-insertion and the views check pass, and power fails on idle. Two
+steps did not run there as scripted. `make flow-check` (utilization and
+floorplan settings) started synthesis again in that second checkout, whose
+files were newer than the results, and was stopped; it judges the placed
+database, which the ECO does not change, and passed on run 13 and in CI.
+`make power-checks` stops at the failing power step, so the gated share and
+the SLVT share were run after it with `make clock-gating-share vt-share`.
 
 ### Power figures
 
@@ -91,14 +114,14 @@ typical-only models and are estimates.
 ## Status
 
 RTL freeze is declared at commit 8bb096e, with a die of 250.825 x 193.932 um
-(runs/rtl-freeze.rst). The design is not signed off: the misses stand in
-`signoff/pending` with their figures.
+(runs/rtl-freeze.rst). The design is not signed off: the one miss stands in
+`signoff/pending` with its figure.
 
 Closed:
-- specification (`doc/spec.rst`, with the measured figures of run 12 and
-  13), interface (`doc/interface.rst`), the review tables
-  (`doc/design_review.rst`, every cover of the second review now a bench
-  case or a layout run) and integration notes (`doc/integration.rst`);
+- specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
+  review tables (`doc/design_review.rst`, every cover a bench case or a
+  layout run) and integration notes (`doc/integration.rst`, port timing
+  from the ECO's views);
 - the two Murphi models of the fetch tracker (`make model`);
 - the reference model, the full RTL and the self-checking bench with the
   review covers, which passes under the sign-off command on the RTL and the
@@ -106,34 +129,39 @@ Closed:
 - scan: eight chains stitched by location and again in clock-group order
   after the tree, each starting behind its port's input buffer;
 - the clock tree, with lite_clk balanced to clk on the offset that the
-  extraction showed (4.8 ps at SS, limit 30);
-- the power grid: via stacks within the deck's M7 width and V8 spacing,
-  M8 and M9 straps of 2.0 um at 10.8 um and M5 at 5.4 um (runs/13);
-- electrical: fanout bound in the SDC and slew targets under the limit,
-  no slew miss and every port buffered in sign-off (runs/13);
-- routing: no overflow, no violation after detailed route, fill, GDS, LVS
-  clean;
-- the hand-off views (`make views`), with the LEF and Liberty committed
-  under `views/` and held to the rebuilt ones by sign-off;
-- the project's own checks: floorplan and scan settings, four-state reset
-  simulation, scan shift through every chain, clock-gated share, SLVT
-  share, insertion delay and lite_clk gap, power at three loads with its
-  split and the lane isolation figure, the views against the floorplan and
-  the port budgets, each seen failing on a bad input.
+  extraction showed;
+- the power grid, the electrical checks, routing, DRC, LVS and static IR
+  drop, all passing in sign-off on the ECO's database;
+- setup, hold and port skew, closed by the ECO on the routed database with
+  threshold-voltage swaps alone (`make eco`, runs/13-eco-swaps.rst); the
+  ECO counts the port registers as sign-off does, chain ends included;
+- the hand-off views (`make views`) of the ECO's database, with the LEF and
+  Liberty committed under `views/` and held to the rebuilt ones by sign-off;
+- the project's own checks (see the table), each seen failing on a bad
+  input.
 
-Open (the misses stand in `signoff/pending`):
-- setup -10.9 ps at SS and hold -5.4 ps at FF on run 13 before the ECO;
-  the ECO (`make eco`: 39 hold buffers, 3 resized cells, 90 nets to route
-  again) was stopped in its detailed route, and has to run again alone
-  at 14 threads and go through sign-off;
-- idle power (see the table): at idle the ungated clk tree above the
-  gates on it draws most of the power; the fix is a unit-level gate above
-  the free-running register groups that opens on any incoming request, an
-  RTL change with the power breakdown as its reason;
-- port skew at SS on one clk port register (50.9 ps, limit 44.45 ps),
-  behind two clock gates each with its own two-level tree; the tree
-  stage's port alignment works on placement parasitics and left it within
-  20 ps there;
+Open:
+- idle power on the routed database (15.5% of full load, limit 15%, run
+  13). The cause was registers on the free-running clock that reloaded at
+  every edge, so that their gates stayed open; commit 7ff792b loads them
+  only on a transfer (on a synthesized netlist, the clk flops clocked at
+  idle fell from 608 to 96). Run 14 took that RTL to global route, where
+  the R skid's two gate enables, which then contained `m_axi_rvalid`,
+  missed setup by up to 36.3 ps on 29 gate copies (runs/14). Commit 46a8e32
+  opens those gates from a registered count of outstanding read bursts;
+  the flow, the ECO and sign-off have to run again on its netlist, and its
+  idle figure is measured only then;
+- one mutant of commit 46a8e32 survives (29 of 30 caught, above the 85%
+  bar): a constant bit in the page walker's `stage_state` that feeds
+  `line_in_flight`, which can only hold the read-burst window open longer.
+  No port shows it, mutant runs ignore the assertion that sees it
+  (`bursts_closed`), and a better test is still to be written;
+- `make signoff` from a clean checkout has not run end to end: the flow
+  (about 3.5 h to the routed database at the pinned threads) and sign-off
+  (about 50 min) were run stage by stage on this machine;
+- the buffer-and-route form of the ECO (`KVG_ECO_MODE=route`) costs as much
+  as a full detailed route and stopped on DRT-1231; it is kept only as a
+  fallback;
 - the insertion delay is 411 ps at SS against the 300 ps planned
   (information, no limit);
 - release 1.0 waits for a signed-off database.
@@ -154,7 +182,7 @@ for `make model` only, the Debian package `rumur`.
 | `make flow-check`, `make flow-timing` | the own floorplan and scan check, and placed timing at SS |
 | `make cts`, `make global_route`, `make route`, `make final`, `make views` | the later stages and the hand-off views; each builds a missing earlier stage first |
 | `make views-check`, `make views-update` | the pins and port timing of the views against the floorplan and the budgets; the generated LEF and Liberty copied into `views/` |
-| `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | repair on the routed, extracted database into a new variant (buffers at bare input ports, slew, setup to 1 ps and hold to 2 ps; KVG_ECO_LITE_DELAY_REMOVE lite_clk delay buffers out, none by default), routing only when a cell or net changed, then its final report, GDS and corner report |
+| `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | repair on the routed, extracted database into a new variant, then its final report, GDS and corner report. By default (`KVG_ECO_MODE=swap`) only threshold-voltage swaps: late port registers get faster clock cells, setup endpoints under 1 ps faster cells, hold endpoints under 2 ps slower ones, with no placement or routing step. `KVG_ECO_MODE=route` inserts buffers and routes the touched nets instead |
 | `make bump-sources` | the supply feed points at the bumps, written into the sign-off configuration from the floorplan database |
 | `make scan-sim`, `make power-checks` | scan shift simulation, and the gating, Vt and power checks |
 | `make clock-insertion` | insertion delay of both trees and the lite_clk to clk gap, one corner per session, on the routed database with its SPEF |
