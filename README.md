@@ -37,10 +37,10 @@ The table gives each target of the specification against the latest measured
 figure, with the run and commit that produced it. Run 13 is the latest full
 run: the frozen RTL through the flow at commit 8235292 (grid, margins and
 scripts; feed points from its floorplan at 3c1d235), and its final report at
-e301890 (variant base). Its ECO ran at commit 784e5c5 (variant base_eco),
-and sign-off and the own checks ran on the ECO's database from a checkout of
-commit b1a9b36, which holds run 13's RTL and bench (`--record`,
-runs/signoff.csv). Commit b1a9b36 and 784e5c5 differ only in the ECO script.
+e301890 (variant base). Its ECO ran with the ECO script of commit 784e5c5
+(variant base_eco; the ECO reads run 13's database and no RTL), and sign-off
+and the own checks ran on the ECO's database from a checkout of commit
+b1a9b36, which holds run 13's RTL and bench (`--record`, runs/signoff.csv).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -84,7 +84,7 @@ the SLVT share were run after it with `make clock-gating-share vt-share`.
 ### Power figures
 
 Two power figures are reported, and they count different things. Sign-off's
-power check recorded 108.5 mW on run 12 (108.55 mW on run 13, `power_mw` in
+power check recorded 108.5 mW on run 12 (108.56 mW on run 13's ECO, `power_mw` in
 runs/signoff.csv), while `make power-loads` gave 33.4 mW. Both read run 12's routed netlist
 with the same extracted parasitics at the typical corner, at the same clock
 periods, with leakage and without glitches. The project's figure is the
