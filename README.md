@@ -202,7 +202,9 @@ the flow through global placement (commit 3b3a1c8), each pinned (sign-off
 at four jobs, the flow at eight threads). A clean clone of commit da5c907
 ran `.ci/run` in 1,962 s (33 minutes) on this machine with nothing else
 running: the side checks finished well inside the flow, whose global
-placement sets the time, so the 20 minutes aimed at are not reached. `build/` holds every result and is never committed.
+placement sets the time, so the 20 minutes aimed at are not reached. A
+clean clone of commit 46a8e32 ran `.ci/run` in 2,169 s (36 minutes), every
+step passing, while a sign-off run and a flow run shared the machine. `build/` holds every result and is never committed.
 
 ## Layout of the repository
 
