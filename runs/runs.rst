@@ -25,6 +25,7 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 13   routed         e301890  -10.9    -0.026   -5.4     0         0     90,899   14,275   13-grid-margins-eco
 13e  ECO (Vt swaps) 784e5c5  +4.9     0        +0.1     0         0     90,899   14,275   13-eco-swaps
 14   global route   7ff792b  -36.3    -0.475   +10.0    0         \-    90,564   14,251   14-idle-enables-grt
+15   global route   46a8e32  +10.1    0        +10.0    0         \-    \-       \-       15-burst-window-grt
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
@@ -42,8 +43,9 @@ Run 13 starts again from synthesis (netlist identical to run 12's); its
 figures are sign-off's on the routed database before the ECO. Row 13e is
 the ECO on that database (variant base_eco, threshold-voltage swaps only,
 so cells, area and wires are run 13's); its timing is sign-off's on the
-ECO's database. Run 14 takes the RTL of commit 7ff792b to global route,
-and its timing is the flow's own.
+ECO's database. Runs 14 and 15 take the RTL of commits 7ff792b and
+46a8e32 to global route, and their timing is the flow's own (run 15's cells
+and area were not counted).
 
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
 --record`` (the full run on row 13e's database); it is not edited by hand.

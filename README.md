@@ -20,7 +20,8 @@ took it to global route, where the R skid's clock-gate enables, which then
 depended on `m_axi_rvalid`, missed setup by 36.3 ps (runs/14). Commit
 46a8e32 opens those gates from a registered count of outstanding read
 bursts instead; it has passed the bench, coverage, mutants and the model
-checks, and has not been through the flow yet. The figures in the table
+checks, and run 15 took it to global route with setup +10.1 ps and hold
++10.0 ps at the flow's margins (runs/15); it has not been routed yet. The figures in the table
 come from run 13 and its ECO, on the RTL of commit b1a9b36.
 
 ![Routed layout, run 13](runs/images/run13_routed.png)
@@ -148,9 +149,10 @@ Open:
   idle fell from 608 to 96). Run 14 took that RTL to global route, where
   the R skid's two gate enables, which then contained `m_axi_rvalid`,
   missed setup by up to 36.3 ps on 29 gate copies (runs/14). Commit 46a8e32
-  opens those gates from a registered count of outstanding read bursts;
-  the flow, the ECO and sign-off have to run again on its netlist, and its
-  idle figure is measured only then;
+  opens those gates from a registered count of outstanding read bursts,
+  and run 15 met timing on it at global route (runs/15); the detailed
+  route, the ECO and sign-off have to run on its netlist, and its idle
+  figure is measured only then;
 - one mutant of commit 46a8e32 survives (29 of 30 caught, above the 85%
   bar): a constant bit in the page walker's `stage_state` that feeds
   `line_in_flight`, which can only hold the read-burst window open longer.
