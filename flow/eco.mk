@@ -10,12 +10,13 @@ ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 export KVG_ECO_LITE_DELAY_REMOVE ?= 0
 # The ECO times the extracted database, which sign-off reads alike (run
 # 12: the same setup and hold figures), so it repairs to small margins
-# and not to the flow's.
+# and not to the flow's. Run 13's ECO repaired hold to 2 ps and sign-off
+# read +0.14 ps at FF, so hold now gets 4 ps.
 # swap: threshold-voltage swaps only, with no placement or routing step;
 # route: buffers and resizing with an incremental route (eco.tcl).
 export KVG_ECO_MODE ?= swap
 ECO_SETUP_MARGIN ?= 1
-ECO_HOLD_MARGIN  ?= 2
+ECO_HOLD_MARGIN  ?= 4
 
 ECO_RESULTS := $(dir $(FLOW_RESULTS))$(ECO_VARIANT)
 ECO_LOGS    := $(dir $(FLOW_LOGS))$(ECO_VARIANT)
