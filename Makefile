@@ -34,6 +34,8 @@ bench-faults:
 	  test=bt_cache "no accepted descriptor has a page in it"
 	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_skid_reload_at_idle.patch \
 	  test=idle "main_data_held"
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_line_burst_not_closed.patch \
+	  test=bt_cache "bursts_closed"
 
 # Four-state reset check in Icarus, and its deliberate failure
 xcheck:

@@ -919,8 +919,10 @@ Run                Cases
 ``bt_cache``       Entries appended between descriptors, a valid entry rewritten
                    with and without a flush, flushes with one and three lines in
                    flight, four table lines returned back to back, prefetch of
-                   lines +1 and +2 and its stop at the last accepted page, and
-                   error lines ahead of the walker and after a flush
+                   lines +1 and +2 and its stop at the last accepted page, error
+                   lines ahead of the walker and after a flush, and 180 lines of
+                   block tables new to the cache, three in flight at once, in
+                   batches that each drain from about 30 open bursts
 ================== ==============================================================
 
 Every run checks each tile word against the model, ``tile_info``, the

@@ -2818,7 +2818,7 @@ module kv_gather_tb;
     logic [39:0] entry_address;
     int lines;
     logic [1:0] response;
-    max_cycles = 40000;
+    max_cycles = 70000;
     startup();
     c = make_config(40'h10_0000_0000, 40'h11_0000_0000, 2, 2);
     configure(c, 2'b00);
@@ -2893,6 +2893,8 @@ module kv_gather_tb;
     check_registers("after four lines");
     prefetch_checks();
     check_registers("after block-table cases");
+    line_stream_checks();
+    check_registers("after lines past the cache");
   endtask
 
   function automatic logic [39:0] table_line(input logic [34:0] pointer, input int line);
@@ -3054,6 +3056,104 @@ module kv_gather_tb;
     if (memory.line_requests - lines != 3) begin
       fail($sformatf("prefetch limit: %0d line requests, expected 3", memory.line_requests - lines));
     end
+  endtask
+
+  // Peak bursts and lines outstanding
+  int open_burst_peak;
+  int open_line_peak;
+
+  always @(posedge clk) begin
+    int open_lines;
+    open_lines = 0;
+    for (int id = 32; id < 36; id++) begin
+      open_lines += int'(memory.active[id]);
+    end
+    if (memory.active_count > open_burst_peak) begin
+      open_burst_peak = memory.active_count;
+    end
+    if (open_lines > open_line_peak) begin
+      open_line_peak = open_lines;
+    end
+  end
+
+  // Page bursts held back
+  function automatic void hold_page(input logic [34:0] pointer, input int page, input int head, input bit kv,
+                                    input int cycles);
+    logic [31:0] entry;
+    entry = get_entry(pointer, page);
+    memory.latency_extra[page_address(core_config.data_base, entry[27:0], core_config.block_code, 4'(head),
+                                      kv)] = cycles;
+    memory.latency_extra[scale_address(core_config.scale_base, entry[27:0], core_config.scale_code, 4'(head),
+                                       kv)] = cycles;
+  endfunction
+
+  // Lines past the cache, three in flight at once
+  // Each step reads two pages across a line boundary of one new table and one
+  // page of another. Data and scale bursts are held until the whole batch is
+  // issued, so that it drains from about 30 open bursts, and a burst count
+  // that missed line closes would read zero there with beats still due.
+  task automatic line_stream_checks();
+    logic [34:0] tables;
+    logic [34:0] pointer;
+    int sequence_number;
+    int page;
+    int first;
+    int last;
+    int head;
+    bit kv;
+    int lines;
+    int shallowest;
+    longint start;
+    tables = 35'h0_0C00_0000;
+    lines = memory.line_requests;
+    shallowest = 64;
+    memory.latency_min = 40;
+    memory.latency_max = 40;
+
+    for (int batch = 0; batch < 12; batch++) begin
+      open_burst_peak = 0;
+      open_line_peak = 0;
+      start = cycle + 10;
+      for (int step = 0; step < 5; step++) begin
+        // Two pages across a line boundary
+        sequence_number = 2 * (5 * batch + step);
+        pointer = tables + 35'(4 * sequence_number);
+        build_table(pointer, 32, 100, 28'h0020_000 + 28'(256 * sequence_number));
+        page = 8 * $urandom_range(2) + 7;
+        first = 16 * page + $urandom_range(15);
+        last = 16 * (page + 1) + $urandom_range(15);
+        head = $urandom_range(15);
+        kv = 1'($urandom_range(1));
+        hold_page(pointer, page, head, kv, 900 - 150 * step);
+        hold_page(pointer, page + 1, head, kv, 900 - 150 * step);
+        offer(descriptor(pointer, first, last - first + 1, head, kv), start + 150 * step);
+
+        // One page
+        sequence_number++;
+        pointer = tables + 35'(4 * sequence_number);
+        build_table(pointer, 32, 100, 28'h0020_000 + 28'(256 * sequence_number));
+        page = $urandom_range(31);
+        first = 16 * page + $urandom_range(15);
+        head = $urandom_range(15);
+        kv = 1'($urandom_range(1));
+        hold_page(pointer, page, head, kv, 900 - 150 * step);
+        offer(descriptor(pointer, first, $urandom_range(1, 16 * page + 16 - first), head, kv), start + 150 * step);
+      end
+      wait_drained($sformatf("lines past the cache, batch %0d", batch));
+      if (open_line_peak < 3 || open_burst_peak < 24) begin
+        fail($sformatf("lines past the cache, batch %0d: at most %0d lines and %0d bursts open at once, expected 3 and 24",
+                       batch, open_line_peak, open_burst_peak));
+      end
+      if (open_burst_peak < shallowest) begin
+        shallowest = open_burst_peak;
+      end
+    end
+
+    memory.latency_extra.delete();
+    if (memory.line_requests - lines != 180) begin
+      fail($sformatf("lines past the cache: %0d line requests, expected 180", memory.line_requests - lines));
+    end
+    note($sformatf("bt_cache: 180 lines past the cache, at least %0d bursts open in each batch", shallowest));
   endtask
 
   // ----------------------------------------------------------------

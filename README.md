@@ -65,7 +65,7 @@ b1a9b36, which holds run 13's RTL and bench (`--record`, runs/signoff.csv).
 | Idle power | at most 15% of full load | 15.5%, missed (5.17 of 33.40 mW of standard-cell power, the ECO's netlist with extracted parasitics); the clk tree draws 3.29 mW of it, feeding gates that stayed open because their registers reloaded at every idle edge (fixed in the RTL of 46a8e32, not yet through the flow) | `make power-loads` | b1a9b36 |
 | Quarter-load power | at most 40% of full load | 37.0% (12.35 of 33.40 mW); lane inputs still in every cycle whose result is not consumed (0 toggles in 94,640 lane cycles, 0.50 per code bit per consumed cycle) | `make power-loads` | b1a9b36 |
 | RTL line and branch coverage | at least 90% | passes in sign-off (3 of 3 items) and in CI; 99.83% lines, 98.61% branches on run 13's RTL (b1a9b36); 99.833% and 98.691% on the RTL of 46a8e32 | `signoff --only coverage` | b1a9b36, 46a8e32 |
-| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items): 30 of 30 and 20 of 20 on run 13's RTL; 29 of 30 and 20 of 20 on the RTL of 46a8e32, one survivor listed under Open | `signoff --only mutants` | b1a9b36, 46a8e32 |
+| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items): 30 of 30 and 20 of 20 on run 13's RTL; 30 of 30 and 20 of 20 on the RTL of 46a8e32 with the bench's lines past the cache in `test=bt_cache` (29 of 30 before them) | `signoff --only mutants` | b1a9b36, 46a8e32 |
 | Scan shift through every chain (own check) | pattern in, pattern out | passes on the ECO's netlist: eight chains of 2,426 to 2,427 flops, 2,683 shift cycles, no mismatch | `make scan-sim` | b1a9b36 |
 
 Power figures come from the bench's three loads on the routed netlist at the
@@ -153,11 +153,6 @@ Open:
   and run 15 met timing on it at global route (runs/15); the detailed
   route, the ECO and sign-off have to run on its netlist, and its idle
   figure is measured only then;
-- one mutant of commit 46a8e32 survives (29 of 30 caught, above the 85%
-  bar): a constant bit in the page walker's `stage_state` that feeds
-  `line_in_flight`, which can only hold the read-burst window open longer.
-  No port shows it, mutant runs ignore the assertion that sees it
-  (`bursts_closed`), and a better test is still to be written;
 - `make signoff` from a clean checkout has not run end to end: the flow
   (about 3.5 h to the routed database at the pinned threads) and sign-off
   (about 50 min) were run stage by stage on this machine;
