@@ -162,6 +162,18 @@ Open:
 - the insertion delay is 411 ps at SS against the 300 ps planned
   (information, no limit);
 - release 1.0 waits for a signed-off database.
+- with every flop started at ones or at random values (Verilator
+  `+verilator+rand+reset+1` and `+2`) and the assertions on, two assertions
+  fail at time 0, before the reset has taken effect: `no_read_of_written_pair`
+  in kvg_tile_buffer and `main_data_held` in kvg_skid. Their reset
+  qualifier is itself a flop, so it is unknown until the first edge in
+  reset. With the default initial values every bench run passes. The
+  assertions have not been changed, because an RTL file change would alter
+  the release build's inputs;
+- the fetch tracker's `beat_outstanding` assertion reads the same
+  `line_in_flight` bits that it judges, so a fault in those bits is seen
+  only by `bursts_closed` (the bench fault case
+  tests/cases/bench_line_burst_not_closed.patch);
 
 ## Use
 
