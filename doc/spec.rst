@@ -73,11 +73,14 @@ storage that the plan fixes: the corner-turn and its return entries (5,120
 flops), the scale staging (2,048), the landing write buffer and read channel
 (about 2,100), the block-table line staging (1,024) and the tile read
 pipeline. The eight write-source select copies of
-section 3.3 added about 3,400 cells (run 04). In run 12 the frozen RTL
+section 3.3 added about 3,400 cells (run 04). In run 13 the frozen RTL
 (commit 8bb096e) synthesizes to 83,469 cells at 16 lanes (sign-off's count),
 with every register kept as the RTL names it. Scan, the clock tree and
-timing repair bring run 12's routed database to 89,248 cells without taps
-and fill, inside the ceiling of 100,000 in the specification's limits.
+timing repair bring run 13's routed database to 90,899 cells without taps
+and fill, and its ECO adds none. Both counts are inside the ceiling of
+100,000 in the specification's limits. The plan's size is therefore
+corrected to the synthesized count, and the outline of section 5.1 is sized
+from synthesis rather than from the estimate.
 
 =================== ========================== ==============================================
 Unit                Module                     Function
@@ -571,22 +574,25 @@ direction. Each unit has an RTL clock gate (section 9.3) placed near the root of
 its branch, so the gated branches are balanced by the tree like any other.
 
 The mean ``lite_clk`` arrival must lie within 30 ps of the mean ``clk``
-arrival at both corners. The insertion delays measured on run 12's routed
-tree with extracted parasitics (``make clock-insertion``, 19,119 ``clk``
-flops) are given below.
+arrival at both corners. The insertion delays of run 13 after its ECO,
+measured with ``make clock-insertion`` on the routed database with its
+extracted parasitics, are given below. They are late arrivals with the 5%
+derate at the clock pins of every flop, with both clock ports driven by
+``BUFx4_ASAP7_75t_L``.
 
 ======== ========== ========= ========= ============= ==============
 Corner   ``clk``    ``clk``   ``clk``   ``lite_clk``  ``lite_clk``
          mean       min       max       mean          after ``clk``
 ======== ========== ========= ========= ============= ==============
-SS       410.5 ps   305.5 ps  492.5 ps  445.9 ps      35.4 ps
-FF       242.7 ps   176.3 ps  299.5 ps  257.5 ps      14.8 ps
+SS       411.1 ps   304.9 ps  518.9 ps  416.1 ps      5.0 ps
+FF       243.0 ps   176.9 ps  320.9 ps  241.5 ps      -1.5 ps
 ======== ========== ========= ========= ============= ==============
 
-The gap misses the 30 ps limit at SS. The ECO on run 12 takes one
-``lite_clk`` delay buffer out of the tree, but it was stopped in its detailed
-route, so its gap is not measured yet. It will be measured with ``make
-clock-insertion`` on the ECO database of run 13.
+The gap meets the 30 ps limit at both corners. The tree stage balances
+``lite_clk`` 26 ps ahead of the ``clk`` mean on placement parasitics, which
+covers the offset that extraction shows. The ``clk`` insertion delay is
+longer than the 300 ps planned. It is given for information and has no
+limit.
 
 
 7. Reset
@@ -626,12 +632,12 @@ clock gate takes its test enable from ``scan_en``, so every flop shifts in
 After floorplan every flop except the asynchronous reset stages is replaced by
 a scan flop (``SDFH``) of the same drive and threshold voltage. After global
 placement the scan flops are stitched by location into eight chains, and again
-in clock-group order after the clock tree. Run 12's routed netlist has 19,415
-scan flops in chains of 2,426 or 2,427, and ``make scan-sim`` shifts a pattern
-through every chain in 2,683 cycles without a mismatch. Chain 0 holds the
-``lite_clk`` flops and changes to ``clk`` once, through one ``DLLx1`` lockup
-latch. Every other chain holds ``clk`` flops only. The four asynchronous flops
-of the two reset synchronizers are in no chain.
+in clock-group order after the clock tree. The netlist of run 13 after its ECO
+has 19,415 scan flops in chains of 2,426 or 2,427, and ``make scan-sim``
+shifts a pattern through every chain in 2,683 cycles without a mismatch.
+Chain 0 holds the ``lite_clk`` flops and changes to ``clk`` once, through one
+``DLLx1`` lockup latch. Every other chain holds ``clk`` flops only. The four
+asynchronous flops of the two reset synchronizers are in no chain.
 
 
 9. Power
@@ -653,9 +659,9 @@ M5        0.120        2.16       Straps over each macro, on its M4 supply bars
 M8, M9    2.000        10.8       Mesh. The M9 straps are the block's supply pins
 ========= ============ ========== ================================================
 
-Run 12 was built with an earlier grid, with M5 at a 10.8 um pitch and M8 and
-M9 straps of 1.6 um at 21.6 um, and the figures of section 9.2 are for that
-grid.
+Run 13 is the first run built with this grid (commit 8235292). Run 12 was
+built with an earlier grid, with M5 at a 10.8 um pitch and M8 and M9 straps
+of 1.6 um at 21.6 um.
 
 The fakeram supply pins are M4 bars across the whole macro, and the denser M5
 straps over each macro pick them up and meet the core grid's M6. The supply
@@ -671,39 +677,39 @@ The limit is 3% of the supply per rail (19 mV at 0.63 V), taken as the block's
 whole share because the chip supplies it from bumps directly above. The loads
 are the 256x128 and 64x256 macros at 5 mW each, the 256x64 and 256x32 at 3 mW
 each, which is 46 mW, and the cells from the power analysis of the workload
-run. The cells were planned at about 45 mW. In run 12 the workload draws
-33.42 mW in the standard cells (section 9.3). With the macros' estimated
-46 mW the block draws about 79 mW, about 126 mA at 0.63 V or about 13 mA per
-VDD site. The landing row draws the largest current in one place, 20 mW or
-about 32 mA on 5,618 um2. By area the block-table cache (3 mW on 351 um2,
-8.5 mW per 1,000 um2) and the scale buffer (4.3) are denser than the landing
-row (3.6), but their currents are small. The grid is uniform over
-the core, with the denser M5 straps over every macro.
+run. The cells were planned at about 45 mW and draw less at full load
+(section 9.3). With the macros' estimated 46 mW the block draws about 79 mW,
+about 126 mA at 0.63 V or about 13 mA per VDD site. The landing row draws
+the largest current in one place, 20 mW or about 32 mA on 5,618 um2. By area
+the block-table cache (3 mW on 351 um2, 8.5 mW per 1,000 um2) and the scale
+buffer (4.3) are denser than the landing row (3.6), but their currents are
+small. The grid is uniform over the core, with the denser M5 straps over
+every macro.
 
-Sign-off's static IR analysis of run 12's routed block is given below. Both
-rails miss the limit, and the worst drop lies at the die's centre beside the
-clock root, not in the landing row.
+Sign-off's ir check on the routed database of run 13 after its ECO, with the
+bumps fed along their pads, is given below. The drops in mV are of the 0.7 V
+at which sign-off analyses the grid. Both rails meet the limit, and the worst
+drop of each lies at an SRAM supply pin.
 
-======== ================== ================== ========
-Rail     Bumps fed along    One point a bump   Limit
-         their pads         (commit bb1ba96)
-         (commit 3c6333b)
-======== ================== ================== ========
-VDD      4.47% (31.3 mV)    7.56% (52.9 mV)    3%
-VSS      4.72% (33.0 mV)    6.44% (45.1 mV)    3%
-======== ================== ================== ========
+======== ================== ========
+Rail     Worst drop         Limit
+======== ================== ========
+VDD      2.33% (16.3 mV)    3%
+VSS      2.02% (14.2 mV)    3%
+======== ================== ========
 
-The grid of section 9.1 has not been through the IR analysis yet. Sign-off's
-ir check on run 13's routed database will measure it.
+Run 12, with the earlier grid of section 9.1, read 4.47% on VDD and 4.72% on
+VSS, with the worst drop beside the clock root at the die's centre.
 
 9.3 Clock gating and operand isolation
 --------------------------------------
 
 Clock gating has two levels. A ``kvg_clock_gate`` switches each unit by its
 busy state, and below it synthesis gates every register bank that has an
-enable. At least 90% of flops sit behind a gate, and in run 12's routed
-database 19,085 of 19,419 do (98.3%, ``make clock-gating-share``). The RTL
-gates, their enables and the flops that they switch are given below.
+enable. At least 90% of flops sit behind a gate, and in the database of
+run 13 after its ECO 19,085 of 19,419 do (98.3%, ``make
+clock-gating-share``). The RTL gates, their enables and the flops that they
+switch are given below.
 
 =========================== ======================================== ==================================
 Gate                        Enable                                   Flops switched
@@ -761,29 +767,29 @@ The lite domain has no clock gate. The operand isolation of the lanes
 (section 3.4) is measured by the quarter-load run. Idle power must be at most
 15% and quarter-load power at most 40% of the workload figure.
 
-The standard-cell power of the three loads on run 12's routed netlist, at the
-typical corner with extracted parasitics (``make power-loads``), is given
-below.
+The standard-cell power of the three loads on the routed netlist of run 13
+after its ECO, at the typical corner with extracted parasitics (``make
+power-loads``), is given below.
 
 ============ ============== ============= ========== ========
 Load         Standard cells Share of full Limit      Result
                             load
 ============ ============== ============= ========== ========
-Workload     33.42 mW       100%
-Idle         5.19 mW        15.5%         15%        Missed
-Quarter      12.37 mW       37.0%         40%        Met
+Workload     33.40 mW       100%
+Idle         5.17 mW        15.5%         15%        Missed
+Quarter      12.35 mW       37.0%         40%        Met
 ============ ============== ============= ========== ========
 
 The macros are not in these figures. At full load they are estimated at the
 46 mW of section 9.2. Every macro power is an estimate, because the SRAM Liberty
-models exist only at the typical corner. At idle most of the cells' power is
-drawn by the ungated ``clk`` tree, which drives 451 clock gates, and by the
-flops that no gate stops, mostly in the fetch unit and the descriptor queue.
-Those flops belonged to registers that were written at every edge, such as the
-skid buffers' main entries and the page queue's head entries. They now load
-only on an accepted transfer or a change of state, as described above. The
-idle figure with this change is not measured yet and will be measured by
-``make power-loads`` on the first routed database that includes it.
+models exist only at the typical corner. At idle the ungated ``clk`` tree
+draws 3.29 mW of the cells' power, because it feeds gates that stay open
+while their registers on the free-running clock reload at every edge, such
+as the skid buffers' main entries and the page queue's head entries. The
+RTL change that loads those registers only on an accepted transfer or a
+change of state, as described above (commits 7ff792b and 46a8e32), is not
+in run 13. Its idle figure comes from ``make power-loads`` on the first
+routed database that includes it.
 
 
 10. Timing plan
@@ -853,8 +859,9 @@ the pad wire, one flop and the uncertainty.
 ----------------------
 
 Flops, clock buffers and logic are LVT. SLVT is used only by timing repair and
-is held to 28% of cells. Run 12's routed database has 2,984 SLVT cells of
-89,248 (3.3%, ``make vt-share``).
+is held to 28% of cells. The database of run 13 after its ECO has 3,611 SLVT
+cells of 90,899 (4.0%, ``make vt-share``), 13 of which the ECO swapped to
+SLVT.
 
 
 11. Verification
@@ -1009,38 +1016,43 @@ Run 04 placed the RTL with the select copies and the new output gate (commit
 and 34.5 ps of slack on ``tile_ready``. The floorplan check passes on its
 database.
 
-Run 12 took the frozen RTL (commit 8bb096e) from synthesis to a routed GDS,
-and the full sign-off ran on its routed database in both modes at every
-corner, with extracted parasitics. Its results are given below. The clock
-insertion delay, the static IR drop and the power at the three loads are
-given in sections 6, 9.2 and 9.3.
+Run 13 took the frozen RTL (commit 8bb096e) from synthesis to a routed GDS
+with the grid of section 9.1. Its ECO (variant ``base_eco``) repaired timing
+and port skew on the routed database by 46 threshold-voltage swaps, with no
+cell added or moved and no wire changed. Before the ECO, sign-off read setup
+-10.9 ps at SS on 4 endpoints, hold -5.4 ps at FF on 22 endpoints and one
+port register 50.9 ps after the mean clock arrival at SS. The full sign-off then
+ran on the ECO's database in both modes at SS, TT and FF with extracted
+parasitics, from a checkout of commit b1a9b36, which holds run 13's RTL and
+bench. It gives SIGNOFF PASS with 28 checks passed, and its results are
+given below. The cell counts, the clock insertion delay, the static IR drop
+and the power at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
 
-=============================== ====================================== =========================
-Figure                          Run 12, routed database before the ECO Goal
-=============================== ====================================== =========================
-Cells after synthesis           83,469 (sign-off's count)              at most 100,000
-Cells after routing             89,248 without taps and fill           at most 100,000
-Setup at SS                     -5.5 ps on 2 of 42,875 endpoints       no violation
-Hold at FF                      -9.7 ps on 29 endpoints                no violation
-Hold at TT                      -1.4 ps on 2 endpoints                 no violation
-Slew at SS                      45 pins over 320 ps, worst 342.7 ps    at most 320 ps
-Port buffers                    ``scan_in[2]`` without a buffer        every port
-Detailed route                  0 violations after 7 iterations        no violation
-Wire length                     811,102 um
-DRC, sign-off deck              94 M7.W.2 and 14,705 V8.S.1-2 markers  none beyond a stock block's
-LVS                             Passes, 7 of 7 items                   clean
-Logic checks                    Pass (rtl, equiv, gatesim, crossings,  pass
+=============================== ======================================== =========================
+Figure                          Run 13 after its ECO                     Goal
+=============================== ======================================== =========================
+Setup at SS                     +4.4 ps (``m_axi_arready`` to a          no violation
+                                clock-gate enable)
+Hold at FF                      +0.1 ps (``err_count[20]`` to the        no violation
+                                ``lite_clk`` acknowledge register)
+Port registers against the      27.4 ps at SS, 26.5 ps at TT and FF,     at most 44.45 ps
+mean clock arrival              16.6 ps on ``lite_clk``
+Clock-pin slew                  51.8 ps                                  at most 60 ps
+Electrical                      Every item passes, worst slew 294 ps at  at most 320 ps, fanout
+                                SS, every port buffered                  64, every port buffered
+Detailed route                  0 violations after 8 iterations          no violation
+Wire length                     818,252 um
+DRC, sign-off deck              No marker in any judged rule             none beyond a stock block's
+LVS                             Passes, 7 of 7 items                     clean
+Logic checks                    Pass (rtl, equiv, gatesim, crossings,    pass
                                 structure)
-=============================== ====================================== =========================
+=============================== ======================================== =========================
 
-Every DRC marker lies in the power grid's via stacks from M6 to M9, which the
-grid of section 9.1 lays at V8's cut pitch with four columns. The full run
-also reported a recovery miss of -147 ps on the reset synchronizers. It was
-a fault of the constraints, and sign-off's slack check alone on the same
-database no longer shows it with the constraints of commit d6dcacc. The ECO
-on run 12 repairs setup, hold, slew and the port buffer, but it was stopped in
-its detailed route, so its figures are not measured yet. The ECO and the full
-sign-off on run 13's routed database will measure them.
+The slack check passes in both modes at every corner. The deck ran on 104 of
+the die's 520 windows and found 40,977 markers in 15 rules that stock blocks
+break too. Run 12 had 94 M7.W.2 and 14,705 V8.S.1-2 markers in the earlier
+grid's via stacks. The block is not signed off, because its idle power
+misses the limit of section 9.3.
 
 11.3 Model checking of the fetch tracker
 ----------------------------------------
