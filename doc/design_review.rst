@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second reading of
 the plan added four cases (S1 to S4) that held. Every fix is now in
-``spec.rst`` and ``interface.rst``, and no requirement was eased. Changes to
+*Specification and Plan* and *Ports, Formats and Registers*, and no requirement was eased. Changes to
 the architecture get the same review. The in-place corner-turn with an
 alternating axis, the division of the tile loop, the error handling and the
 counters were changed after the first review. A second review was held on these
@@ -213,8 +213,8 @@ yet covered or not yet run.
 3. Second review
 ================
 
-The second review covered ``spec.rst``, sections 3.3, 3.4 and 4.5, and the
-error, reset and register rules of ``interface.rst``. Its findings are listed
+The second review covered *Specification and Plan*, sections 3.3, 3.4 and 4.5, and the
+error, reset and register rules of *Ports, Formats and Registers*. Its findings are listed
 below with the state of the RTL and the run that covers each.
 
 .. list-table::

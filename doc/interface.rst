@@ -12,7 +12,7 @@ block table, reads each page of FP8 or INT4 codes and its BF16 scales over an
 AXI4 read manager, and presents each page as a BF16 tile of 16 tokens by 128
 dimensions on a fixed-latency read port. Software configures it over AXI4-Lite.
 Every figure that a testbench needs is stated here once. The internal design is
-in the specification (``spec.rst``).
+in *Specification and Plan*.
 
 
 1. Ports
@@ -392,7 +392,7 @@ requirement: the consumer samples its first read no later than the second edge
 after ``tile_ready`` rises (``d = 2``, the earliest for a registered consumer),
 reads on consecutive edges and releases with its last read. A consumer with
 ``d = 3`` gives 69 cycles per page. The unit's own share of the tile loop is
-given in ``spec.rst``, section 4.5.
+given in *Specification and Plan*, section 4.5.
 
 
 6. Dequantization

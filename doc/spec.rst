@@ -31,7 +31,7 @@ and the R channel has room to spare. Page times measured at 16 lanes are
 scaled by 16/32 before they are compared with the goals.
 
 The ports, formats, registers and the outcome of every conflict at the pins are
-specified in ``interface.rst``. This document gives the design behind them.
+specified in *Ports, Formats and Registers*. This document gives the design behind them.
 
 
 2. Data flow
@@ -240,7 +240,7 @@ only between its row and its column input by the slice's axis.
 
 Each lane multiplies the 4-bit significand of its code (FP8 with the hidden
 bit, or the INT4 magnitude) by the 8-bit significand of the scale, then
-normalizes, rounds to nearest even and applies the rules of ``interface.rst``,
+normalizes, rounds to nearest even and applies the rules of *Ports, Formats and Registers*,
 section 6. The codes enter the lane input registers. Stage 1 decodes the code
 and scale and forms the product, stage 2 normalizes and forms the exponent, and
 stage 3 rounds and applies the range rules, the special cases and the mask.
@@ -385,7 +385,7 @@ reads 64 words on consecutive edges and releases with the last one takes
 ``66 + d`` cycles per tile, with no spare cycle at ``d = 2``. A registered
 consumer has ``d`` of at least 2, so sampling its first read two edges after
 ``tile_ready`` rises is a pin requirement for 68 cycles per page
-(``interface.rst``, section 5.3), and ``d = 3`` gives 69. The ``test=peak``
+(*Ports, Formats and Registers*, section 5.3), and ``d = 3`` gives 69. The ``test=peak``
 consumer has ``d = 2``. No stage can be added to the loop without using the
 spare cycles.
 
@@ -618,7 +618,7 @@ same path (section 5.4). The two asynchronous flops of each domain are the
 only flops outside the scan chains.
 
 The first accepting edges, the effect of a reset of one domain alone and the
-configuration copy are specified in ``interface.rst``, section 8.
+configuration copy are specified in *Ports, Formats and Registers*, section 8.
 
 
 8. Modes
@@ -758,8 +758,8 @@ count is above zero. At most 36 bursts are outstanding (16 data, 16 scale and
 4 lines), so the count has six bits. The count and its flag have no enable,
 because one would put ``m_axi_arready`` on a gate. At idle the count is zero
 and the skid's gate is closed. A beat accepted while no burst is outstanding
-has no burst open on its ID, and the skid drops it (``interface.rst``,
-section 4.4). Two RTL assertions in the tracker check that every beat on an
+has no burst open on its ID, and the skid drops it (*Ports, Formats and
+Registers*, section 4.4). Two RTL assertions in the tracker check that every beat on an
 ID that the tracker or the walker holds open arrives while the count is above
 zero, and that the count is zero whenever nothing is open.
 
@@ -871,7 +871,7 @@ SLVT.
 --------------
 
 The specification and a SystemVerilog reference model (``tb/kvg_ref_model.sv``)
-come first. The self-checking testbench is written from ``interface.rst`` by
+come first. The self-checking testbench is written from *Ports, Formats and Registers* by
 someone other than the RTL's author, and the model gives its expected tiles.
 The memory model returns beats out of order across IDs. The runs are given
 below.
