@@ -55,8 +55,8 @@ yet covered or not yet run.
        specification.
      - ``test=peak`` (68 cycles per page at 32 lanes). No failing path from
        the replicated enables in placed timing before repair
-       (``runs/03-placement-16-lanes.rst``). Timing after the clock tree not
-       yet run
+       (``runs/03-placement-16-lanes.rst``). Sign-off's setup and hold pass
+       at every corner on run 13 after its ECO (``runs/13-eco-swaps.rst``)
    * - R3
      - A registered ``m_axi_arready`` offers an accepted AR again, so one ID gets
        two bursts. The same duplicates AXI4-Lite responses.
@@ -161,7 +161,8 @@ yet covered or not yet run.
        (``runs/03-placement-16-lanes.rst``). With the core reset
        synchronizer beside the tile block, the corner-turn select copies and
        the output gate on the synchronizer's second stage it is +7.2 ps
-       (``runs/04-placement-met.rst``). Timing after the clock tree is open
+       (``runs/04-placement-met.rst``). On run 13 after its ECO, sign-off's
+       setup passes at SS with +4.4 ps (``runs/13-eco-swaps.rst``)
    * - m6
      - A short ``lite_clk`` tree against a 300 ps ``clk`` tree costs about 1,300
        hold buffers and 240 ps of setup.
@@ -169,8 +170,11 @@ yet covered or not yet run.
      - The ``lite_clk`` tree is built to the ``clk`` tree's insertion delay.
      - ``runs/05-first-clock-tree.rst``: the ``lite_clk`` tree was raised
        from 296 to 632 ps with 13 buffers against a ``clk`` mean of 630 ps.
-       The ``clk`` tree itself is twice the planned depth, and hold repair
-       was stopped at 10,919 buffers, so the hold cost is not yet known
+       The ``clk`` tree itself is twice the planned depth. On run 13 the
+       balanced trees cost 3,083 hold buffers in the routed database, and
+       ``lite_clk`` lies 5.0 ps after ``clk`` at SS and 1.5 ps before it at
+       FF after the ECO (``runs/13-grid-margins-eco.rst``,
+       ``runs/13-eco-swaps.rst``)
    * - S1
      - ENABLE is cleared, a new base written and ENABLE set again while earlier
        descriptors are queued. The busy core keeps its old copy and accepts new
@@ -348,4 +352,6 @@ below with the state of the RTL and the run that covers each.
      - Figures corrected. The strap plan is argued from current per strap.
      - Static IR analysis of run 12's routed block
        (``runs/12-rtl-names-small-gates.rst``) gave 4.47% on VDD and 4.72%
-       on VSS against the limit of 3%, so the grid is still open
+       on VSS against the limit of 3%. With the grid of run 13, sign-off's
+       ir check gives 2.33% on VDD and 2.02% on VSS after the ECO
+       (``runs/13-eco-swaps.rst``)
