@@ -213,7 +213,15 @@ ran `.ci/run` in 1,962 s (33 minutes) on this machine with nothing else
 running: the side checks finished well inside the flow, whose global
 placement sets the time, so the 20 minutes aimed at are not reached. A
 clean clone of commit 46a8e32 ran `.ci/run` in 2,169 s (36 minutes), every
-step passing, while a sign-off run and a flow run shared the machine. `build/` holds every result and is never committed.
+step passing, while a sign-off run and a flow run shared the machine. On
+the machine of the release run, a clean clone of commit 67ca062 ran `make
+ci` in 1,499 s (25 minutes), every step passing, beside that run's
+synthesis, placement and clock tree; global placement there took 15.7
+minutes against 22 to 25 before. The flow's global placement still sets
+the time. Most of it is the first timing-driven repair inside global
+placement (14.4 of 22.8 minutes in a profiled run of commit 46a8e32), and
+moving or dropping that repair would change the signed-off flow, so it has
+not been tried. `build/` holds every result and is never committed.
 
 ## Layout of the repository
 
