@@ -198,8 +198,15 @@ yet covered or not yet run.
      - Serious
      - Two timed flops follow the asynchronous stages, and functional logic uses
        only their output. The asynchronous output gates valid and ready only.
-     - Not yet covered. ``test=lite_reset`` checks the outcome only, and RTL
-       simulation cannot show a partly cleared register
+     - ``make reset-structure``, run in CI on the synthesized netlist. The
+       only flops with an asynchronous pin that is not tied off are the
+       first two stages of each reset synchronizer, two per reset port in a
+       chain, cleared from ``rst_n`` or ``lite_rst_n`` through buffers and
+       inverters only. The check rejects a configuration bit cleared from
+       the lite synchronizer's asynchronous stage
+       (``make reset-structure-cases``). ``test=lite_reset`` checks the
+       outcome only, and RTL simulation cannot show a partly cleared
+       register
    * - S4
      - With no alignment rule on the bases, a 64-beat page burst can cross a
        4 KB boundary, which AXI4 forbids.

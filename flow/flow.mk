@@ -21,7 +21,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_OVERRIDES)
 
-.PHONY: synth floorplan place detail_place cts global_route route final views views-check views-check-cases views-update flow-ci flow-check flow-check-cases flow-timing flow-images placed-odb
+.PHONY: synth floorplan place detail_place cts global_route route final views views-check views-check-cases views-update flow-ci flow-check flow-check-cases reset-structure reset-structure-cases flow-timing flow-images placed-odb
 
 # ------------------------------------------------------------------
 # Stages
@@ -142,7 +142,7 @@ flow-check: place
 		--log $(FLOW_LOGS)/flow_checks_flow.log --log $(FLOW_LOGS)/flow_checks_func.log \
 		--names-log $(FLOW_LOGS)/flow_checks_shift.log --report $(FLOW_CHECK_DIR)/floorplan_check.txt
 
-flow-ci: flow-check flow-check-cases views-check-cases
+flow-ci: flow-check reset-structure flow-check-cases views-check-cases reset-structure-cases
 
 # The floorplan check must reject a pin on the wrong edge.
 flow-check-cases:
@@ -152,6 +152,26 @@ flow-check-cases:
 	fi
 	grep -q "m_axi_rdata\[0\]: on the east edge, expected west" $(FLOW_WORK)/floorplan_wrong_edge.txt
 	@echo "check_floorplan.py rejects a pin on the wrong edge, as expected"
+
+# Asynchronous set and clear pins of the synthesized netlist, reached only
+# in the first two stages of each reset synchronizer
+reset-structure:
+	mkdir -p $(FLOW_WORK)
+	python3 scripts/check_reset_structure.py $(FLOW_RESULTS)/1_2_yosys.v --report $(FLOW_WORK)/reset_structure.txt
+
+# The reset structure check must reject a configuration bit cleared from
+# the lite synchronizer's asynchronous stage, as its only miss.
+RESET_CASES_DIR := $(abspath build/reset_structure)
+
+reset-structure-cases:
+	mkdir -p $(RESET_CASES_DIR)
+	@if python3 scripts/check_reset_structure.py tests/cases/reset_structure_async_config.v \
+		> $(RESET_CASES_DIR)/async_config.txt; then \
+		echo "check_reset_structure.py passed a configuration bit on the asynchronous reset"; exit 1; \
+	fi
+	grep -q "^MISS u_lite_regs.enable_reg: RESETN driven from flop lite_reset_n_async_reg," $(RESET_CASES_DIR)/async_config.txt
+	test $$(grep -c '^MISS' $(RESET_CASES_DIR)/async_config.txt) -eq 1
+	@echo "check_reset_structure.py rejects a configuration bit on the asynchronous reset, as expected"
 
 # ------------------------------------------------------------------
 # Placed timing and picture

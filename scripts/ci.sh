@@ -48,7 +48,7 @@ mkdir -p build/ci
 ) > build/ci/side.log 2>&1 &
 side=$!
 
-# Flow through global placement, with the own floorplan and scan checks
+# Flow through global placement, with the own floorplan, scan and reset checks
 step flow make flow-ci
 
 if wait "$side" && [ -s build/ci/side.result ]; then

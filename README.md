@@ -170,6 +170,16 @@ Open:
   reset. With the default initial values every bench run passes. The
   assertions have not been changed, because an RTL file change would alter
   the release build's inputs;
+- the lite reset synchronizer's asynchronous stage (`reset_n_async`)
+  gates the AXI4-Lite request offers, as the finding S3 intends, so through
+  logic it reaches the D pins of 9 lite flops (the request skids' valid and
+  ready registers) and the enables of 6 clock gates in front of 112 flops.
+  A reset asserted close to a `lite_clk` edge can therefore leave those
+  flops or gate latches metastable for a cycle. The timed reset clears the
+  valid registers two edges later, and no check in the project judges the
+  clock-gate enables in this case. Found by the reset structure check's
+  trace (`make reset-structure`), which itself judges only asynchronous
+  pins; not changed;
 - the fetch tracker's `beat_outstanding` assertion reads the same
   `line_in_flight` bits that it judges, so a fault in those bits is seen
   only by `bursts_closed` (the bench fault case
