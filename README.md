@@ -177,9 +177,10 @@ Open:
   A reset asserted close to a `lite_clk` edge can therefore leave those
   flops or gate latches metastable for a cycle. The timed reset clears the
   valid registers two edges later, and no check in the project judges the
-  clock-gate enables in this case. Found by the reset structure check's
-  trace (`make reset-structure`), which itself judges only asynchronous
-  pins; not changed;
+  clock-gate enables in this case. This was found by tracing the
+  synthesized netlist of the release run while the reset structure check
+  (`make reset-structure`) was written, and that check judges only
+  asynchronous pins. The RTL is not changed;
 - the fetch tracker's `beat_outstanding` assertion reads the same
   `line_in_flight` bits that it judges, so a fault in those bits is seen
   only by `bursts_closed` (the bench fault case
