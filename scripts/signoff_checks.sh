@@ -29,6 +29,7 @@ step() {
 # Only SIGNOFF PASS counts
 signoff_full() {
   local log=build/signoff/full.log
+  mkdir -p build/signoff
   signoff run signoff/kv_gather.toml -D variant="$variant" --record -j "$jobs" \
     --out build/signoff/full 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
