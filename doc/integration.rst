@@ -104,29 +104,30 @@ internal share is the period less the external budget, and the margin is that
 share less the 25 ps setup uncertainty and the figure. The hold margin of an
 input is the mean arrival less the model's hold and the 10 ps hold
 uncertainty, against the budgets' minimum external delay of 0. The worst port
-of each interface is given below, from the views of run 13 after its ECO
+of each interface is given below, from the views of run 16 after its ECO
 (``make views FLOW_VARIANT=base_eco``, ``make views-check``).
 
 =================== ====== ======== ======== ============ ============ ======== ========
 Interface           Side   External Internal SS figure,   FF figure,   Hold, SS Hold, FF
                            budget   share    margin       margin
 =================== ====== ======== ======== ============ ============ ======== ========
-AXI4 read manager   in     400      489      379.9, 84.1  234.5, 229.5 67.8     29.0
-AXI4 read manager   out    400      489      336.5, 127.5 178.6, 285.4
-Descriptors         in     356      533      365.2, 142.8 219.2, 288.8 81.2     29.4
-Descriptors         out    356      533      395.6, 112.4 207.1, 300.9
-Tile read port      in     577.9    311.1    190.9, 95.3  99.4, 186.7  84.3     37.6
-Tile read port      out    577.9    311.1    207.1, 79.0  114.6, 171.5
-AXI4-Lite, ``irq``  in     889      889      608.9, 255.1 312.7, 551.3 74.8     33.9
-AXI4-Lite, ``irq``  out    889      889      334.2, 529.8 169.9, 694.1
-Scan, in ``func``   in     444.5    444.5    214.5, 205.0 143.4, 276.1 42.6     22.4
-Scan, in ``func``   out    444.5    444.5    252.3, 167.2 180.4, 239.1
+AXI4 read manager   in     400      489      334.2, 129.8 203.8, 260.2 71.4     27.8
+AXI4 read manager   out    400      489      382.1, 81.9  209.8, 254.2
+Descriptors         in     356      533      397.8, 110.2 243.9, 264.1 101.5    39.2
+Descriptors         out    356      533      422.0, 86.0  234.0, 274.0
+Tile read port      in     577.9    311.1    171.2, 114.9 83.2, 203.0  73.1     40.7
+Tile read port      out    577.9    311.1    238.3, 47.8  129.6, 156.6
+AXI4-Lite, ``irq``  in     889      889      605.1, 258.9 324.6, 539.4 78.2     30.4
+AXI4-Lite, ``irq``  out    889      889      331.3, 532.7 158.8, 705.2
+Scan, in ``func``   in     444.5    444.5    216.4, 203.1 137.4, 282.1 34.6     25.1
+Scan, in ``func``   out    444.5    444.5    241.9, 177.6 192.1, 227.4
 =================== ====== ======== ======== ============ ============ ======== ========
 
 All figures are in ps. At SS the worst ports are ``m_axi_arready``,
-``m_axi_rready``, ``desc_valid``, ``desc_ready``, ``tile_rd_addr[1]``,
-``tile_rd_data[503]``, ``s_axil_bready``, ``s_axil_awready``, ``scan_in[6]``
-and ``scan_out[2]``. The input setup of the AXI4-Lite port is large because
+``m_axi_arvalid``, ``desc_valid``, ``desc_ready``, ``tile_rd_addr[0]``,
+``tile_ready``, ``s_axil_bready``, ``s_axil_arready``, ``scan_in[6]``
+and ``scan_out[1]``. The scan inputs captured by ``lite_clk``
+(``scan_in[0]``) have 261.1 ps of margin at SS. The input setup of the AXI4-Lite port is large because
 ``s_axil_bready`` and ``s_axil_rready`` drive the load enables of their
 response registers directly. The models carry no derate, and
 sign-off times the same ports with 5% on every cell and net, so its margins are
@@ -136,8 +137,9 @@ sign-off against the minimum external delay of 0.
 Sign-off times every port with a driver of ``BUFx4_ASAP7_75t_L`` strength and
 10 fF of load. The models leave both out, so a pin's capacitance in them is
 the block's own wire and cells. At SS the functional inputs present 10.7 to
-16.6 fF, except ``m_axi_rvalid`` at 38.7 fF. The scan inputs present 14.2 to
-32.0 fF, every one of them behind its port's input buffer. The outputs
+17.9 fF, except ``m_axi_rvalid`` at 32.5 fF and ``m_axi_arready`` at
+34.4 fF. The scan inputs present 12.1 to 30.2 fF, every one of them behind
+its port's input buffer. The outputs
 ``m_axi_araddr[4:0]``, ``m_axi_arburst``, ``m_axi_arsize``, ``m_axi_arlen[7:6]``,
 ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant and the inputs
 ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are not read, so they have
@@ -160,7 +162,7 @@ Paths between the two clocks are timed as synchronous, with no synchronizer,
 so the chip must deliver both from the same source with their rising edges
 aligned at the block's pins. The block's two trees are built to the same
 insertion delay, and any skew between the two pins adds to the gap between
-them. The insertion delays of run 13 after its ECO are given below,
+them. The insertion delays of run 16 after its ECO are given below,
 measured with ``make clock-insertion`` on the routed database with its SPEF.
 They are late arrivals with the 5% derate at the clock pins of every flop,
 with both clock pins driven by ``BUFx4_ASAP7_75t_L``.
@@ -169,8 +171,8 @@ with both clock pins driven by ``BUFx4_ASAP7_75t_L``.
 Corner ``clk`` mean (min to max), ps  ``lite_clk`` mean (min to max) ``lite_clk``
                                       ps                             after ``clk``
 ====== ============================== ============================== ==============
-SS     411.1 (304.9 to 518.9)         416.1 (398.8 to 433.1)         5.0 ps
-FF     243.0 (176.9 to 320.9)         241.5 (232.1 to 247.9)         -1.5 ps
+SS     402.0 (295.3 to 539.8)         411.4 (399.3 to 433.4)         9.4 ps
+FF     243.0 (177.0 to 336.1)         237.0 (227.9 to 247.3)         -6.0 ps
 ====== ============================== ============================== ==============
 
 The tree stage balances ``lite_clk`` 26 ps ahead of ``clk`` on placement
@@ -185,12 +187,12 @@ arcs, and the mean register arrival in their headers, as given below.
 Corner ``clk`` tree, ps       ``lite_clk`` tree, ps  ``clk`` mean  ``lite_clk``
                                                      ps            mean, ps
 ====== ====================== ====================== ============= =============
-SS     233.4 to 448.1         341.7 to 383.9         338.5         363.4
-FF     144.0 to 286.4         203.3 to 223.3         208.4         214.8
+SS     228.8 to 470.8         342.3 to 384.2         332.7         358.8
+FF     144.9 to 301.5         199.5 to 222.6         209.0         210.6
 ====== ====================== ====================== ============= =============
 
 The chip's tree must treat the two pins as one group and deliver their rising
-edges together. The ``clk`` pin presents 22.0 fF and the ``lite_clk`` pin
+edges together. The ``clk`` pin presents 23.0 fF and the ``lite_clk`` pin
 10.9 fF. In scan shift both clock ports run at 200 MHz in phase.
 
 6. Resets
