@@ -574,7 +574,7 @@ direction. Each unit has an RTL clock gate (section 9.3) placed near the root of
 its branch, so the gated branches are balanced by the tree like any other.
 
 The mean ``lite_clk`` arrival must lie within 30 ps of the mean ``clk``
-arrival at both corners. The insertion delays of run 13 after its ECO,
+arrival at both corners. The insertion delays of run 16 after its ECO,
 measured with ``make clock-insertion`` on the routed database with its
 extracted parasitics, are given below. They are late arrivals with the 5%
 derate at the clock pins of every flop, with both clock ports driven by
@@ -584,8 +584,8 @@ derate at the clock pins of every flop, with both clock ports driven by
 Corner   ``clk``    ``clk``   ``clk``   ``lite_clk``  ``lite_clk``
          mean       min       max       mean          after ``clk``
 ======== ========== ========= ========= ============= ==============
-SS       411.1 ps   304.9 ps  518.9 ps  416.1 ps      5.0 ps
-FF       243.0 ps   176.9 ps  320.9 ps  241.5 ps      -1.5 ps
+SS       402.0 ps   295.3 ps  539.8 ps  411.4 ps      9.4 ps
+FF       243.0 ps   177.0 ps  336.1 ps  237.0 ps      -6.0 ps
 ======== ========== ========= ========= ============= ==============
 
 The gap meets the 30 ps limit at both corners. The tree stage balances
@@ -632,9 +632,9 @@ clock gate takes its test enable from ``scan_en``, so every flop shifts in
 After floorplan every flop except the asynchronous reset stages is replaced by
 a scan flop (``SDFH``) of the same drive and threshold voltage. After global
 placement the scan flops are stitched by location into eight chains, and again
-in clock-group order after the clock tree. The netlist of run 13 after its ECO
-has 19,415 scan flops in chains of 2,426 or 2,427, and ``make scan-sim``
-shifts a pattern through every chain in 2,683 cycles without a mismatch.
+in clock-group order after the clock tree. The netlist of run 16 after its ECO
+has 19,422 scan flops in chains of 2,427 or 2,428, and ``make scan-sim``
+shifts a pattern through every chain without a mismatch.
 Chain 0 holds the ``lite_clk`` flops and changes to ``clk`` once, through one
 ``DLLx1`` lockup latch. Every other chain holds ``clk`` flops only. The four
 asynchronous flops of the two reset synchronizers are in no chain.
@@ -707,7 +707,7 @@ VSS, with the worst drop beside the clock root at the die's centre.
 Clock gating has two levels. A ``kvg_clock_gate`` switches each unit by its
 busy state, and below it synthesis gates every register bank that has an
 enable. At least 90% of flops sit behind a gate, and in the database of
-run 13 after its ECO 19,085 of 19,419 do (98.3%, ``make
+run 16 after its ECO 19,232 of 19,426 do (99.0%, ``make
 clock-gating-share``). The RTL gates, their enables and the flops that they
 switch are given below.
 
@@ -767,7 +767,7 @@ The lite domain has no clock gate. The operand isolation of the lanes
 (section 3.4) is measured by the quarter-load run. Idle power must be at most
 15% and quarter-load power at most 40% of the workload figure.
 
-The standard-cell power of the three loads on the routed netlist of run 13
+The standard-cell power of the three loads on the routed netlist of run 16
 after its ECO, at the typical corner with extracted parasitics (``make
 power-loads``), is given below.
 
@@ -775,21 +775,19 @@ power-loads``), is given below.
 Load         Standard cells Share of full Limit      Result
                             load
 ============ ============== ============= ========== ========
-Workload     33.40 mW       100%
-Idle         5.17 mW        15.5%         15%        Missed
-Quarter      12.35 mW       37.0%         40%        Met
+Workload     35.51 mW       100%
+Idle         4.13 mW        11.6%         15%        Met
+Quarter      12.67 mW       35.7%         40%        Met
 ============ ============== ============= ========== ========
 
 The macros are not in these figures. At full load they are estimated at the
 46 mW of section 9.2. Every macro power is an estimate, because the SRAM Liberty
 models exist only at the typical corner. At idle the ungated ``clk`` tree
-draws 3.29 mW of the cells' power, because it feeds gates that stay open
-while their registers on the free-running clock reload at every edge, such
-as the skid buffers' main entries and the page queue's head entries. The
-RTL change that loads those registers only on an accepted transfer or a
-change of state, as described above (commits 7ff792b and 46a8e32), is not
-in run 13. Its idle figure comes from ``make power-loads`` on the first
-routed database that includes it.
+draws 2.62 mW of the cells' 4.13 mW. Run 13, whose registers on the
+free-running clock reloaded at every edge (the skid buffers' main entries
+and the page queue's head entries), kept their gates open and read 5.17 mW
+at idle, 15.5% of its full load. Those registers now load only on an
+accepted transfer or a change of state, as described above.
 
 
 10. Timing plan
@@ -859,9 +857,8 @@ the pad wire, one flop and the uncertainty.
 ----------------------
 
 Flops, clock buffers and logic are LVT. SLVT is used only by timing repair and
-is held to 28% of cells. The database of run 13 after its ECO has 3,611 SLVT
-cells of 90,899 (4.0%, ``make vt-share``), 13 of which the ECO swapped to
-SLVT.
+is held to 28% of cells. The database of run 16 after its ECO has 3,322 SLVT
+cells of 90,350 (3.7%, ``make vt-share``).
 
 
 11. Verification
