@@ -207,3 +207,58 @@ proc eco_swap_port_skew {window} {
     }
   }
 }
+
+# ------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------
+
+# Each data net whose worst pin slew comes within the fraction of the
+# library's limit gets its driver one flavour faster, as long as hold
+# through it keeps its margin. Run 16's routed database had one INVx1
+# driving 76 um of wire to a single load at 329 ps once sign-off extracted
+# it (limit 320 ps). The flow's timer reads the slews a few picoseconds
+# lower, so the check has to start under the limit. Clock nets are left
+# to the tree.
+proc eco_swap_slew {limit fraction guard_corner guard_margin} {
+  set drivers {}
+  set read 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$driver_pin eq "NULL" || [llength [get_property $driver_pin clocks]] > 0} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      incr read
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst >= $fraction * $limit} {
+      dict set drivers [[$driver getInst] getName] [list $driver $driver_pin $worst]
+    }
+  }
+  if {$read == 0} {
+    error "eco_swap_slew: no pin slew read"
+  }
+  set swapped 0
+  dict for {name entry} $drivers {
+    lassign $entry driver pin worst
+    if {[eco_try_swap [$driver getInst] $pin 1 $guard_corner min $guard_margin]} {
+      incr swapped
+    }
+    puts [format "  slew: %s %.1f ps, %s" [get_full_name $pin] $worst \
+      [[[$driver getInst] getMaster] getName]]
+  }
+  utl::info FLW 934 [format "eco_swap: slew, %d pins read, %d drivers at %.0f%% of %.0f ps or more, %d swapped" \
+    $read [dict size $drivers] [expr {$fraction * 100}] $limit $swapped]
+}
