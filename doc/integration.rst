@@ -26,7 +26,8 @@ RTL that closes it will change the netlist and these figures.
 =================
 
 ``make views`` writes the views below into ``build/views`` from the routed
-database of ``FLOW_VARIANT`` (``base_eco`` for the ECO of run 13). Each view comes from an OpenROAD session of its own, so the two
+database of ``FLOW_VARIANT`` (``base_eco`` for the ECO of run 16). Each view
+comes from an OpenROAD session of its own, so the two
 timing models never share a corner. The LEF and both Liberty models are
 committed under ``views/`` as generated files (``make views-update``), and
 sign-off holds them equal to the ones just built.
@@ -262,7 +263,7 @@ each tile within that time.
 ========
 
 The block uses VDD and VSS only. Its supply pins are the M9 straps of its mesh,
-2.0 um wide at a pitch of 10.8 um from y 2.15 to 191.71 um (run 13's
+2.0 um wide at a pitch of 10.8 um from y 2.15 to 191.71 um (run 16's
 views). VDD has 22 straps centred at x 11.16 to 237.96 um and VSS 23 at
 x 7.56 to 245.16 um.
 M8 and M9 carry power only. The supply is taken at 20 bump sites, 5 by 4 on a
@@ -297,14 +298,14 @@ limit is the block's whole share, taken with the chip feeding the straps
 from bumps directly above them. A chip grid between the bumps and the
 straps adds its drop to the block's, so the chip's bumps must sit on the
 sites above and connect straight down to the M9 straps. Standard-cell
-power on run 13 is 33.39 mW at full load, 5.17 mW idle and 12.35 mW at a
-quarter load, at the typical corner.
+power on run 16 after its ECO is 35.51 mW at full load, 4.13 mW idle and
+12.67 mW at a quarter load, at the typical corner.
 
 9. Test
 =======
 
-The block has eight scan chains of 2,426 to 2,427 flops (19,415 scan flops
-in run 13), from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the
+The block has eight scan chains of 2,427 to 2,428 flops (19,422 scan flops
+in run 16), from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the
 ``lite_clk`` flops and changes to ``clk`` once through one lockup latch, so
 ``scan_in[0]`` is captured by ``lite_clk`` and every ``scan_out`` is launched
 by ``clk``. The four flops of the two reset synchronizers are in no chain. The

@@ -26,6 +26,8 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 13e  ECO (Vt swaps) 784e5c5  +4.9     0        +0.1     0         0     90,899   14,275   13-eco-swaps
 14   global route   7ff792b  -36.3    -0.475   +10.0    0         \-    90,564   14,251   14-idle-enables-grt
 15   global route   46a8e32  +10.1    0        +10.0    0         \-    \-       \-       15-burst-window-grt
+16   routed         67ca062  -16.1    -0.040   -3.0     0         0     90,350   14,246   16-release-run
+16e  ECO (Vt swaps) 67ca062  @S16E@   0        @H16E@   0         0     90,350   14,246   16-release-run
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
@@ -47,13 +49,18 @@ ECO's database. Runs 14 and 15 take the RTL of commits 7ff792b and
 46a8e32 to global route, and their timing is the flow's own (run 15's cells
 and area were not counted).
 
+Run 16 is the release run, one ``make signoff`` in a clean clone of commit
+67ca062 (the RTL of 46a8e32). Its placement and clock tree are run 15's,
+file for file. Row 16 gives the flow's extracted corner report on the
+routed database, and row 16e sign-off's figures on the ECO's database.
+
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
---record`` (the full run on row 13e's database); it is not edited by hand.
+--record`` (the full run on row 16e's database); it is not edited by hand.
 
 Placement by unit
 =================
 
-The picture below is run 13's globally placed database (3_3_place_gp.odb)
+The picture below is run 16's globally placed database (3_3_place_gp.odb)
 with the ten SRAM macros outlined and the standard cells coloured by unit,
 from the fetch front end at the west edge through the landing row and the
 lanes to the tile block at the east edge. It is a generated file, drawn by
@@ -62,4 +69,4 @@ scripts/layout_image.tcl reads from the database, and it sorts registers by
 name and gives every other cell the unit most common among its neighbours on
 shared nets.
 
-.. image:: images/run13_placed_units.png
+.. image:: images/run16_placed_units.png

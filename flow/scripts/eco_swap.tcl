@@ -216,9 +216,9 @@ proc eco_swap_port_skew {window} {
 # library's limit gets its driver one flavour faster, as long as hold
 # through it keeps its margin. Run 16's routed database had one INVx1
 # driving 76 um of wire to a single load at 329 ps once sign-off extracted
-# it (limit 320 ps). The flow's timer reads the slews a few picoseconds
-# lower, so the check has to start under the limit. Clock nets are left
-# to the tree.
+# it (limit 320 ps), and the ECO's timer reads the same. The check starts
+# under the limit to leave room for the setup and hold swaps that follow,
+# which change pin loads. Clock nets are left to the tree.
 proc eco_swap_slew {limit fraction guard_corner guard_margin} {
   set drivers {}
   set read 0
