@@ -10,17 +10,17 @@ kv_gather: Integration Notes
 ========
 
 ``kv_gather`` is a flat hard block on ASAP7, placed beside each tensor-engine
-cluster. Its die is 250.825 by 193.932 um with a core of 246.46 by 189.54 um.
+cluster. Its die is 250.666 by 193.809 um with a core of 246.294 by 189.27 um.
 It connects to the NoC on its west edge, to the tensor engine on its east edge
 and to the control network, clocks, resets and test on its north edge. The
 south edge has no pins. The ports and registers are specified in
 *kv_gather: Ports, Formats and Registers*, and the floorplan in
 *kv_gather: Specification and Plan*, section 5.
 
-The figures in this document come from run 13's routed database after its
-ECO (variant ``base_eco``), on which sign-off passes every check. The block
-is not signed off, because its idle power misses the specification, and the
-RTL that closes it will change the netlist and these figures.
+The figures in this document come from run 16's routed database after its
+ECO (variant ``base_eco``), which is the release run. Sign-off on it passes
+every check but the slew at SS, which is 329 ps on one net against a limit
+of 320 ps, so the block is not signed off.
 
 2. Hand-off views
 =================
@@ -71,25 +71,25 @@ edges, x on the north edge).
 Edge  Pins, in order                                     Position (um)      Pitch
                                                                             (um)
 ===== ================================================== ================== ======
-West  ``desc_valid``, ``desc_ready``, ``desc_data``       191.70 to 160.38   0.47
-West  ``m_axi_ar*`` (valid, ready, addr, id, len, size,   159.89 to 130.96   0.48
+West  ``desc_valid``, ``desc_ready``, ``desc_data``       191.57 to 160.24   0.48
+West  ``m_axi_ar*`` (valid, ready, addr, id, len, size,   159.76 to 130.90   0.48
       burst)
-West  ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid``,  130.48 to 2.22     0.48
+West  ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid``,  130.38 to 2.22     0.48
       ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rdata``
-East  ``tile_rd_data[511:256]``                          191.77 to 104.78   0.34
-East  ``tile_ready``, ``tile_release``, ``tile_rd_en``,   104.46 to 89.48    0.34
+East  ``tile_rd_data[511:256]``                          191.63 to 104.72   0.34
+East  ``tile_ready``, ``tile_release``, ``tile_rd_en``,   104.41 to 89.39    0.34
       ``tile_rd_addr``, ``tile_info``
-East  ``tile_rd_data[255:0]``                            89.10 to 2.17      0.34
-North ``s_axil_aw*``, ``w*``, ``b*``, ``ar*``, ``r*``,    4.52 to 118.86     1.09
+East  ``tile_rd_data[255:0]``                            89.04 to 2.17      0.34
+North ``s_axil_aw*``, ``w*``, ``b*``, ``ar*``, ``r*``,    4.52 to 118.81     1.08
       ``irq``
-North ``lite_rst_n``, ``lite_clk``, ``clk``, ``rst_n``,   123.92 to 126.93   1.0
+North ``lite_rst_n``, ``lite_clk``, ``clk``, ``rst_n``,   123.86 to 126.86   1.00
       all on M7
-North ``test_mode``, ``scan_en``, ``scan_in``,            132.06 to 154.77   1.3
+North ``test_mode``, ``scan_en``, ``scan_in``,            132.01 to 154.64   1.33
       ``scan_out``
 ===== ================================================== ================== ======
 
 The clocks and resets lie within 1.6 um of the north edge's centre at
-125.41 um. The tile read port's registers sit in the east strip, so the tensor
+125.33 um. The tile read port's registers sit in the east strip, so the tensor
 engine's port should abut the east edge. The supply pins are the M9 straps
 (section 8).
 
@@ -263,17 +263,22 @@ each tile within that time.
 ========
 
 The block uses VDD and VSS only. Its supply pins are the M9 straps of its mesh,
-2.0 um wide at a pitch of 10.8 um from y 2.15 to 191.71 um (run 16's
-views). VDD has 22 straps centred at x 11.16 to 237.96 um and VSS 23 at
-x 7.56 to 245.16 um.
+2.0 um wide at a pitch of 10.8 um (run 16's views). The VDD straps run from
+y 2.15 to 191.44 um and the VSS straps from y 2.15 to 192.16 um. VDD has 22
+straps centred at x 11.16 to 237.96 um and VSS 23 at x 7.56 to 245.16 um.
 M8 and M9 carry power only. The supply is taken at 20 bump sites, 5 by 4 on a
-50 um grid centred in the die (x 25.41 to 225.41 um, y 21.966 to
-171.966 um), with VDD on the south-west site and the two nets alternating.
+50 um grid centred in the die (x 25.33 to 225.33 um, y 21.905 to
+171.905 um), with VDD on the south-west site and the two nets alternating.
 Each bump has a 16 um pad and feeds the M9 strap of its net under the pad
 every 2 um along it. With the M8 and M9 straps at a 10.8 um pitch (run 13
 on), every pad covers at least one strap of its net, and most cover two,
 so no bump has to move. ``scripts/bump_sources.tcl`` derives the feed
-points from the floorplan database, and sign-off's IR analysis takes them as its sources.
+points from the floorplan database, and sign-off's IR analysis takes them
+as its sources. The feed points in the sign-off configuration were
+derived from run 13's floorplan, whose die was 250.825 by 193.932 um, so
+run 16's IR figure was analysed with the bump rows 0.06 um north and the
+columns 0.08 um east of the grid above. The straps did not move, so every
+feed point lies on its strap. They have not been derived again.
 
 The static IR drop is analysed with the macro powers below and the cells'
 power from sign-off's own analysis.
