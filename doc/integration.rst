@@ -276,9 +276,9 @@ so no bump has to move. ``scripts/bump_sources.tcl`` derives the feed
 points from the floorplan database, and sign-off's IR analysis takes them
 as its sources. The feed points in the sign-off configuration were
 derived from run 13's floorplan, whose die was 250.825 by 193.932 um, so
-run 16's IR figure was analysed with the bump rows 0.06 um north and the
-columns 0.08 um east of the grid above. The straps did not move, so every
-feed point lies on its strap. They have not been derived again.
+run 16's IR figure was analysed with the feed points of each pad 0.06 um
+north of the grid above. The straps did not move, so every feed point
+still lies on its strap. The points have not been derived again.
 
 The static IR drop is analysed with the macro powers below and the cells'
 power from sign-off's own analysis.
