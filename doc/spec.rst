@@ -77,7 +77,10 @@ section 3.3 added about 3,400 cells (run 04). In run 13 the frozen RTL
 (commit 8bb096e) synthesizes to 83,469 cells at 16 lanes (sign-off's count),
 with every register kept as the RTL names it. Scan, the clock tree and
 timing repair bring run 13's routed database to 90,899 cells without taps
-and fill, and its ECO adds none. Both counts are inside the ceiling of
+and fill, and its ECO adds none. The RTL of commit 46a8e32, which loads the
+registers on the free-running clock only on a transfer, synthesizes to
+82,983 cells in run 16, whose routed database has 90,350. All these counts
+are inside the ceiling of
 100,000 in the specification's limits. The plan's size is therefore
 corrected to the synthesized count, and the outline of section 5.1 is sized
 from synthesis rather than from the estimate.
@@ -1014,42 +1017,43 @@ and 34.5 ps of slack on ``tile_ready``. The floorplan check passes on its
 database.
 
 Run 13 took the frozen RTL (commit 8bb096e) from synthesis to a routed GDS
-with the grid of section 9.1. Its ECO (variant ``base_eco``) repaired timing
-and port skew on the routed database by 46 threshold-voltage swaps, with no
-cell added or moved and no wire changed. Before the ECO, sign-off read setup
--10.9 ps at SS on 4 endpoints, hold -5.4 ps at FF on 22 endpoints and one
-port register 50.9 ps after the mean clock arrival at SS. The full sign-off then
-ran on the ECO's database in both modes at SS, TT and FF with extracted
-parasitics, from a checkout of commit b1a9b36, which holds run 13's RTL and
-bench. It gives SIGNOFF PASS with 28 checks passed, and its results are
-given below. The cell counts, the clock insertion delay, the static IR drop
-and the power at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
+with the grid of section 9.1, and its ECO (variant ``base_eco``) closed
+timing by 46 threshold-voltage swaps. Sign-off passed on that database, but
+its idle power missed the limit of section 9.3 (15.5%).
+
+Run 16 is the release run. One ``make signoff`` in a clean checkout of
+commit 67ca062, which holds the RTL of commit 46a8e32, rebuilt synthesis,
+the flow, the ECO and the views. Sign-off then ran in both modes at SS, TT
+and FF with extracted parasitics, and its results are given below. The
+cell counts, the clock insertion delay, the static IR drop and the power
+at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
 
 =============================== ======================================== =========================
-Figure                          Run 13 after its ECO                     Goal
+Figure                          Run 16 after its ECO                     Goal
 =============================== ======================================== =========================
-Setup at SS                     +4.4 ps (``m_axi_arready`` to a          no violation
-                                clock-gate enable)
-Hold at FF                      +0.1 ps (``err_count[20]`` to the        no violation
-                                ``lite_clk`` acknowledge register)
-Port registers against the      27.4 ps at SS, 26.5 ps at TT and FF,     at most 44.45 ps
-mean clock arrival              16.6 ps on ``lite_clk``
-Clock-pin slew                  51.8 ps                                  at most 60 ps
-Electrical                      Every item passes, worst slew 294 ps at  at most 320 ps, fanout
-                                SS, every port buffered                  64, every port buffered
-Detailed route                  0 violations after 8 iterations          no violation
-Wire length                     818,252 um
+Setup at SS                     +0.2 ps (page walker ``stage_line`` to   no violation
+                                ``result_entry``)
+Hold at FF                      +1.7 ps (``err_info[8]`` to              no violation
+                                ``s_axil_rdata[8]``)
+Port registers against the      30.2 ps at SS, 20.0 ps at TT, 21.2 ps    at most 44.45 ps
+mean clock arrival              at FF, 20.9 ps on ``lite_clk``
+Clock-pin slew                  55.9 ps                                  at most 60 ps
+Electrical                      Slew 329 ps at SS on one net, missed.    at most 320 ps, fanout
+                                Capacitance, fanout and port buffers     64, every port buffered
+                                pass
+Detailed route                  0 violations after 7 iterations          no violation
+Wire length                     818,052 um
 DRC, sign-off deck              No marker in any judged rule             none beyond a stock block's
 LVS                             Passes, 7 of 7 items                     clean
 Logic checks                    Pass (rtl, equiv, gatesim, crossings,    pass
                                 structure)
 =============================== ======================================== =========================
 
-The slack check passes in both modes at every corner. The deck ran on 104 of
-the die's 520 windows and found 40,977 markers in 15 rules that stock blocks
-break too. Run 12 had 94 M7.W.2 and 14,705 V8.S.1-2 markers in the earlier
-grid's via stacks. The block is not signed off, because its idle power
-misses the limit of section 9.3.
+Before the ECO, the flow's corner report read setup -16.1 ps at SS on 5
+endpoints and hold -3.0 ps at FF on 8. The deck found 41,550 markers in
+rules that stock blocks break too. The block is not signed off, because
+one net misses the slew limit at SS. The ECO's slew repair, which came
+after the run, swaps that net's driver to a faster flavour.
 
 11.3 Model checking of the fetch tracker
 ----------------------------------------
