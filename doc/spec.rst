@@ -443,7 +443,10 @@ so the core starts at 2.16 um.
 
 The outline was frozen with the RTL from run 12, whose netlist and macros
 fill 24,305 um2 at floorplan. The same settings then give a core of 246.46
-by 189.54 um at 52.0% and a die of 250.825 by 193.932 um.
+by 189.54 um at 52.0% and a die of 250.825 by 193.932 um (48,643 um2). The
+floorplan sizes the core from the synthesized area, so the outline follows
+the netlist. The RTL of run 16 synthesizes to 82,983 cells and gives a die
+of 250.666 by 193.809 um (48,581 um2), inside the limit of 48,650 um2.
 
 5.2 Regions
 -----------
