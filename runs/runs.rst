@@ -27,7 +27,8 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 14   global route   7ff792b  -36.3    -0.475   +10.0    0         \-    90,564   14,251   14-idle-enables-grt
 15   global route   46a8e32  +10.1    0        +10.0    0         \-    \-       \-       15-burst-window-grt
 16   routed         67ca062  -16.1    -0.040   -3.0     0         0     90,350   14,246   16-release-run
-16e  ECO (Vt swaps) 67ca062  @S16E@   0        @H16E@   0         0     90,350   14,246   16-release-run
+16e  ECO (Vt swaps) 67ca062  +0.2     0        +1.7     0         0     90,350   14,246   16-release-run
+16s  ECO, slew      0eed580  +0.2     0        +1.7     0         0     90,350   14,246   16-release-run
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
@@ -53,6 +54,9 @@ Run 16 is the release run, one ``make signoff`` in a clean clone of commit
 67ca062 (the RTL of 46a8e32). Its placement and clock tree are run 15's,
 file for file. Row 16 gives the flow's extracted corner report on the
 routed database, and row 16e sign-off's figures on the ECO's database.
+Row 16s is the ECO with its slew repair, run again on run 16's routed
+database after the release run. Its timing is sign-off's slack check
+alone, and its electrical check passes where row 16e's missed on slew.
 
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
 --record`` (the full run on row 16e's database); it is not edited by hand.
