@@ -4,99 +4,99 @@
 pseudo-channel, dequantizes FP8 E4M3 or INT4 codes with per-token BF16 scales,
 and presents the result to a tensor engine as transposed BF16 tiles of 16
 tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
-SRAM macros. The repository holds its specification, RTL, testbench, models,
-constraints and flow scripts. Run 13 took the frozen RTL from synthesis to a
-routed GDS with no detailed-route violation, and its ECO (variant base_eco)
-repaired timing and port skew by 46 threshold-voltage swaps, with no cell
-moved and no wire changed (runs/13-eco-swaps.rst). Sign-off's complete run on
-the ECO's database gives SIGNOFF PASS (28 checks, `--record` in
-runs/signoff.csv; a first full run read FAIL only because the pending rows of
-slack and clocks had gone stale). The design is not signed off: the
-project's own idle-power check misses (15.5% of full load against 15%).
+SRAM macros and 16 lanes. The repository holds its specification, RTL,
+testbench, models, constraints, flow scripts and hand-off views.
 
-The RTL on main has moved on. Commit 7ff792b loads the registers on the
-free-running clock only on an accepted transfer, for idle power, and run 14
-took it to global route, where the R skid's clock-gate enables, which then
-depended on `m_axi_rvalid`, missed setup by 36.3 ps (runs/14). Commit
-46a8e32 opens those gates from a registered count of outstanding read
-bursts instead; it has passed the bench, coverage, mutants and the model
-checks, and run 15 took it to global route with setup +10.1 ps and hold
-+10.0 ps at the flow's margins (runs/15); it has not been routed yet. The figures in the table
-come from run 13 and its ECO, on the RTL of commit b1a9b36.
+Run 16 is the release run: one `make signoff` in a clean clone, which
+rebuilt everything from synthesis to the ECO's GDS and the hand-off views
+and ran sign-off and the own checks. Sign-off reads SIGNOFF FAIL on one
+check. Slew at SS is 329 ps on one net against 320 ps, and every other
+check passes: setup +0.2 ps at SS, hold +1.7 ps at FF, IR drop 2.39%, DRC,
+LVS and the logic checks. Every own check passes, idle power included
+(11.6% of full load against 15%). The block is therefore not signed off,
+and release 1.0 is declared with that miss open (see Release 1.0). The
+ECO now repairs slew as well (commit 0eed580). Run again on run 16's
+routed database, it swaps that net's driver and two more, and sign-off's
+electrical and slack checks then pass on the result. That database has not
+been through the full sign-off or a clean `make signoff` yet.
 
-![Routed layout, run 13](runs/images/run13_routed.png)
+![Routed layout, run 16](runs/images/run16_routed.png)
 
-The picture is run 13's GDS drawn by layer (scripts/gds_image.py): landing
-row and caches west, corner-turn and lanes in the centre, tile buffer east;
-the ten SRAMs are the dark blocks, the M8 and M9 mesh at 10.8 um drawn over
-everything. The ECO's GDS has the same wires and cells. runs/images/run13_placed_units.png
-shows the placed cells by unit.
+The picture is run 16's GDS drawn by layer (scripts/gds_image.py): landing
+row and caches west, corner-turn and lanes in the centre, tile buffer east.
+The ten SRAMs are the dark blocks, and the M8 and M9 mesh at 10.8 um is
+drawn over everything. runs/images/run16_placed_units.png shows the placed
+cells by unit.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the run and commit that produced it. Run 13 is the latest full
-run: the frozen RTL through the flow at commit 8235292 (grid, margins and
-scripts; feed points from its floorplan at 3c1d235), and its final report at
-e301890 (variant base). Its ECO ran with the ECO script of commit 784e5c5
-(variant base_eco; the ECO reads run 13's database and no RTL), and sign-off
-and the own checks ran on the ECO's database from a checkout of commit
-b1a9b36, which holds run 13's RTL and bench (`--record`, runs/signoff.csv).
+The table gives each target of the specification against the figure of
+run 16, the release run: one `make signoff` in a clean clone of commit
+67ca062 that rebuilt synthesis, the flow, the ECO (variant base_eco) and
+the hand-off views, and then ran sign-off with `--record` and the own
+checks on the ECO's database. Sign-off and the own checks ran at commit
+cf88d9c, which adds the views that this run wrote (see Release 1.0).
+Timing figures are sign-off's, on the extracted routed database.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes after the ECO: setup +4.4 ps at SS (`m_axi_arready` to a clock-gate enable), hold +0.1 ps at FF (`err_count[20]` to the lite_clk acknowledge register); before it, setup -10.9 ps at SS on 4 endpoints and hold -5.4 ps at FF on 22 | runs/13-eco-swaps | b1a9b36 |
-| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst 27.4 ps at SS, 26.5 ps at TT and FF, on the last register of scan chain 7 (50.9 ps before the ECO); lite_clk 16.6 ps; clock-pin slew 51.8 ps (limit 60) | runs/13-eco-swaps | b1a9b36 |
-| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | b1a9b36 |
-| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | b1a9b36 |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 83,469 after synthesis (sign-off count); 90,899 without taps and fill after routing | runs/13 | e301890 |
-| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 411.1 ps at SS (304.9 to 518.9), 243.0 ps at FF; lite_clk 5.0 ps after clk at SS and 1.5 ps before it at FF, extracted | `make clock-insertion` on the ECO's database | b1a9b36 |
-| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the ECO's database | runs/13-eco-swaps | b1a9b36 |
-| Detailed route | routed, no violation | 0 violations after 8 iterations, 2 h 02 min at 14 threads, 818,252 um of wire | runs/13 | e301890 |
-| DRC (sign-off deck) | no class of error beyond a stock block's | passes on the ECO's GDS: no marker in any judged rule (40,977 markers in 15 rules that stock blocks break too, as the deck ran on 104 of 520 windows); run 12 had 94 M7.W.2 and 14,705 V8.S.1-2 markers in the grid's via stacks | runs/13-eco-swaps | b1a9b36 |
-| LVS | clean | passes, 7 of 7 items, on the ECO's GDS | runs/13-eco-swaps | b1a9b36 |
-| Static IR drop per rail | at most 3% | passes on the ECO's database: VDD 2.33% (16.3 mV), VSS 2.02% (14.2 mV) with the bumps fed along their pads; run 12 had 4.47% and 4.72% | runs/13-eco-swaps | b1a9b36 |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | every item passes on the ECO's database (worst slew 294 ps at SS against 320, every port buffered) | runs/13-eco-swaps | b1a9b36 |
+| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +0.2 ps at SS (`stage_line[2][15]` to `result_entry[15]` in the page walker), hold +1.7 ps at FF (`err_info[8]` to `s_axil_rdata[8]`, clk to lite_clk); before the ECO the flow's corner report read setup -16.1 ps at SS on 5 endpoints and hold -3.0 ps at FF on 8 | run 16 (runs/16-release-run) | cf88d9c |
+| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 30.2 ps from the mean at SS, 20.0 ps at TT, 21.2 ps at FF; lite_clk 20.9 ps; clock-pin slew 55.9 ps (limit 60) | run 16 | cf88d9c |
+| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | cf88d9c |
+| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | cf88d9c |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 82,983 after synthesis (sign-off count); 90,350 without taps and fill after routing | run 16 | 67ca062 |
+| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 402.0 ps at SS (295.3 to 539.8), 243.0 ps at FF; lite_clk 9.4 ps after clk at SS and 6.0 ps before it at FF, extracted | `make clock-insertion` on run 16's ECO database | cf88d9c |
+| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the ECO's database | run 16 | cf88d9c |
+| Detailed route | routed, no violation | 0 violations after 7 iterations, 2 h 25 min at 14 threads, 818,051 um of wire | run 16 | 67ca062 |
+| DRC (sign-off deck) | no class of error beyond a stock block's | passes: no marker in any judged rule (41,550 markers in rules that stock blocks break too) | run 16 | cf88d9c |
+| LVS | clean | passes, 7 of 7 items | run 16 | cf88d9c |
+| Static IR drop per rail | at most 3% | passes: VDD 2.39% (16.7 mV), VSS 2.08% (14.6 mV), with the bumps fed along their pads | run 16 | cf88d9c |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | misses: slew 329 ps at SS on one net (`_111305_` to `_111307_/A2`) against 320 ps, in both modes; capacitance, fanout and port buffers pass | run 16 | cf88d9c |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.0% (cells and macros 24,305 um2 in a core of 246.46 x 189.54 um) | runs/12 | bb1ba96 |
-| Outline | die at most 48,650 um2 (frozen) | die 250.825 x 193.932 um, 48,643 um2 | runs/13 | e301890 |
-| Flops behind clock gates | at least 90% | 98.3%, 19,085 of 19,419 (the ECO's database) | `make clock-gating-share` | b1a9b36 |
-| SLVT share of cells | at most 28% | 4.0%, 3,611 of 90,899 (the ECO's database; 13 cells swapped to SLVT) | `make vt-share` | b1a9b36 |
-| Idle power | at most 15% of full load | 15.5%, missed (5.17 of 33.40 mW of standard-cell power, the ECO's netlist with extracted parasitics); the clk tree draws 3.29 mW of it, feeding gates that stayed open because their registers reloaded at every idle edge (fixed in the RTL of 46a8e32, not yet through the flow) | `make power-loads` | b1a9b36 |
-| Quarter-load power | at most 40% of full load | 37.0% (12.35 of 33.40 mW); lane inputs still in every cycle whose result is not consumed (0 toggles in 94,640 lane cycles, 0.50 per code bit per consumed cycle) | `make power-loads` | b1a9b36 |
-| RTL line and branch coverage | at least 90% | passes in sign-off (3 of 3 items) and in CI; 99.83% lines, 98.61% branches on run 13's RTL (b1a9b36); 99.833% and 98.691% on the RTL of 46a8e32 | `signoff --only coverage` | b1a9b36, 46a8e32 |
-| Mutants | 85% of 30, 70% of 20 in control | passes (2 of 2 items): 30 of 30 and 20 of 20 on run 13's RTL; 30 of 30 and 20 of 20 on the RTL of 46a8e32 with the bench's lines past the cache in `test=bt_cache` (29 of 30 before them) | `signoff --only mutants` | b1a9b36, 46a8e32 |
-| Scan shift through every chain (own check) | pattern in, pattern out | passes on the ECO's netlist: eight chains of 2,426 to 2,427 flops, 2,683 shift cycles, no mismatch | `make scan-sim` | b1a9b36 |
+| Outline | die at most 48,650 um2 (frozen) | die 250.666 x 193.809 um, 48,581 um2 (the floorplan sizes the core from the synthesized area, and run 13's was 48,643 um2) | run 16 | 67ca062 |
+| Flops behind clock gates | at least 90% | 99.0%, 19,232 of 19,426 | `make clock-gating-share` on run 16's ECO database | cf88d9c |
+| SLVT share of cells | at most 28% | 3.7%, 3,322 of 90,350 | `make vt-share` on run 16's ECO database | cf88d9c |
+| Idle power | at most 15% of full load | 11.6% (4.13 of 35.51 mW of standard-cell power); run 13 read 15.5% before the RTL of 46a8e32 | `make power-loads` on run 16's ECO database | cf88d9c |
+| Quarter-load power | at most 40% of full load | 35.7% (12.67 of 35.51 mW); lane inputs still in every cycle whose result is not consumed (0 of 121,769 toggles) | `make power-loads` | cf88d9c |
+| RTL line and branch coverage | at least 90% | 99.833% lines, 98.691% branches (3 of 3 items) | sign-off, run 16 | cf88d9c |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 of 2 items) | sign-off, run 16 | cf88d9c |
+| Scan shift through every chain (own check) | pattern in, pattern out | passes: eight chains of 2,427 to 2,428 flops, 19,422 scan flops, no mismatch | `make scan-sim` on run 16's ECO database | cf88d9c |
 
-Power figures come from the bench's three loads on the routed netlist at the
-typical corner with the extracted parasitics (scripts/power_loads.sh); the
-SRAM powers rest on the macros' typical-only Liberty and are estimates.
+Power figures come from the bench's three loads on the routed netlist at
+the typical corner with the extracted parasitics (`make power-loads`,
+scripts/power_loads.sh). The SRAM powers rest on the macros' typical-only
+Liberty and are estimates. The split of each load, in mW, is given below
+(run 16 after its ECO).
 
-The own checks ran on the ECO's database with scripts/signoff_checks.sh from
-the checkout of b1a9b36: four-state reset simulation, scan shift,
-clock-insertion and the views check pass, and power fails on idle. Two
-steps did not run there as scripted. `make flow-check` (utilization and
-floorplan settings) started synthesis again in that second checkout, whose
-files were newer than the results, and was stopped; it judges the placed
-database, which the ECO does not change, and passed on run 13 and in CI.
-`make power-checks` stops at the failing power step, so the gated share and
-the SLVT share were run after it with `make clock-gating-share vt-share`.
+| Load | Clock tree | Clock gates | Flops | Combinational | Standard cells | Share of full load | Limit | SRAMs, Liberty (estimate) |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| Workload | 9.91 | 3.04 | 9.36 | 13.20 | 35.51 | 100% | | 28.45 |
+| Idle | 2.62 | 0.21 | 0.52 | 0.78 | 4.13 | 11.6% | 15% | 1.31 |
+| Quarter | 4.28 | 0.96 | 3.24 | 4.18 | 12.67 | 35.7% | 40% | 9.85 |
+
+From the quarter run's own activity, the lane input registers toggle 0.163
+times per bit in the 28,672 lane cycles whose result is consumed (0.500 per
+code bit) and never in the 94,640 lane cycles whose result is not
+(0 of 121,769 toggles), so the operand isolation holds.
 
 ### Power figures
 
-Two power figures are reported, and they count different things. Sign-off's
-power check recorded 108.5 mW on run 12 (108.56 mW on run 13's ECO, `power_mw` in
-runs/signoff.csv), while `make power-loads` gave 33.4 mW. Both read run 12's routed netlist
-with the same extracted parasitics at the typical corner, at the same clock
+Two power figures are reported, and they count different things.
+Sign-off's power check recorded 110.5 mW on run 16's ECO database
+(`power_mw` in runs/signoff.csv), while `make power-loads` gives 35.5 mW
+of standard-cell power at full load. Both read the routed netlist with
+the same extracted parasitics at the typical corner, at the same clock
 periods, with leakage and without glitches. The project's figure is the
-standard cells alone. Sign-off's is the whole block: 33.7 mW of standard
-cells, 28.8 mW of SRAM power from the fakeram Liberty, and then the limits'
-`macro_mw` figures (46 mW for the ten SRAMs), which sign-off adds to each
-macro's Liberty power. The requirements give those figures as the SRAMs'
-power for the IR analysis, so sign-off's total and its IR analysis count
-the SRAMs twice, which makes the IR figure conservative. The split below
-comes from sign-off's instances.tsv and the project's per-instance table
-(mW, workload run, run 12).
+standard cells alone. Sign-off's is the whole block: the standard cells,
+the SRAMs' power from the fakeram Liberty, and then the limits' `macro_mw`
+figures (46 mW for the ten SRAMs), which sign-off adds to each macro's
+Liberty power. On run 16 its standard cells come to 35.6 mW and its
+macros to 74.9 mW, the sum of the two SRAM figures. The
+requirements give those figures as the SRAMs' power for the IR analysis,
+so sign-off's total and its IR analysis count the SRAMs twice, which makes
+the IR figure conservative. On run 12 the split was traced class by class
+from sign-off's per-instance table and the project's (mW, workload run).
 
 | Class | Sign-off | `make power-loads` | Difference and cause |
 |---|---:|---:|---|
@@ -114,54 +114,57 @@ typical-only models and are estimates.
 
 ## Status
 
-RTL freeze is declared at commit 8bb096e, with a die of 250.825 x 193.932 um
-(runs/rtl-freeze.rst). The design is not signed off: the one miss stands in
-`signoff/pending` with its figure.
+RTL freeze is declared at commit 8bb096e, with the outline frozen in the
+limits as a ceiling of 48,650 um2 (runs/rtl-freeze.rst). The RTL of commit 46a8e32 changed after
+freeze for idle power, which run 13 missed (15.5% of full load), and run
+16 measures 11.6% on it. The design is not signed off: the one miss stands
+in `signoff/pending` with its figure.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
-  review tables (`doc/design_review.rst`, every cover a bench case or a
-  layout run) and integration notes (`doc/integration.rst`, port timing
-  from the ECO's views);
+  review tables (`doc/design_review.rst`, every cover a bench case, a
+  layout run or an own check) and integration notes (`doc/integration.rst`,
+  port timing and clocks from run 16's views and database);
 - the two Murphi models of the fetch tracker (`make model`);
 - the reference model, the full RTL and the self-checking bench with the
   review covers, which passes under the sign-off command on the RTL and the
   netlists, with mutants and coverage in CI;
 - scan: eight chains stitched by location and again in clock-group order
   after the tree, each starting behind its port's input buffer;
-- the clock tree, with lite_clk balanced to clk on the offset that the
-  extraction showed;
-- the power grid, the electrical checks, routing, DRC, LVS and static IR
-  drop, all passing in sign-off on the ECO's database;
+- the clock tree, with lite_clk within 9.4 ps of clk at SS;
+- the power grid, routing, DRC, LVS and static IR drop, all passing in
+  sign-off on run 16's ECO database;
 - setup, hold and port skew, closed by the ECO on the routed database with
-  threshold-voltage swaps alone (`make eco`, runs/13-eco-swaps.rst); the
-  ECO counts the port registers as sign-off does, chain ends included;
-- the hand-off views (`make views`) of the ECO's database, with the LEF and
-  Liberty committed under `views/` and held to the rebuilt ones by sign-off;
+  threshold-voltage swaps alone (`make eco`);
+- idle and quarter-load power (11.6% and 35.7% of full load, run 16);
+- the hand-off views (`make views`) of run 16's ECO database, with the LEF
+  and Liberty committed under `views/` and held to the rebuilt ones by
+  sign-off;
 - the project's own checks (see the table), each seen failing on a bad
-  input.
+  input, and the reset structure check of the synthesized netlist
+  (`make reset-structure`, in CI).
 
 Open:
-- idle power on the routed database (15.5% of full load, limit 15%, run
-  13). The cause was registers on the free-running clock that reloaded at
-  every edge, so that their gates stayed open; commit 7ff792b loads them
-  only on a transfer (on a synthesized netlist, the clk flops clocked at
-  idle fell from 608 to 96). Run 14 took that RTL to global route, where
-  the R skid's two gate enables, which then contained `m_axi_rvalid`,
-  missed setup by up to 36.3 ps on 29 gate copies (runs/14). Commit 46a8e32
-  opens those gates from a registered count of outstanding read bursts,
-  and run 15 met timing on it at global route (runs/15); the detailed
-  route, the ECO and sign-off have to run on its netlist, and its idle
-  figure is measured only then;
-- `make signoff` from a clean checkout has not run end to end: the flow
-  (about 3.5 h to the routed database at the pinned threads) and sign-off
-  (about 50 min) were run stage by stage on this machine;
+- slew at SS on run 16's ECO database: 329 ps on the net from
+  `_111305_` (an RVT INVx1) to one load 76 um away, against the library's
+  320 ps, in both modes (sign-off's electrical check). The flow repairs
+  slew at global route on estimated parasitics, and the ECO did not look
+  at slew, although its own timer reads the same 329.0 ps. Commit 0eed580
+  adds slew repair to the ECO. On run 16's routed database it swaps three
+  drivers one flavour faster, and sign-off's electrical check then passes
+  (worst slew 300.7 ps) with setup and hold unchanged (row 16s of
+  runs/runs.rst). The full sign-off and a clean `make signoff` of that
+  commit are the next step (`signoff/pending`);
 - the buffer-and-route form of the ECO (`KVG_ECO_MODE=route`) costs as much
   as a full detailed route and stopped on DRT-1231; it is kept only as a
   fallback;
-- the insertion delay is 411 ps at SS against the 300 ps planned
+- setup at SS is +0.2 ps after the ECO, although the ECO repaired to a
+  margin of 1 ps: its own timer read every endpoint above the margin after
+  its swaps, and the corner report and sign-off read +0.2 ps. A second ECO
+  with a 4 ps margin chose the same swaps. The gap is not explained;
+- the clk insertion delay is 402 ps at SS against the 300 ps planned
   (information, no limit);
-- release 1.0 waits for a signed-off database.
+- `make ci` takes 25 minutes against the 20 aimed at (see Use);
 - with every flop started at ones or at random values (Verilator
   `+verilator+rand+reset+1` and `+2`) and the assertions on, two assertions
   fail at time 0, before the reset has taken effect: `no_read_of_written_pair`
@@ -184,7 +187,32 @@ Open:
 - the fetch tracker's `beat_outstanding` assertion reads the same
   `line_in_flight` bits that it judges, so a fault in those bits is seen
   only by `bursts_closed` (the bench fault case
-  tests/cases/bench_line_burst_not_closed.patch);
+  tests/cases/bench_line_burst_not_closed.patch).
+
+## Release 1.0
+
+Version 1.0 is the state of run 16, the release run. Its flow inputs are
+those of commit 67ca062, and its sign-off and own checks ran at commit
+cf88d9c, which adds the views that the run itself wrote. The run was one
+`make signoff` in a clean clone on a machine with nothing built before
+it, at the pinned thread counts. Its placement and clock-tree databases
+are run 15's, file for file. The top make was held once, after `make
+views`, while the new views were committed, because sign-off's rebuilt
+check holds `views/` to the views just built.
+
+The block is not signed off. Sign-off reads SIGNOFF FAIL on the
+electrical check alone (slew 329 ps at SS on one net against 320 ps), so
+`signoff run --release` was not run. Every own check passes. The ECO's
+slew repair, which closes that net, came after the run (commit 0eed580)
+and has not been through a full `make signoff`.
+
+`make views` builds the hand-off views of the signed-off variant into
+`build/views`: the GDS, the abstract LEF, SS and FF Liberty, the netlist,
+SPEF for SS and FF, and the SDC of the func and shift modes. The LEF and
+both Liberty files are committed under `views/` (run 16's) and held to the
+rebuilt ones by sign-off. The GDS, netlist and SPEF are built and never
+committed. *kv_gather: Integration Notes* gives the pins, port timing,
+clocks, resets, supply and test of these views.
 
 ## Use
 
@@ -202,8 +230,9 @@ for `make model` only, the Debian package `rumur`.
 | `make flow-check`, `make flow-timing` | the own floorplan and scan check, and placed timing at SS |
 | `make cts`, `make global_route`, `make route`, `make final`, `make views` | the later stages and the hand-off views; each builds a missing earlier stage first |
 | `make views-check`, `make views-update` | the pins and port timing of the views against the floorplan and the budgets; the generated LEF and Liberty copied into `views/` |
-| `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | repair on the routed, extracted database into a new variant, then its final report, GDS and corner report. By default (`KVG_ECO_MODE=swap`) only threshold-voltage swaps: late port registers get faster clock cells, setup endpoints under 1 ps faster cells, hold endpoints under 4 ps slower ones, with no placement or routing step. `KVG_ECO_MODE=route` inserts buffers and routes the touched nets instead |
+| `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | repair on the routed, extracted database into a new variant, then its final report, GDS and corner report. By default (`KVG_ECO_MODE=swap`) only threshold-voltage swaps: late port registers get faster clock cells, drivers of nets at 95% of the slew limit faster cells, setup endpoints under 1 ps faster cells, hold endpoints under 4 ps slower ones, with no placement or routing step. `KVG_ECO_MODE=route` inserts buffers and routes the touched nets instead |
 | `make bump-sources` | the supply feed points at the bumps, written into the sign-off configuration from the floorplan database |
+| `make reset-structure` | the asynchronous pins of the synthesized netlist: only the first two stages of each reset synchronizer may have one (in CI, with its failing case) |
 | `make scan-sim`, `make power-checks` | scan shift simulation, and the gating, Vt and power checks |
 | `make clock-insertion` | insertion delay of both trees and the lite_clk to clk gap, one corner per session, on the routed database with its SPEF |
 | `make signoff` | from a clean checkout: the flow, the ECO, the views, then sign-off with `--record` on the ECO's database and every own check (scripts/signoff_checks.sh), failing if any fails |
