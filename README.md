@@ -162,6 +162,11 @@ Open:
   margin of 1 ps: its own timer read every endpoint above the margin after
   its swaps, and the corner report and sign-off read +0.2 ps. A second ECO
   with a 4 ps margin chose the same swaps. The gap is not explained;
+- the IR feed points in the sign-off configuration (`make bump-sources`)
+  come from run 13's floorplan. Run 16's die is 0.16 by 0.12 um smaller,
+  because the floorplan sizes the core from the synthesized area. The
+  straps did not move and every feed point still lies on its strap, but
+  the points were not derived again;
 - the clk insertion delay is 402 ps at SS against the 300 ps planned
   (information, no limit);
 - `make ci` takes 25 minutes against the 20 aimed at (see Use);
