@@ -293,9 +293,10 @@ Macro                       Count Power (mW)
 Total                       10    46
 =========================== ===== ============
 
-On run 13 and its ECO the worst drop is 2.33% (16.3 mV) on VDD and 2.02% (14.2 mV) on
-VSS, both at SRAM supply pins, against a limit of 3% (21 mV at the 0.7 V
-that sign-off analyses). Run 12, with a mesh of half the density, read
+On run 16 after its ECO the worst drop is 2.39% (16.7 mV) on VDD and
+2.08% (14.6 mV) on VSS, both at clock buffers (at 163.7, 48.9 um and
+190.0, 86.4 um), against a limit of 3% (21 mV at the 0.7 V that sign-off
+analyses). Run 13 read 2.33% and 2.02%, at SRAM supply pins. Run 12, with a mesh of half the density, read
 4.47% and 4.72%. Sign-off adds the macro powers above to each SRAM's own
 Liberty power, so the SRAMs' current in the analysis is about 1.6 times
 the figures in the table, and the drop is a conservative estimate. The

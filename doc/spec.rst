@@ -692,16 +692,17 @@ buffer (4.3) are denser than the landing row (3.6), but their currents are
 small. The grid is uniform over the core, with the denser M5 straps over
 every macro.
 
-Sign-off's ir check on the routed database of run 13 after its ECO, with the
+Sign-off's ir check on the routed database of run 16 after its ECO, with the
 bumps fed along their pads, is given below. The drops in mV are of the 0.7 V
 at which sign-off analyses the grid. Both rails meet the limit, and the worst
-drop of each lies at an SRAM supply pin.
+drop of each lies at a clock buffer. Run 13 read 2.33% and 2.02%, at SRAM
+supply pins.
 
 ======== ================== ========
 Rail     Worst drop         Limit
 ======== ================== ========
-VDD      2.33% (16.3 mV)    3%
-VSS      2.02% (14.2 mV)    3%
+VDD      2.39% (16.7 mV)    3%
+VSS      2.08% (14.6 mV)    3%
 ======== ================== ========
 
 Run 12, with the earlier grid of section 9.1, read 4.47% on VDD and 4.72% on
