@@ -132,8 +132,16 @@ Own checks
 ==========
 
 scripts/signoff_checks.sh ran every own check after sign-off on the same
-database. The same checks were also run on it from the main checkout while
-sign-off ran, so that the figures were at hand, with the same results.
+database, and the run ended at 18:26, 5 h 40 min after it started::
+
+    === power: passed
+    === views: passed
+    failed steps: signoff
+    6 passed, 1 failed
+
+The same checks were also run on the database from the main checkout
+while sign-off ran, so that the figures were at hand, and gave the same
+figures.
 
 ========================  ==================================================
 Check                     Result
