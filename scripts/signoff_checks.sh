@@ -26,13 +26,15 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS counts
+# Only SIGNOFF PASS counts. Sign-off runs in the background beside the
+# own checks, which read the same database and write elsewhere in build/
+# (release run 16: sign-off peaked at 27 GB, the own checks at 14 GB).
 signoff_full() {
   local log=build/signoff/full.log
   mkdir -p build/signoff
   signoff run signoff/kv_gather.toml -D variant="$variant" --record -j "$jobs" \
-    --out build/signoff/full 2>&1 | tee "$log"
-  local status=${PIPESTATUS[0]}
+    --out build/signoff/full > "$log" 2>&1
+  local status=$?
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
 }
 
@@ -43,13 +45,26 @@ for file in 6_final.odb 6_final.spef 6_final.gds 1_2_yosys.v; do
   fi
 done
 
-step signoff signoff_full
+mkdir -p build/signoff
+rm -f build/signoff/full.status
+echo "=== signoff: started in the background, log build/signoff/full.log"
+( signoff_full; echo $? > build/signoff/full.status ) &
+signoff_pid=$!
+
 step xcheck make xcheck
 step scan-sim env FLOW_VARIANT="$variant" make scan-sim
 step utilization make flow-check
 step clock-insertion make clock-insertion CLOCK_INSERTION_DB="$results/6_final.odb"
 step power make power-checks POWER_RESULTS="$results"
 step views make views-check
+
+# A sign-off that ended without a status is a failure.
+signoff_done() {
+  wait "$signoff_pid"
+  cat build/signoff/full.log
+  [ -s build/signoff/full.status ] && [ "$(cat build/signoff/full.status)" -eq 0 ]
+}
+step signoff signoff_done
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
