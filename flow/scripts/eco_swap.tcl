@@ -101,7 +101,8 @@ proc eco_try_swap {inst pin step guard_corner guard_side guard_margin} {
 proc eco_swap_repair {side corner margin guard_corner guard_margin} {
   set step        [expr {$side eq "max" ? 1 : -1}]
   set guard_side  [expr {$side eq "max" ? "min" : "max"}]
-  set ends [find_timing_paths -path_delay $side -scenes $corner -slack_max [expr {$margin * 1e-12}] \
+  # -slack_max takes the SDC's time unit (ps); paths report slack in s.
+  set ends [find_timing_paths -path_delay $side -scenes $corner -slack_max $margin \
     -group_path_count 100000 -endpoint_path_count 1]
   # Path ends go stale once a cell is swapped, so only their pins are kept.
   set end_pins {}
