@@ -69,7 +69,7 @@ early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # From a clean checkout: synthesis to the routed database, the ECO with
-# fill and GDS, its hand-off views, then sign-off with --record and the
+# fill and GDS, its hand-off views, then sign-off with --release --record and the
 # own checks on the ECO's variant. Placement to global route run at
 # eight threads, the detailed routes at ROUTE_CORES, so that a rebuild
 # repeats exactly.
