@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/kv_gather.toml
 OUT     := build/signoff
 
-.PHONY: all bench bench-faults mutants xcheck scan-sim scan-sim-cases early model ci signoff clean
+.PHONY: all bench bench-faults mutants xcheck scan-sim scan-sim-cases early model ci signoff release clean
 
 all: place
 
@@ -69,7 +69,7 @@ early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # From a clean checkout: synthesis to the routed database, the ECO with
-# fill and GDS, its hand-off views, then sign-off with --release --record and the
+# fill and GDS, its hand-off views, then sign-off with --record and the
 # own checks on the ECO's variant. Placement to global route run at
 # eight threads, the detailed routes at ROUTE_CORES, so that a rebuild
 # repeats exactly.
@@ -84,6 +84,12 @@ signoff:
 		$(MAKE) eco ECO_VARIANT=$(SIGNOFF_VARIANT) FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	bash scripts/signoff_checks.sh $(SIGNOFF_VARIANT)
+
+# The release bars: every check, nothing open, and the figures within the
+# record's tolerance. A release run may not write the record, so it comes
+# after make signoff, once runs/signoff.csv is committed.
+release:
+	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --release -j 8 --out $(OUT)/release
 
 clean:
 	rm -rf build/*

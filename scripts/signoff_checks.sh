@@ -26,14 +26,15 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS counts, under the release bars (nothing may stand
-# open in signoff/pending). Sign-off runs in the background beside the
+# Only SIGNOFF PASS counts. The release bars are a run of their own
+# (make release), since they compare the figures with the record that
+# this run writes. Sign-off runs in the background beside the
 # own checks, which read the same database and write elsewhere in build/
 # (release run 16: sign-off peaked at 27 GB, the own checks at 14 GB).
 signoff_full() {
   local log=build/signoff/full.log
   mkdir -p build/signoff
-  signoff run signoff/kv_gather.toml -D variant="$variant" --release --record -j "$jobs" \
+  signoff run signoff/kv_gather.toml -D variant="$variant" --record -j "$jobs" \
     --out build/signoff/full > "$log" 2>&1
   local status=$?
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
