@@ -8,12 +8,12 @@ kv_gather,core_area_um2,46616.1
 kv_gather,die_area_um2,48581.3
 kv_gather,excepted_endpoints,8
 kv_gather,exceptions,6
-kv_gather,hold_slack_ns,0.001682
+kv_gather,hold_slack_ns,0.004122
 kv_gather,max_delays_ns,0.4445
 kv_gather,peak_page_cycles_32_lanes,64
 kv_gather,period_ns,0.889
 kv_gather,power_mw,110.461
-kv_gather,setup_slack_ns,0.000198
+kv_gather,setup_slack_ns,0.005505
 kv_gather,sustained_page_cycles_32_lanes,64
 kv_gather,synth_cells,82983
 kv_gather,timed_endpoints,87168
