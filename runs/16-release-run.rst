@@ -66,7 +66,10 @@ ECO's extracted database, gives +0.2 ps of setup and +1.7 ps of hold. The gap is
 seen on run 13's ECO (its timer keeps reduced parasitic models across a
 swap) and is not explained further. A second ECO with a setup margin of
 4 ps was started from the same routed database and chose the same 22
-swaps, so it was stopped. The worst paths after the ECO::
+swaps, so it was stopped. (Found later, in run 17's record: the ECO gave
+``find_timing_paths -slack_max`` its margin in seconds where the command
+takes ps, so it repaired only failing endpoints. The explanation above
+is wrong.) The worst paths after the ECO::
 
     setup SS  u_fetch.u_page_walker.stage_line[2][15]_reg (clk, 412.2 ps) to
               u_fetch.u_page_walker.result_entry[15]_reg (clk, 347.7 ps,

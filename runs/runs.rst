@@ -29,6 +29,9 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 16   routed         67ca062  -16.1    -0.040   -3.0     0         0     90,350   14,246   16-release-run
 16e  ECO (Vt swaps) 67ca062  +0.2     0        +1.7     0         0     90,350   14,246   16-release-run
 16s  ECO, slew      0eed580  +0.2     0        +1.7     0         0     90,350   14,246   16-release-run
+17t  ECO, margins   5c632be  +5.5     0        +4.1     0         0     90,350   14,246   17-release-run
+17   routed         a297f86  -16.1    -0.040   -3.0     0         0     90,350   14,246   17-release-run
+17e  ECO (Vt swaps) bc8e2ba  +5.5     0        +4.1     0         0     90,350   14,246   17-release-run
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
@@ -58,8 +61,18 @@ Row 16s is the ECO with its slew repair, run again on run 16's routed
 database after the release run. Its timing is sign-off's slack check
 alone, and its electrical check passes where row 16e's missed on slew.
 
+Run 17 is the next release run, one ``make signoff`` in a clean clone
+started from commit a297f86, with the commits up to 7400ce3 pulled in
+ahead of the stages that read them (none before the ECO). Its placement,
+clock tree and route are run 16's, file for file. Row 17t is the ECO with
+its margin fix, tried on run 16's routed database before the release run
+reached its ECO, and row 17e, sign-off's figures on the release run's ECO
+database, which is the same file as row 17t's. Row 17 gives the flow's
+corner report on the routed database, and row 17e's commit is the one
+that holds its sign-off record.
+
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
---record`` (the full run on row 16e's database); it is not edited by hand.
+--record`` (the full run on row 17e's database); it is not edited by hand.
 
 Placement by unit
 =================
