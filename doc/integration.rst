@@ -17,16 +17,16 @@ south edge has no pins. The ports and registers are specified in
 *kv_gather: Ports, Formats and Registers*, and the floorplan in
 *kv_gather: Specification and Plan*, section 5.
 
-The figures in this document come from run 16's routed database after its
-ECO (variant ``base_eco``), which is the release run. Sign-off on it passes
-every check but the slew at SS, which is 329 ps on one net against a limit
-of 320 ps, so the block is not signed off.
+The figures in this document come from run 17's routed database after its
+ECO (variant ``base_eco``), which is the release run, signed off (SIGNOFF
+PASS). Its views are run 16's byte for byte, and the figures that only
+the views give are quoted as run 16's.
 
 2. Hand-off views
 =================
 
 ``make views`` writes the views below into ``build/views`` from the routed
-database of ``FLOW_VARIANT`` (``base_eco`` for the ECO of run 16). Each view
+database of ``FLOW_VARIANT`` (``base_eco`` for the ECO of run 17). Each view
 comes from an OpenROAD session of its own, so the two
 timing models never share a corner. The LEF and both Liberty models are
 committed under ``views/`` as generated files (``make views-update``), and
@@ -163,7 +163,7 @@ Paths between the two clocks are timed as synchronous, with no synchronizer,
 so the chip must deliver both from the same source with their rising edges
 aligned at the block's pins. The block's two trees are built to the same
 insertion delay, and any skew between the two pins adds to the gap between
-them. The insertion delays of run 16 after its ECO are given below,
+them. The insertion delays of run 17 after its ECO are given below,
 measured with ``make clock-insertion`` on the routed database with its SPEF.
 They are late arrivals with the 5% derate at the clock pins of every flop,
 with both clock pins driven by ``BUFx4_ASAP7_75t_L``.
@@ -274,11 +274,9 @@ every 2 um along it. With the M8 and M9 straps at a 10.8 um pitch (run 13
 on), every pad covers at least one strap of its net, and most cover two,
 so no bump has to move. ``scripts/bump_sources.tcl`` derives the feed
 points from the floorplan database, and sign-off's IR analysis takes them
-as its sources. The feed points in the sign-off configuration were
-derived from run 13's floorplan, whose die was 250.825 by 193.932 um, so
-run 16's IR figure was analysed with the feed points of each pad 0.06 um
-north of the grid above. The straps did not move, so every feed point
-still lies on its strap. The points have not been derived again.
+as its sources. The feed points in the sign-off configuration are derived
+from the floorplan of runs 16 and 17 (die 250.666 by 193.809 um): 126
+points on VDD and 144 on VSS from 20 bumps, none moved or dropped.
 
 The static IR drop is analysed with the macro powers below and the cells'
 power from sign-off's own analysis.
@@ -293,8 +291,8 @@ Macro                       Count Power (mW)
 Total                       10    46
 =========================== ===== ============
 
-On run 16 after its ECO the worst drop is 2.39% (16.7 mV) on VDD and
-2.08% (14.6 mV) on VSS, both at clock buffers (at 163.7, 48.9 um and
+On run 17 after its ECO the worst drop is 2.39% (16.7 mV) on VDD and
+2.10% (14.7 mV) on VSS, both at clock buffers (at 163.7, 48.9 um and
 190.0, 86.4 um), against a limit of 3% (21 mV at the 0.7 V that sign-off
 analyses). Run 13 read 2.33% and 2.02%, at SRAM supply pins. Run 12, with a mesh of half the density, read
 4.47% and 4.72%. Sign-off adds the macro powers above to each SRAM's own
@@ -304,7 +302,7 @@ limit is the block's whole share, taken with the chip feeding the straps
 from bumps directly above them. A chip grid between the bumps and the
 straps adds its drop to the block's, so the chip's bumps must sit on the
 sites above and connect straight down to the M9 straps. Standard-cell
-power on run 16 after its ECO is 35.51 mW at full load, 4.13 mW idle and
+power on run 17 after its ECO is 35.51 mW at full load, 4.13 mW idle and
 12.67 mW at a quarter load, at the typical corner.
 
 9. Test

@@ -79,7 +79,7 @@ with every register kept as the RTL names it. Scan, the clock tree and
 timing repair bring run 13's routed database to 90,899 cells without taps
 and fill, and its ECO adds none. The RTL of commit 46a8e32, which loads the
 registers on the free-running clock only on a transfer, synthesizes to
-82,983 cells in run 16, whose routed database has 90,350. All these counts
+82,983 cells in runs 16 and 17, whose routed databases have 90,350. All these counts
 are inside the ceiling of
 100,000 in the specification's limits. The plan's size is therefore
 corrected to the synthesized count, and the outline of section 5.1 is sized
@@ -580,7 +580,7 @@ direction. Each unit has an RTL clock gate (section 9.3) placed near the root of
 its branch, so the gated branches are balanced by the tree like any other.
 
 The mean ``lite_clk`` arrival must lie within 30 ps of the mean ``clk``
-arrival at both corners. The insertion delays of run 16 after its ECO,
+arrival at both corners. The insertion delays of run 17 after its ECO,
 measured with ``make clock-insertion`` on the routed database with its
 extracted parasitics, are given below. They are late arrivals with the 5%
 derate at the clock pins of every flop, with both clock ports driven by
@@ -638,7 +638,7 @@ clock gate takes its test enable from ``scan_en``, so every flop shifts in
 After floorplan every flop except the asynchronous reset stages is replaced by
 a scan flop (``SDFH``) of the same drive and threshold voltage. After global
 placement the scan flops are stitched by location into eight chains, and again
-in clock-group order after the clock tree. The netlist of run 16 after its ECO
+in clock-group order after the clock tree. The netlist of run 17 after its ECO
 has 19,422 scan flops in chains of 2,427 or 2,428, and ``make scan-sim``
 shifts a pattern through every chain without a mismatch.
 Chain 0 holds the ``lite_clk`` flops and changes to ``clk`` once, through one
@@ -692,8 +692,9 @@ buffer (4.3) are denser than the landing row (3.6), but their currents are
 small. The grid is uniform over the core, with the denser M5 straps over
 every macro.
 
-Sign-off's ir check on the routed database of run 16 after its ECO, with the
-bumps fed along their pads, is given below. The drops in mV are of the 0.7 V
+Sign-off's ir check on the routed database of run 17 after its ECO, with the
+bumps fed along their pads at points derived from its floorplan, is given
+below. The drops in mV are of the 0.7 V
 at which sign-off analyses the grid. Both rails meet the limit, and the worst
 drop of each lies at a clock buffer. Run 13 read 2.33% and 2.02%, at SRAM
 supply pins.
@@ -702,7 +703,7 @@ supply pins.
 Rail     Worst drop         Limit
 ======== ================== ========
 VDD      2.39% (16.7 mV)    3%
-VSS      2.08% (14.6 mV)    3%
+VSS      2.10% (14.7 mV)    3%
 ======== ================== ========
 
 Run 12, with the earlier grid of section 9.1, read 4.47% on VDD and 4.72% on
@@ -714,7 +715,7 @@ VSS, with the worst drop beside the clock root at the die's centre.
 Clock gating has two levels. A ``kvg_clock_gate`` switches each unit by its
 busy state, and below it synthesis gates every register bank that has an
 enable. At least 90% of flops sit behind a gate, and in the database of
-run 16 after its ECO 19,232 of 19,426 do (99.0%, ``make
+run 17 after its ECO 19,232 of 19,426 do (99.0%, ``make
 clock-gating-share``). The RTL gates, their enables and the flops that they
 switch are given below.
 
@@ -774,7 +775,7 @@ The lite domain has no clock gate. The operand isolation of the lanes
 (section 3.4) is measured by the quarter-load run. Idle power must be at most
 15% and quarter-load power at most 40% of the workload figure.
 
-The standard-cell power of the three loads on the routed netlist of run 16
+The standard-cell power of the three loads on the routed netlist of run 17
 after its ECO, at the typical corner with extracted parasitics (``make
 power-loads``), is given below.
 
@@ -864,7 +865,7 @@ the pad wire, one flop and the uncertainty.
 ----------------------
 
 Flops, clock buffers and logic are LVT. SLVT is used only by timing repair and
-is held to 28% of cells. The database of run 16 after its ECO has 3,322 SLVT
+is held to 28% of cells. The database of run 17 after its ECO has 3,324 SLVT
 cells of 90,350 (3.7%, ``make vt-share``).
 
 
@@ -1025,28 +1026,34 @@ with the grid of section 9.1, and its ECO (variant ``base_eco``) closed
 timing by 46 threshold-voltage swaps. Sign-off passed on that database, but
 its idle power missed the limit of section 9.3 (15.5%).
 
-Run 16 is the release run. One ``make signoff`` in a clean checkout of
-commit 67ca062, which holds the RTL of commit 46a8e32, rebuilt synthesis,
-the flow, the ECO and the views. Sign-off then ran in both modes at SS, TT
-and FF with extracted parasitics, and its results are given below. The
-cell counts, the clock insertion delay, the static IR drop and the power
-at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
+Run 16 was the first release run. One ``make signoff`` in a clean
+checkout of commit 67ca062, which holds the RTL of commit 46a8e32, rebuilt
+synthesis, the flow, the ECO and the views, and sign-off then missed the
+slew limit at SS on one net (329 ps against 320 ps).
+
+Run 17 is the release run. One ``make signoff`` in a clean checkout, with
+the RTL and flow of run 16 and an ECO that also repairs slew and finds
+every endpoint under its margins, rebuilt synthesis, the flow, the ECO and
+the views; its placement, clock tree and route are run 16's, file for
+file. Sign-off then ran in both modes at SS, TT and FF with extracted
+parasitics and passed (SIGNOFF PASS), and its results are given below.
+The cell counts, the clock insertion delay, the static IR drop and the
+power at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
 
 =============================== ======================================== =========================
-Figure                          Run 16 after its ECO                     Goal
+Figure                          Run 17 after its ECO                     Goal
 =============================== ======================================== =========================
-Setup at SS                     +0.2 ps (page walker ``stage_line`` to   no violation
+Setup at SS                     +5.5 ps (page walker ``probe_line`` to   no violation
                                 ``result_entry``)
-Hold at FF                      +1.7 ps (``err_info[8]`` to              no violation
-                                ``s_axil_rdata[8]``)
+Hold at FF                      +4.1 ps (landing row ``bank_data`` to    no violation
+                                its SRAM's write data)
 Port registers against the      30.2 ps at SS, 20.0 ps at TT, 21.2 ps    at most 44.45 ps
 mean clock arrival              at FF, 20.9 ps on ``lite_clk``
 Clock-pin slew                  55.9 ps                                  at most 60 ps
-Electrical                      Slew 329 ps at SS on one net, missed.    at most 320 ps, fanout
-                                Capacitance, fanout and port buffers     64, every port buffered
-                                pass
+Electrical                      Pass: slew 300.7 ps at SS, capacitance   at most 320 ps, fanout
+                                14.1 fF; fanout and port buffers pass    64, every port buffered
 Detailed route                  0 violations after 7 iterations          no violation
-Wire length                     818,052 um
+Wire length                     818,051 um
 DRC, sign-off deck              No marker in any judged rule             none beyond a stock block's
 LVS                             Passes, 7 of 7 items                     clean
 Logic checks                    Pass (rtl, equiv, gatesim, crossings,    pass
@@ -1054,10 +1061,9 @@ Logic checks                    Pass (rtl, equiv, gatesim, crossings,    pass
 =============================== ======================================== =========================
 
 Before the ECO, the flow's corner report read setup -16.1 ps at SS on 5
-endpoints and hold -3.0 ps at FF on 8. The deck found 41,550 markers in
-rules that stock blocks break too. The block is not signed off, because
-one net misses the slew limit at SS. The ECO's slew repair, which came
-after the run, swaps that net's driver to a faster flavour.
+endpoints and hold -3.0 ps at FF on 8. The ECO made 38 threshold-voltage
+swaps and no other change. The deck found 41,550 markers in rules that
+stock blocks break too.
 
 11.3 Model checking of the fetch tracker
 ----------------------------------------
