@@ -155,9 +155,18 @@ signoff/kv_gather.toml -D variant=base_eco --record -j 8``, from 23:06 to
     SIGNOFF PASS kv_gather: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 Lock is not applicable there because the clone has no lock beside it.
-The record was committed (bc8e2ba), and ``make release`` then ran sign-off
-under the release bars on the same database, with the lock linked
-beside the clone.
+The record was committed (bc8e2ba), and ``make release`` (commit 2b38cef)
+then ran sign-off under the release bars on the same database, with the
+lock linked beside the clone, from 23:48 to 00:36::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kv_gather: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A ``make signoff`` of commit 2b38cef, whose runner records without the
+release flag, has not run end to end; the sign-off it runs is the one run
+here by hand.
 
 Its figures (runs/signoff.csv):
 

@@ -7,67 +7,70 @@ tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros and 16 lanes. The repository holds its specification, RTL,
 testbench, models, constraints, flow scripts and hand-off views.
 
-Run 16 is the release run: one `make signoff` in a clean clone, which
+Run 17 is the release run: one `make signoff` in a clean clone, which
 rebuilt everything from synthesis to the ECO's GDS and the hand-off views
-and ran sign-off and the own checks. Sign-off reads SIGNOFF FAIL on one
-check. Slew at SS is 329 ps on one net against 320 ps, and every other
-check passes: setup +0.2 ps at SS, hold +1.7 ps at FF, IR drop 2.39%, DRC,
-LVS and the logic checks. Every own check passes, idle power included
-(11.6% of full load against 15%). The block is therefore not signed off,
-and release 1.0 is declared with that miss open (see Release 1.0). The
-ECO now repairs slew as well (commit 0eed580). Run again on run 16's
-routed database, it swaps that net's driver and two more, and sign-off's
-electrical and slack checks then pass on the result. That database has not
-been through the full sign-off or a clean `make signoff` yet.
+and ran the own checks, all of which pass. Its sign-off step stopped at
+once, because sign-off refuses `--release` together with `--record`, and
+sign-off was then run on the same database with the command that
+`make signoff` now runs: **SIGNOFF PASS**, 28 checks passed, with setup
++5.5 ps at SS, hold +4.1 ps at FF, slew 300.7 ps against 320 ps and IR
+drop 2.39%. `make release` then ran sign-off under the release bars on
+that database, with the lock compared: SIGNOFF PASS, 30 checks passed
+(see Release 1.0). The block is signed off at commit
+bc8e2ba, which holds the run's sign-off record.
 
-![Routed layout, run 16](runs/images/run16_routed.png)
+![Routed layout, run 17](runs/images/run17_routed.png)
 
-The picture is run 16's GDS drawn by layer (scripts/gds_image.py): landing
-row and caches west, corner-turn and lanes in the centre, tile buffer east.
-The ten SRAMs are the dark blocks, and the M8 and M9 mesh at 10.8 um is
-drawn over everything. runs/images/run16_placed_units.png shows the placed
-cells by unit.
+The picture is run 17's signed-off GDS drawn by layer
+(scripts/gds_image.py): landing row and caches west, corner-turn and lanes
+in the centre, tile buffer east. The ten SRAMs are the dark blocks, and
+the M8 and M9 mesh at 10.8 um is drawn over everything.
+runs/images/run16_placed_units.png shows the placed cells by unit (run
+17's placement is run 16's, file for file).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run 16, the release run: one `make signoff` in a clean clone of commit
-67ca062 that rebuilt synthesis, the flow, the ECO (variant base_eco) and
-the hand-off views, and then ran sign-off with `--record` and the own
-checks on the ECO's database. Sign-off and the own checks ran at commit
-cf88d9c, which adds the views that this run wrote (see Release 1.0).
-Timing figures are sign-off's, on the extracted routed database.
+run 17, the release run (runs/17-release-run.rst): one `make signoff` in
+a clean clone that rebuilt synthesis, the flow, the ECO (variant
+base_eco), the hand-off views and the own checks, with sign-off run with
+`--record` on the ECO's database and its record committed as bc8e2ba.
+The flow's inputs are those of commit a297f86, and its ECO, sign-off and
+own checks ran on the files of commit 7400ce3 (scripts/signoff_checks.sh
+of 2b38cef for the sign-off command). Timing figures are sign-off's, on
+the extracted routed database.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +0.2 ps at SS (`stage_line[2][15]` to `result_entry[15]` in the page walker), hold +1.7 ps at FF (`err_info[8]` to `s_axil_rdata[8]`, clk to lite_clk); before the ECO the flow's corner report read setup -16.1 ps at SS on 5 endpoints and hold -3.0 ps at FF on 8 | run 16 (runs/16-release-run) | cf88d9c |
-| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 30.2 ps from the mean at SS, 20.0 ps at TT, 21.2 ps at FF; lite_clk 20.9 ps; clock-pin slew 55.9 ps (limit 60) | run 16 | cf88d9c |
-| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | cf88d9c |
-| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | cf88d9c |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 82,983 after synthesis (sign-off count); 90,350 without taps and fill after routing | run 16 | 67ca062 |
-| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 402.0 ps at SS (295.3 to 539.8), 243.0 ps at FF; lite_clk 9.4 ps after clk at SS and 6.0 ps before it at FF, extracted | `make clock-insertion` on run 16's ECO database | cf88d9c |
-| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the ECO's database | run 16 | cf88d9c |
-| Detailed route | routed, no violation | 0 violations after 7 iterations, 2 h 25 min at 14 threads, 818,051 um of wire | run 16 | 67ca062 |
-| DRC (sign-off deck) | no class of error beyond a stock block's | passes: no marker in any judged rule (41,550 markers in rules that stock blocks break too) | run 16 | cf88d9c |
-| LVS | clean | passes, 7 of 7 items | run 16 | cf88d9c |
-| Static IR drop per rail | at most 3% | passes: VDD 2.39% (16.7 mV), VSS 2.08% (14.6 mV), with the bumps fed along their pads | run 16 | cf88d9c |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | misses: slew 329 ps at SS on one net (`_111305_` to `_111307_/A2`) against 320 ps, in both modes; capacitance, fanout and port buffers pass | run 16 | cf88d9c |
+| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +5.5 ps at SS (`probe_line[0]` to `result_entry[15]` in the page walker), +118.8 ps at TT, +161.8 ps at FF; hold +17.2 ps at SS, +9.7 ps at TT, +4.1 ps at FF (`bank_data[1][160]` to the landing buffer's SRAM); before the ECO the flow's corner report read setup -16.1 ps at SS on 5 endpoints and hold -3.0 ps at FF on 8 | run 17 (runs/17-release-run) | bc8e2ba |
+| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 30.2 ps from the mean at SS, 20.0 ps at TT, 21.2 ps at FF; lite_clk 20.9 ps; clock-pin slew 55.9 ps (limit 60) | run 17 | bc8e2ba |
+| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | bc8e2ba |
+| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | bc8e2ba |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 82,983 after synthesis (sign-off count); 90,350 without taps and fill after routing | run 17 | bc8e2ba |
+| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 402.0 ps at SS (295.3 to 539.8), 243.0 ps at FF; lite_clk 9.4 ps after clk at SS and 6.0 ps before it at FF, extracted | `make clock-insertion` on run 17's ECO database | 7400ce3 |
+| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the ECO's database | run 17 | bc8e2ba |
+| Detailed route | routed, no violation | 0 violations after 7 iterations, 2 h 7 min at 14 threads, 818,051 um of wire | run 17 | a297f86 |
+| DRC (sign-off deck) | no class of error beyond a stock block's | passes: no marker in any judged rule (41,550 markers in rules that stock blocks break too) | run 17 | bc8e2ba |
+| LVS | clean | passes, 7 of 7 items | run 17 | bc8e2ba |
+| Static IR drop per rail | at most 3% | passes: VDD 2.39% (16.7 mV), VSS 2.10% (14.7 mV), with the bumps fed along their pads at points derived from this floorplan | run 17 | bc8e2ba |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | passes: worst slew 300.7 ps at SS on a clock gate's SE pin (limit 320 ps), worst capacitance 14.1 fF (limit 23.0 fF) | run 17 | bc8e2ba |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.0% (cells and macros 24,305 um2 in a core of 246.46 x 189.54 um) | runs/12 | bb1ba96 |
-| Outline | die at most 48,650 um2 (frozen) | die 250.666 x 193.809 um, 48,581 um2 (the floorplan sizes the core from the synthesized area, and run 13's was 48,643 um2) | run 16 | 67ca062 |
-| Flops behind clock gates | at least 90% | 99.0%, 19,232 of 19,426 | `make clock-gating-share` on run 16's ECO database | cf88d9c |
-| SLVT share of cells | at most 28% | 3.7%, 3,322 of 90,350 | `make vt-share` on run 16's ECO database | cf88d9c |
-| Idle power | at most 15% of full load | 11.6% (4.13 of 35.51 mW of standard-cell power); run 13 read 15.5% before the RTL of 46a8e32 | `make power-loads` on run 16's ECO database | cf88d9c |
-| Quarter-load power | at most 40% of full load | 35.7% (12.67 of 35.51 mW); lane inputs still in every cycle whose result is not consumed (0 of 121,769 toggles) | `make power-loads` | cf88d9c |
-| RTL line and branch coverage | at least 90% | 99.833% lines, 98.691% branches (3 of 3 items) | sign-off, run 16 | cf88d9c |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 of 2 items) | sign-off, run 16 | cf88d9c |
-| Scan shift through every chain (own check) | pattern in, pattern out | passes: eight chains of 2,427 to 2,428 flops, 19,422 scan flops, no mismatch | `make scan-sim` on run 16's ECO database | cf88d9c |
+| Outline | die at most 48,650 um2 (frozen) | die 250.666 x 193.809 um, 48,581 um2 (the floorplan sizes the core from the synthesized area, and run 13's was 48,643 um2) | run 17 | bc8e2ba |
+| Flops behind clock gates | at least 90% | 99.0%, 19,232 of 19,426 | `make clock-gating-share` on run 17's ECO database | 7400ce3 |
+| SLVT share of cells | at most 28% | 3.7%, 3,324 of 90,350 | `make vt-share` on run 17's ECO database | 7400ce3 |
+| Idle power | at most 15% of full load | 11.6% (4.13 of 35.51 mW of standard-cell power); run 13 read 15.5% before the RTL of 46a8e32 | `make power-loads` on run 17's ECO database | 7400ce3 |
+| Quarter-load power | at most 40% of full load | 35.7% (12.67 of 35.51 mW); lane inputs still in every cycle whose result is not consumed (0 of 121,769 toggles) | `make power-loads` | 7400ce3 |
+| RTL line and branch coverage | at least 90% | 99.833% lines, 98.691% branches (3 of 3 items) | sign-off, run 17 | bc8e2ba |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 of 2 items) | sign-off, run 17 | bc8e2ba |
+| Scan shift through every chain (own check) | pattern in, pattern out | passes: eight chains of 2,427 to 2,428 flops, 19,422 scan flops, no mismatch | `make scan-sim` on run 17's ECO database | 7400ce3 |
 
 Power figures come from the bench's three loads on the routed netlist at
 the typical corner with the extracted parasitics (`make power-loads`,
 scripts/power_loads.sh). The SRAM powers rest on the macros' typical-only
 Liberty and are estimates. The split of each load, in mW, is given below
-(run 16 after its ECO).
+(run 17 after its ECO; run 16's figures were the same to the digits
+shown).
 
 | Load | Clock tree | Clock gates | Flops | Combinational | Standard cells | Share of full load | Limit | SRAMs, Liberty (estimate) |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -83,7 +86,7 @@ code bit) and never in the 94,640 lane cycles whose result is not
 ### Power figures
 
 Two power figures are reported, and they count different things.
-Sign-off's power check recorded 110.5 mW on run 16's ECO database
+Sign-off's power check recorded 110.5 mW on run 17's ECO database
 (`power_mw` in runs/signoff.csv), while `make power-loads` gives 35.5 mW
 of standard-cell power at full load. Both read the routed netlist with
 the same extracted parasitics at the typical corner, at the same clock
@@ -95,7 +98,8 @@ Liberty power. On run 16 its standard cells come to 35.6 mW and its
 macros to 74.9 mW, the sum of the two SRAM figures. The
 requirements give those figures as the SRAMs' power for the IR analysis,
 so sign-off's total and its IR analysis count the SRAMs twice, which makes
-the IR figure conservative. On run 12 the split was traced class by class
+the IR figure conservative. Run 17's total is run 16's to the digits
+recorded (110.46 mW), and its split was not computed again. On run 12 the split was traced class by class
 from sign-off's per-instance table and the project's (mW, workload run).
 
 | Class | Sign-off | `make power-loads` | Difference and cause |
@@ -116,15 +120,16 @@ typical-only models and are estimates.
 
 RTL freeze is declared at commit 8bb096e, with the outline frozen in the
 limits as a ceiling of 48,650 um2 (runs/rtl-freeze.rst). The RTL of commit 46a8e32 changed after
-freeze for idle power, which run 13 missed (15.5% of full load), and run
-16 measures 11.6% on it. The design is not signed off: the one miss stands
-in `signoff/pending` with its figure.
+freeze for idle power, which run 13 missed (15.5% of full load), and runs
+16 and 17 measure 11.6% on it. The design is signed off: run 17's
+database reads SIGNOFF PASS, and `signoff/pending` is empty.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
   review tables (`doc/design_review.rst`, every cover a bench case, a
   layout run or an own check) and integration notes (`doc/integration.rst`,
-  port timing and clocks from run 16's views and database);
+  port timing and clocks from the views and database of runs 16 and 17,
+  which are the same views);
 - the two Murphi models of the fetch tracker (`make model`);
 - the reference model, the full RTL and the self-checking bench with the
   review covers, which passes under the sign-off command on the RTL and the
@@ -133,11 +138,13 @@ Closed:
   after the tree, each starting behind its port's input buffer;
 - the clock tree, with lite_clk within 9.4 ps of clk at SS;
 - the power grid, routing, DRC, LVS and static IR drop, all passing in
-  sign-off on run 16's ECO database;
-- setup, hold and port skew, closed by the ECO on the routed database with
-  threshold-voltage swaps alone (`make eco`);
-- idle and quarter-load power (11.6% and 35.7% of full load, run 16);
-- the hand-off views (`make views`) of run 16's ECO database, with the LEF
+  sign-off on run 17's ECO database, the IR analysis with feed points
+  derived from that floorplan;
+- setup, hold, slew and port skew, closed by the ECO on the routed
+  database with threshold-voltage swaps alone (`make eco`), to its margins
+  of 1 ps (setup) and 4 ps (hold);
+- idle and quarter-load power (11.6% and 35.7% of full load, run 17);
+- the hand-off views (`make views`) of run 17's ECO database, with the LEF
   and Liberty committed under `views/` and held to the rebuilt ones by
   sign-off;
 - the project's own checks (see the table), each seen failing on a bad
@@ -145,28 +152,17 @@ Closed:
   (`make reset-structure`, in CI).
 
 Open:
-- slew at SS on run 16's ECO database: 329 ps on the net from
-  `_111305_` (an RVT INVx1) to one load 76 um away, against the library's
-  320 ps, in both modes (sign-off's electrical check). The flow repairs
-  slew at global route on estimated parasitics, and the ECO did not look
-  at slew, although its own timer reads the same 329.0 ps. Commit 0eed580
-  adds slew repair to the ECO. On run 16's routed database it swaps three
-  drivers one flavour faster, and sign-off's electrical check then passes
-  (worst slew 300.7 ps) with setup and hold unchanged (row 16s of
-  runs/runs.rst). The full sign-off and a clean `make signoff` of that
-  commit are the next step (`signoff/pending`);
+- `make signoff` of the current commit has not run end to end: run 17's
+  stopped its sign-off step on the refused `--release --record` pair, and
+  that step was run by hand with the fixed command (see Release 1.0);
+- the ECO's timer reads a port register's clock arrival a few ps early
+  after it swaps clock cells (+24.7 ps against +29.1 ps once extracted, on
+  run 17), since it keeps the net's reduced parasitics; the figure stays
+  inside the 44.45 ps limit, but the ECO does not check it on extracted
+  parasitics;
 - the buffer-and-route form of the ECO (`KVG_ECO_MODE=route`) costs as much
   as a full detailed route and stopped on DRT-1231; it is kept only as a
   fallback;
-- setup at SS is +0.2 ps after the ECO, although the ECO repaired to a
-  margin of 1 ps: its own timer read every endpoint above the margin after
-  its swaps, and the corner report and sign-off read +0.2 ps. A second ECO
-  with a 4 ps margin chose the same swaps. The gap is not explained;
-- the IR feed points in the sign-off configuration (`make bump-sources`)
-  come from run 13's floorplan. Run 16's die is 0.16 by 0.12 um smaller,
-  because the floorplan sizes the core from the synthesized area. The
-  straps did not move and every feed point still lies on its strap, but
-  the points were not derived again;
 - the clk insertion delay is 402 ps at SS against the 300 ps planned
   (information, no limit);
 - `make ci` takes 25 minutes against the 20 aimed at (see Use);
@@ -196,26 +192,34 @@ Open:
 
 ## Release 1.0
 
-Version 1.0 is the state of run 16, the release run. Its flow inputs are
-those of commit 67ca062, and its sign-off and own checks ran at commit
-cf88d9c, which adds the views that the run itself wrote. The run was one
-`make signoff` in a clean clone on a machine with nothing built before
-it, at the pinned thread counts. Its placement and clock-tree databases
-are run 15's, file for file. The top make was held once, after `make
-views`, while the new views were committed, because sign-off's rebuilt
-check holds `views/` to the views just built.
+Version 1.0 is the state of run 17, the release run. It was one `make
+signoff` in a clean clone started from commit a297f86, at the pinned
+thread counts. Four commits were pulled into the clone while synthesis to
+detailed routing ran, each ahead of the stage that reads it (the sign-off
+runner, the IR feed points, the ECO's margin fix and the empty pending
+list), so the ECO, views, sign-off and own checks ran on the files of
+commit 7400ce3, and no stage up to the routed database reads a file that
+they changed. Its placement, clock tree and route are run 16's, file for
+file.
 
-The block is not signed off. Sign-off reads SIGNOFF FAIL on the
-electrical check alone (slew 329 ps at SS on one net against 320 ps), so
-`signoff run --release` was not run. Every own check passes. The ECO's
-slew repair, which closes that net, came after the run (commit 0eed580)
-and has not been through a full `make signoff`.
+The views that `make views` wrote equal the committed ones, so nothing was
+committed during the run. The own checks all passed. The sign-off step of
+`make signoff` stopped at once, because sign-off refuses `--release` with
+`--record` (a release compares its figures with the record, which it may
+not write). Sign-off was then run by hand in the clone on the same
+database, with the command that scripts/signoff_checks.sh runs since
+commit 2b38cef (`--record`): SIGNOFF PASS, 28 checks passed. Its record is
+commit bc8e2ba. `make release` (`signoff run --release`) then ran every
+check under the release bars on the same database, with nothing open and
+the lock compared, from 23:48 to 00:36: SIGNOFF PASS, 30 checks passed,
+the lock and the record among them. A `make signoff` of commit 2b38cef or
+later has not run end to end.
 
 `make views` builds the hand-off views of the signed-off variant into
 `build/views`: the GDS, the abstract LEF, SS and FF Liberty, the netlist,
 SPEF for SS and FF, and the SDC of the func and shift modes. The LEF and
-both Liberty files are committed under `views/` (run 16's) and held to the
-rebuilt ones by sign-off. The GDS, netlist and SPEF are built and never
+both Liberty files are committed under `views/` (run 16's, which run 17
+wrote again byte for byte) and held to the rebuilt ones by sign-off. The GDS, netlist and SPEF are built and never
 committed. *kv_gather: Integration Notes* gives the pins, port timing,
 clocks, resets, supply and test of these views.
 
