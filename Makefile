@@ -69,8 +69,9 @@ early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # From a clean checkout: synthesis to the routed database, the ECO with
-# fill and GDS, its hand-off views, then sign-off with --record and the
-# own checks on the ECO's variant. Placement to global route run at
+# fill and GDS, its hand-off views, then sign-off and the own checks on
+# the ECO's variant. Sign-off runs with --release when runs/signoff.csv
+# holds a record, else with --record (SIGNOFF_MODE=record forces it). Placement to global route run at
 # eight threads, the detailed routes at ROUTE_CORES, so that a rebuild
 # repeats exactly.
 ROUTE_CORES     ?= 14
@@ -85,9 +86,10 @@ signoff:
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT)
 	bash scripts/signoff_checks.sh $(SIGNOFF_VARIANT)
 
-# The release bars: every check, nothing open, and the figures within the
-# record's tolerance. A release run may not write the record, so it comes
-# after make signoff, once runs/signoff.csv is committed.
+# The release bars alone on a built database: every check, nothing open,
+# and the figures within the record's tolerance. A release run may not
+# write the record, so after make signoff SIGNOFF_MODE=record it comes
+# once runs/signoff.csv is committed.
 release:
 	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --release -j 8 --out $(OUT)/release
 

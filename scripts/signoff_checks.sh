@@ -26,15 +26,27 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS counts. The release bars are a run of their own
-# (make release), since they compare the figures with the record that
-# this run writes. Sign-off runs in the background beside the
-# own checks, which read the same database and write elsewhere in build/
-# (release run 16: sign-off peaked at 27 GB, the own checks at 14 GB).
+# Only SIGNOFF PASS counts. With a record committed (runs/signoff.csv),
+# sign-off runs with --release: every check, nothing open, and the
+# figures within the record's tolerance. Without one, or with
+# SIGNOFF_MODE=record after a change to the design, it runs with
+# --record and writes the record, which is then committed and followed
+# by make release (sign-off refuses the two flags together). Sign-off
+# runs in the background beside the own checks, which read the same
+# database and write elsewhere in build/ (release run 16: sign-off
+# peaked at 27 GB, the own checks at 14 GB).
+if [ -z "${SIGNOFF_MODE:-}" ]; then
+  if [ -s runs/signoff.csv ]; then SIGNOFF_MODE=release; else SIGNOFF_MODE=record; fi
+fi
+case "$SIGNOFF_MODE" in
+  release|record) ;;
+  *) echo "signoff_checks: SIGNOFF_MODE must be release or record, not $SIGNOFF_MODE"; exit 1 ;;
+esac
+
 signoff_full() {
   local log=build/signoff/full.log
   mkdir -p build/signoff
-  signoff run signoff/kv_gather.toml -D variant="$variant" --record -j "$jobs" \
+  signoff run signoff/kv_gather.toml -D variant="$variant" --"$SIGNOFF_MODE" -j "$jobs" \
     --out build/signoff/full > "$log" 2>&1
   local status=$?
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' "$log"
@@ -49,7 +61,7 @@ done
 
 mkdir -p build/signoff
 rm -f build/signoff/full.status
-echo "=== signoff: started in the background, log build/signoff/full.log"
+echo "=== signoff: --$SIGNOFF_MODE started in the background, log build/signoff/full.log"
 ( signoff_full; echo $? > build/signoff/full.status ) &
 signoff_pid=$!
 

@@ -244,8 +244,8 @@ for `make model` only, the Debian package `rumur`.
 | `make reset-structure` | the asynchronous pins of the synthesized netlist: only the first two stages of each reset synchronizer may have one (in CI, with its failing case) |
 | `make scan-sim`, `make power-checks` | scan shift simulation, and the gating, Vt and power checks |
 | `make clock-insertion` | insertion delay of both trees and the lite_clk to clk gap, one corner per session, on the routed database with its SPEF |
-| `make signoff` | from a clean checkout: the flow, the ECO, the views, then sign-off with `--record` on the ECO's database, beside every own check (scripts/signoff_checks.sh), failing if any fails |
-| `make release` | sign-off under the release bars (`--release`: nothing open, figures within the record's tolerance) on the ECO's database, after `make signoff` and with its record committed |
+| `make signoff` | from a clean checkout: the flow, the ECO, the views, then sign-off on the ECO's database, beside every own check (scripts/signoff_checks.sh), failing if any fails; sign-off runs with `--release` when runs/signoff.csv holds a record, else (or with `SIGNOFF_MODE=record`) with `--record` |
+| `make release` | sign-off alone under the release bars (`--release`: nothing open, figures within the record's tolerance) on a built ECO database, after a new record is committed |
 
 `signoff run signoff/kv_gather.toml -D variant=NAME -D stage=5_1_grt --only
 logic,...` judges a flow variant or an earlier stage's database. The flow
