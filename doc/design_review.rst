@@ -301,8 +301,9 @@ below with the state of the RTL and the run that covers each.
        repacked there into the cell format, and the cells choose only by axis.
      - ``test=workload`` (INT4 and FP8 pages back to back). The single selects
        missed placed timing by 101.8 ps on 334 endpoints
-       (``runs/03-placement-16-lanes.rst``), which the copies fix. Placement
-       with the copies not yet run
+       (``runs/03-placement-16-lanes.rst``). With the copies, placement
+       read +7.2 ps at SS before repair (``runs/04-placement-met.rst``), and
+       every later run, the release run among them, keeps them
    * - M5
      - The mask and format flags of a lane group change at the pass start
        while the last steps of the previous page are still in the lanes.
