@@ -18,9 +18,12 @@ south edge has no pins. The ports and registers are specified in
 *kv_gather: Specification and Plan*, section 5.
 
 The figures in this document come from run 17's routed database after its
-ECO (variant ``base_eco``), which is the release run, signed off (SIGNOFF
-PASS). Its views are run 16's byte for byte, and the figures that only
-the views give are quoted as run 16's.
+ECO (variant ``base_eco``), signed off (SIGNOFF PASS). Run 18, the release
+run of version 1.0 (one ``make signoff`` from a clean checkout of commit
+72ca535), rebuilt the same database: the same placement, route and
+netlist, the same sign-off figures and the same views. The views are run
+16's byte for byte, and the figures that only the views give are quoted
+as run 16's.
 
 2. Hand-off views
 =================

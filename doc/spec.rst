@@ -1031,12 +1031,19 @@ checkout of commit 67ca062, which holds the RTL of commit 46a8e32, rebuilt
 synthesis, the flow, the ECO and the views, and sign-off then missed the
 slew limit at SS on one net (329 ps against 320 ps).
 
-Run 17 is the release run. One ``make signoff`` in a clean checkout, with
-the RTL and flow of run 16 and an ECO that also repairs slew and finds
-every endpoint under its margins, rebuilt synthesis, the flow, the ECO and
-the views; its placement, clock tree and route are run 16's, file for
-file. Sign-off then ran in both modes at SS, TT and FF with extracted
-parasitics and passed (SIGNOFF PASS), and its results are given below.
+Run 17, one ``make signoff`` in a clean checkout with the RTL and flow
+of run 16 and an ECO that also repairs slew and finds every endpoint under
+its margins, rebuilt synthesis, the flow, the ECO and the views; its
+placement, clock tree and route are run 16's, file for file. Sign-off
+then ran in both modes at SS, TT and FF with extracted parasitics and
+passed (SIGNOFF PASS), and its results are given below.
+
+Run 18 is the release run of version 1.0: one ``make signoff`` in a clean
+checkout of commit 72ca535, run through with no step by hand, whose
+sign-off ran under the release bars and passed with every own check. Its
+database has run 17's placement, route and netlist, and its figures are
+run 17's to every digit recorded, so the figures of this document that
+name run 17 hold for it too.
 The cell counts, the clock insertion delay, the static IR drop and the
 power at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
 

@@ -32,6 +32,8 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 17t  ECO, margins   5c632be  +5.5     0        +4.1     0         0     90,350   14,246   17-release-run
 17   routed         a297f86  -16.1    -0.040   -3.0     0         0     90,350   14,246   17-release-run
 17e  ECO (Vt swaps) bc8e2ba  +5.5     0        +4.1     0         0     90,350   14,246   17-release-run
+18   routed         72ca535  -16.1    -0.040   -3.0     0         0     90,350   14,246   18-release-make-signoff
+18e  ECO (Vt swaps) 72ca535  +5.5     0        +4.1     0         0     90,350   14,246   18-release-make-signoff
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
@@ -71,8 +73,16 @@ database, which is the same file as row 17t's. Row 17 gives the flow's
 corner report on the routed database, and row 17e's commit is the one
 that holds its sign-off record.
 
+Run 18 is the release run of version 1.0: one ``make signoff`` in a clean
+clone of commit 72ca535, run through without a pulled commit or a step by
+hand, whose sign-off ran with ``--release`` and passed. Its placement and
+clock tree are run 17's files, its routed database gives the same DEF as
+run 17's, and its ECO database the same netlist and GDS geometry. Row 18 gives the flow's corner report
+on the routed database and row 18e sign-off's figures on the ECO's.
+
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
 --record`` (the full run on row 17e's database); it is not edited by hand.
+Run 18's release run compared its figures with it and left it unchanged.
 
 Placement by unit
 =================

@@ -7,22 +7,23 @@ tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros and 16 lanes. The repository holds its specification, RTL,
 testbench, models, constraints, flow scripts and hand-off views.
 
-Run 17 is the release run: one `make signoff` in a clean clone, which
-rebuilt everything from synthesis to the ECO's GDS and the hand-off views
-and ran the own checks, all of which pass. Its sign-off step stopped at
-once, because sign-off refuses `--release` together with `--record`, and
-sign-off was then run on the same database with the command that
-`make signoff` now runs: **SIGNOFF PASS**, 28 checks passed, with setup
-+5.5 ps at SS, hold +4.1 ps at FF, slew 300.7 ps against 320 ps and IR
-drop 2.39%. `make release` then ran sign-off under the release bars on
-that database, with the lock compared: SIGNOFF PASS, 30 checks passed
-(see Release 1.0). The block is signed off at commit
-bc8e2ba, which holds the run's sign-off record.
+Run 18 is the release run of version 1.0: one `make signoff` in a clean
+clone of commit 72ca535, run through at the pinned thread counts with no
+step by hand. It rebuilt everything from synthesis to the ECO's GDS and
+the hand-off views, ran sign-off under the release bars (`--release`:
+every check, nothing open, the lock compared, the figures within the
+record's tolerance) and ran the own checks beside it, and ended with exit
+status 0: **SIGNOFF PASS**, 30 checks passed, and 7 of 7 own steps
+passed, with setup +5.5 ps at SS, hold +4.1 ps at FF, slew 300.7 ps
+against 320 ps and IR drop 2.39%. The block is signed off. Its database
+has run 17's placement, route and netlist, so its figures are run 17's
+record (runs/signoff.csv, commit bc8e2ba) to every digit recorded.
 
 ![Routed layout, run 17](runs/images/run17_routed.png)
 
 The picture is run 17's signed-off GDS drawn by layer
-(scripts/gds_image.py): landing row and caches west, corner-turn and lanes
+(scripts/gds_image.py); run 18's GDS has the same geometry. Landing row
+and caches west, corner-turn and lanes
 in the centre, tile buffer east. The ten SRAMs are the dark blocks, and
 the M8 and M9 mesh at 10.8 um is drawn over everything.
 runs/images/run16_placed_units.png shows the placed cells by unit (run
@@ -31,46 +32,43 @@ runs/images/run16_placed_units.png shows the placed cells by unit (run
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-run 17, the release run (runs/17-release-run.rst): one `make signoff` in
-a clean clone that rebuilt synthesis, the flow, the ECO (variant
-base_eco), the hand-off views and the own checks, with sign-off run with
-`--record` on the ECO's database and its record committed as bc8e2ba.
-The flow's inputs are those of commit a297f86, and its ECO, sign-off and
-own checks ran on the files of commit 7400ce3 (scripts/signoff_checks.sh
-of 2b38cef for the sign-off command). Timing figures are sign-off's, on
-the extracted routed database.
+run 18, the release run (runs/18-release-make-signoff.rst): one `make
+signoff` in a clean clone of commit 72ca535 that rebuilt synthesis, the
+flow, the ECO (variant base_eco) and the hand-off views, then ran sign-off
+with `--release` on the ECO's database beside the own checks. Timing
+figures are sign-off's, on the extracted routed database.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +5.5 ps at SS (`probe_line[0]` to `result_entry[15]` in the page walker), +118.8 ps at TT, +161.8 ps at FF; hold +17.2 ps at SS, +9.7 ps at TT, +4.1 ps at FF (`bank_data[1][160]` to the landing buffer's SRAM); before the ECO the flow's corner report read setup -16.1 ps at SS on 5 endpoints and hold -3.0 ps at FF on 8 | run 17 (runs/17-release-run) | bc8e2ba |
-| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 30.2 ps from the mean at SS, 20.0 ps at TT, 21.2 ps at FF; lite_clk 20.9 ps; clock-pin slew 55.9 ps (limit 60) | run 17 | bc8e2ba |
-| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off record | bc8e2ba |
-| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off record | bc8e2ba |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 82,983 after synthesis (sign-off count); 90,350 without taps and fill after routing | run 17 | bc8e2ba |
-| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 402.0 ps at SS (295.3 to 539.8), 243.0 ps at FF; lite_clk 9.4 ps after clk at SS and 6.0 ps before it at FF, extracted | `make clock-insertion` on run 17's ECO database | 7400ce3 |
-| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the ECO's database | run 17 | bc8e2ba |
-| Detailed route | routed, no violation | 0 violations after 7 iterations, 2 h 7 min at 14 threads, 818,051 um of wire | run 17 | a297f86 |
-| DRC (sign-off deck) | no class of error beyond a stock block's | passes: no marker in any judged rule (41,550 markers in rules that stock blocks break too) | run 17 | bc8e2ba |
-| LVS | clean | passes, 7 of 7 items | run 17 | bc8e2ba |
-| Static IR drop per rail | at most 3% | passes: VDD 2.39% (16.7 mV), VSS 2.10% (14.7 mV), with the bumps fed along their pads at points derived from this floorplan | run 17 | bc8e2ba |
-| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | passes: worst slew 300.7 ps at SS on a clock gate's SE pin (limit 320 ps), worst capacitance 14.1 fF (limit 23.0 fF) | run 17 | bc8e2ba |
+| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +5.5 ps at SS (`probe_line[0]` to `result_entry[15]` in the page walker), +118.8 ps at TT, +161.8 ps at FF; hold +17.2 ps at SS, +9.7 ps at TT, +4.1 ps at FF (`bank_data[1][160]` to the landing buffer's SRAM); before the ECO the flow's corner report read setup -16.1 ps at SS on 5 endpoints and hold -3.0 ps at FF on 8 | run 18 (runs/18-release-make-signoff) | 72ca535 |
+| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 30.2 ps from the mean at SS, 20.0 ps at TT, 21.2 ps at FF; lite_clk 20.9 ps; clock-pin slew 55.9 ps (limit 60) | run 18 | 72ca535 |
+| Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak`, sign-off, run 18 | 72ca535 |
+| Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload`, sign-off, run 18 | 72ca535 |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 82,983 after synthesis (sign-off count); 90,350 without taps and fill after routing | run 18 | 72ca535 |
+| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 402.0 ps at SS (295.3 to 539.8), 243.0 ps at FF; lite_clk 9.4 ps after clk at SS and 6.0 ps before it at FF, extracted | `make clock-insertion` on run 18's ECO database | 72ca535 |
+| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on the ECO's database | run 18 | 72ca535 |
+| Detailed route | routed, no violation | 0 violations after 7 iterations, 1 h 39 min at 14 threads, 818,051 um of wire | run 18 | 72ca535 |
+| DRC (sign-off deck) | no class of error beyond a stock block's | passes: no marker in any judged rule (41,550 markers in rules that stock blocks break too) | run 18 | 72ca535 |
+| LVS | clean | passes, 7 of 7 items | run 18 | 72ca535 |
+| Static IR drop per rail | at most 3% | passes: VDD 2.39% (16.7 mV), VSS 2.10% (14.7 mV), with the bumps fed along their pads at points derived from this floorplan | run 18 | 72ca535 |
+| Slew, capacitance, fanout, port buffers (sign-off electrical) | Liberty limits, fanout 64, a buffer at every port | passes: worst slew 300.7 ps at SS on a clock gate's SE pin (limit 320 ps), worst capacitance 14.1 fF (limit 23.0 fF) | run 18 | 72ca535 |
 | Lanes | 16 to 32 | 16, nearer the estimate | runs/01 | a927b29 |
 | Utilization at floorplan | 52% | 52.0% (cells and macros 24,305 um2 in a core of 246.46 x 189.54 um) | runs/12 | bb1ba96 |
-| Outline | die at most 48,650 um2 (frozen) | die 250.666 x 193.809 um, 48,581 um2 (the floorplan sizes the core from the synthesized area, and run 13's was 48,643 um2) | run 17 | bc8e2ba |
-| Flops behind clock gates | at least 90% | 99.0%, 19,232 of 19,426 | `make clock-gating-share` on run 17's ECO database | 7400ce3 |
-| SLVT share of cells | at most 28% | 3.7%, 3,324 of 90,350 | `make vt-share` on run 17's ECO database | 7400ce3 |
-| Idle power | at most 15% of full load | 11.6% (4.13 of 35.51 mW of standard-cell power); run 13 read 15.5% before the RTL of 46a8e32 | `make power-loads` on run 17's ECO database | 7400ce3 |
-| Quarter-load power | at most 40% of full load | 35.7% (12.67 of 35.51 mW); lane inputs still in every cycle whose result is not consumed (0 of 121,769 toggles) | `make power-loads` | 7400ce3 |
-| RTL line and branch coverage | at least 90% | 99.833% lines, 98.691% branches (3 of 3 items) | sign-off, run 17 | bc8e2ba |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 of 2 items) | sign-off, run 17 | bc8e2ba |
-| Scan shift through every chain (own check) | pattern in, pattern out | passes: eight chains of 2,427 to 2,428 flops, 19,422 scan flops, no mismatch | `make scan-sim` on run 17's ECO database | 7400ce3 |
+| Outline | die at most 48,650 um2 (frozen) | die 250.666 x 193.809 um, 48,581 um2 (the floorplan sizes the core from the synthesized area, and run 13's was 48,643 um2) | run 18 | 72ca535 |
+| Flops behind clock gates | at least 90% | 99.0%, 19,232 of 19,426 | `make clock-gating-share` on run 18's ECO database | 72ca535 |
+| SLVT share of cells | at most 28% | 3.7%, 3,324 of 90,350 | `make vt-share` on run 18's ECO database | 72ca535 |
+| Idle power | at most 15% of full load | 11.6% (4.13 of 35.51 mW of standard-cell power); run 13 read 15.5% before the RTL of 46a8e32 | `make power-loads` on run 18's ECO database | 72ca535 |
+| Quarter-load power | at most 40% of full load | 35.7% (12.67 of 35.51 mW); lane inputs still in every cycle whose result is not consumed (0 of 121,769 toggles) | `make power-loads` | 72ca535 |
+| RTL line and branch coverage | at least 90% | 99.833% lines, 98.691% branches (3 of 3 items) | sign-off, run 18 | 72ca535 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 of 2 items) | sign-off, run 18 | 72ca535 |
+| Scan shift through every chain (own check) | pattern in, pattern out | passes: eight chains of 2,427 to 2,428 flops, 19,422 scan flops, no mismatch | `make scan-sim` on run 18's ECO database | 72ca535 |
 
 Power figures come from the bench's three loads on the routed netlist at
 the typical corner with the extracted parasitics (`make power-loads`,
 scripts/power_loads.sh). The SRAM powers rest on the macros' typical-only
 Liberty and are estimates. The split of each load, in mW, is given below
-(run 17 after its ECO; run 16's figures were the same to the digits
-shown).
+(run 18 after its ECO; runs 16 and 17 gave the same figures to the
+digits shown).
 
 | Load | Clock tree | Clock gates | Flops | Combinational | Standard cells | Share of full load | Limit | SRAMs, Liberty (estimate) |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
@@ -87,8 +85,8 @@ code bit) and never in the 94,640 lane cycles whose result is not
 
 Two power figures are reported, and they count different things.
 Sign-off's power check recorded 110.5 mW on run 17's ECO database
-(`power_mw` in runs/signoff.csv), while `make power-loads` gives 35.5 mW
-of standard-cell power at full load. Both read the routed netlist with
+(`power_mw` in runs/signoff.csv) and the same on run 18's, while `make
+power-loads` gives 35.5 mW of standard-cell power at full load. Both read the routed netlist with
 the same extracted parasitics at the typical corner, at the same clock
 periods, with leakage and without glitches. The project's figure is the
 standard cells alone. Sign-off's is the whole block: the standard cells,
@@ -121,15 +119,17 @@ typical-only models and are estimates.
 RTL freeze is declared at commit 8bb096e, with the outline frozen in the
 limits as a ceiling of 48,650 um2 (runs/rtl-freeze.rst). The RTL of commit 46a8e32 changed after
 freeze for idle power, which run 13 missed (15.5% of full load), and runs
-16 and 17 measure 11.6% on it. The design is signed off: run 17's
-database reads SIGNOFF PASS, and `signoff/pending` is empty.
+16 to 18 measure 11.6% on it. The design is signed off: run 18, one `make
+signoff` from a clean checkout of commit 72ca535, reads SIGNOFF PASS under
+the release bars with every own check passing, and `signoff/pending` is
+empty.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
   review tables (`doc/design_review.rst`, every cover a bench case, a
   layout run or an own check) and integration notes (`doc/integration.rst`,
   port timing and clocks from the views and database of runs 16 and 17,
-  which are the same views);
+  which are the same views, and which run 18 wrote again byte for byte);
 - the two Murphi models of the fetch tracker (`make model`);
 - the reference model, the full RTL and the self-checking bench with the
   review covers, which passes under the sign-off command on the RTL and the
@@ -138,23 +138,22 @@ Closed:
   after the tree, each starting behind its port's input buffer;
 - the clock tree, with lite_clk within 9.4 ps of clk at SS;
 - the power grid, routing, DRC, LVS and static IR drop, all passing in
-  sign-off on run 17's ECO database, the IR analysis with feed points
+  sign-off on run 18's ECO database, the IR analysis with feed points
   derived from that floorplan;
 - setup, hold, slew and port skew, closed by the ECO on the routed
   database with threshold-voltage swaps alone (`make eco`), to its margins
   of 1 ps (setup) and 4 ps (hold);
-- idle and quarter-load power (11.6% and 35.7% of full load, run 17);
-- the hand-off views (`make views`) of run 17's ECO database, with the LEF
+- idle and quarter-load power (11.6% and 35.7% of full load, run 18);
+- the hand-off views (`make views`) of run 18's ECO database, with the LEF
   and Liberty committed under `views/` and held to the rebuilt ones by
   sign-off;
 - the project's own checks (see the table), each seen failing on a bad
   input, and the reset structure check of the synthesized netlist
-  (`make reset-structure`, in CI).
+  (`make reset-structure`, in CI);
+- one `make signoff` from a clean checkout, end to end with no step by
+  hand (run 18, 3 h 50 min).
 
 Open:
-- `make signoff` of the current commit has not run end to end: run 17's
-  stopped its sign-off step on the refused `--release --record` pair, and
-  that step was run by hand with the fixed command (see Release 1.0);
 - the ECO's timer reads a port register's clock arrival a few ps early
   after it swaps clock cells (+24.7 ps against +29.1 ps once extracted, on
   run 17), since it keeps the net's reduced parasitics; the figure stays
@@ -192,34 +191,33 @@ Open:
 
 ## Release 1.0
 
-Version 1.0 is the state of run 17, the release run. It was one `make
-signoff` in a clean clone started from commit a297f86, at the pinned
-thread counts. Four commits were pulled into the clone while synthesis to
-detailed routing ran, each ahead of the stage that reads it (the sign-off
-runner, the IR feed points, the ECO's margin fix and the empty pending
-list), so the ECO, views, sign-off and own checks ran on the files of
-commit 7400ce3, and no stage up to the routed database reads a file that
-they changed. Its placement, clock tree and route are run 16's, file for
-file.
+Version 1.0 is the state of run 18, the release run: one `make signoff`
+in a clean clone of commit 72ca535, at the pinned thread counts, from
+01:09 to 04:59 on 2026-12-22, with no commit pulled in and no step run by
+hand. Sign-off ran with `--release` on the ECO's database (variant
+base_eco), with the lock linked beside the clone: SIGNOFF PASS, 30 checks
+passed, the lock, the rebuilt views and the record among them. The own
+checks passed beside it, and the make ended with exit status 0 (7 passed,
+0 failed). The sign-off record that the release compared with is run
+17's (runs/signoff.csv, commit bc8e2ba), and run 18 left it unchanged.
+Its placement and clock tree are run 17's files, its routed database
+gives the same DEF, and its ECO database the same netlist and GDS
+geometry (runs/18-release-make-signoff.rst).
 
-The views that `make views` wrote equal the committed ones, so nothing was
-committed during the run. The own checks all passed. The sign-off step of
-`make signoff` stopped at once, because sign-off refuses `--release` with
-`--record` (a release compares its figures with the record, which it may
-not write). Sign-off was then run by hand in the clone on the same
-database, with the command that scripts/signoff_checks.sh runs since
-commit 2b38cef (`--record`): SIGNOFF PASS, 28 checks passed. Its record is
-commit bc8e2ba. `make release` (`signoff run --release`) then ran every
-check under the release bars on the same database, with nothing open and
-the lock compared, from 23:48 to 00:36: SIGNOFF PASS, 30 checks passed,
-the lock and the record among them. A `make signoff` of commit 2b38cef or
-later has not run end to end.
+Run 17 (commit a297f86 with four commits pulled in during the run) had
+built the same database, but its `make signoff` stopped the sign-off
+step, since sign-off refuses `--release` with `--record`; sign-off was
+run there by hand with `--record` (commit bc8e2ba) and then with
+`--release` (`make release`). `make signoff` now runs `--release` when a
+record is committed, and `--record` only without one or with
+`SIGNOFF_MODE=record`, after which `make release` gives the release
+verdict.
 
 `make views` builds the hand-off views of the signed-off variant into
 `build/views`: the GDS, the abstract LEF, SS and FF Liberty, the netlist,
 SPEF for SS and FF, and the SDC of the func and shift modes. The LEF and
-both Liberty files are committed under `views/` (run 16's, which run 17
-wrote again byte for byte) and held to the rebuilt ones by sign-off. The GDS, netlist and SPEF are built and never
+both Liberty files are committed under `views/` (run 16's, which runs 17
+and 18 wrote again byte for byte) and held to the rebuilt ones by sign-off. The GDS, netlist and SPEF are built and never
 committed. *kv_gather: Integration Notes* gives the pins, port timing,
 clocks, resets, supply and test of these views.
 
@@ -255,8 +253,8 @@ the same thread count. The detailed route and the ECO's route peak at 38 to
 42 GB, so nothing else large may run beside them on a 48 GB machine (run 12's
 first ECO was killed for memory while sign-off ran).
 
-`make ci` took 1,878 s (31 minutes) in CI on a clean checkout at the last
-landing (commit 495b908). The bench, coverage and mutants now run beside
+`make ci` took 1,889 s (31 minutes) in CI on a clean checkout at the last
+landing (commit 95d82c9), and 1,878 s at the one before (commit 495b908). The bench, coverage and mutants now run beside
 the flow through global placement (commit 3b3a1c8), each pinned (sign-off
 at four jobs, the flow at eight threads). A clean clone of commit da5c907
 ran `.ci/run` in 1,962 s (33 minutes) on this machine with nothing else
@@ -268,7 +266,8 @@ the machine of the release run, a clean clone of commit 67ca062 ran `make
 ci` in 1,499 s (25 minutes), every step passing, beside that run's
 synthesis, placement and clock tree; global placement there took 15.7
 minutes against 22 to 25 before. The flow's global placement still sets
-the time. Most of it is the first timing-driven repair inside global
+the time: in run 18, alone on the machine at eight threads, it took 18.5
+minutes of the flow's first 26. Most of it is the first timing-driven repair inside global
 placement (14.4 of 22.8 minutes in a profiled run of commit 46a8e32), and
 moving or dropping that repair would change the signed-off flow, so it has
 not been tried. `build/` holds every result and is never committed.
