@@ -164,7 +164,9 @@ Open:
   fallback;
 - the clk insertion delay is 402 ps at SS against the 300 ps planned
   (information, no limit);
-- `make ci` takes 25 minutes against the 20 aimed at (see Use);
+- `make ci` takes about 31 minutes in CI (1,889 s at the last landing)
+  against the 20 aimed at; the flow's global placement sets the time (see
+  Use);
 - with every flop started at ones or at random values (Verilator
   `+verilator+rand+reset+1` and `+2`) and the assertions on, two assertions
   fail at time 0, before the reset has taken effect: `no_read_of_written_pair`
