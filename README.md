@@ -256,7 +256,10 @@ the same thread count. The detailed route and the ECO's route peak at 38 to
 first ECO was killed for memory while sign-off ran).
 
 `make ci` took 1,889 s (31 minutes) in CI on a clean checkout at the last
-landing (commit 95d82c9), and 1,878 s at the one before (commit 495b908). The bench, coverage and mutants now run beside
+landing (commit 95d82c9), and 1,878 s at the one before (commit 495b908).
+A clean clone of commit 0bda87e ran `.ci/run` with an empty HOME in 1,764 s
+(29 minutes) on this machine with nothing else running, every step
+passing. The bench, coverage and mutants now run beside
 the flow through global placement (commit 3b3a1c8), each pinned (sign-off
 at four jobs, the flow at eight threads). A clean clone of commit da5c907
 ran `.ci/run` in 1,962 s (33 minutes) on this machine with nothing else
