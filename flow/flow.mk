@@ -21,6 +21,8 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_OVERRIDES)
 
+include flow/ci.mk
+
 .PHONY: synth floorplan place detail_place cts global_route route final views views-check views-check-cases views-update flow-ci flow-check flow-check-cases reset-structure reset-structure-cases flow-timing flow-images placed-odb
 
 # ------------------------------------------------------------------

@@ -11,14 +11,15 @@ failures=()
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "=== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
-    echo "=== $name: passed"
+    echo "=== $name: passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name: FAILED"
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
   fi
 }
 
@@ -30,6 +31,8 @@ signoff_step() {
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
+
+flow_variant=${CI_FLOW_VARIANT:-ci}
 
 mkdir -p build/ci
 
@@ -48,8 +51,10 @@ mkdir -p build/ci
 ) > build/ci/side.log 2>&1 &
 side=$!
 
-# Flow through global placement, with the own floorplan, scan and reset checks
-step flow make flow-ci
+# Flow through global placement, with the own floorplan, scan and reset
+# checks. The CI variant places without the timing-driven and
+# routability-driven passes (flow/ci.mk).
+step flow make flow-ci FLOW_VARIANT="$flow_variant"
 
 if wait "$side" && [ -s build/ci/side.result ]; then
   read -r side_passed side_failures < build/ci/side.result
@@ -66,7 +71,7 @@ done
 
 # Constraints and taps on the placed database
 step early signoff_step build/ci/early.log signoff/kv_gather.toml \
-  --early "$(make -s placed-odb)" --out build/ci/early
+  --early "$(make -s placed-odb FLOW_VARIANT="$flow_variant")" --out build/ci/early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
