@@ -12,6 +12,7 @@ all: place
 
 include flow/flow.mk
 include flow/eco.mk
+include eco/functional.mk
 include scripts/power_checks.mk
 include scripts/bump_sources.mk
 include scripts/clock_insertion.mk
