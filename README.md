@@ -150,6 +150,12 @@ Closed:
 - the project's own checks (see the table), each seen failing on a bad
   input, and the reset structure check of the synthesized netlist
   (`make reset-structure`, in CI);
+- CI time: CI places its own variant (`flow/ci.mk`, FLOW_VARIANT=ci,
+  global placement without the timing-driven and routability-driven
+  passes) and runs every check of its flow on that placement. A clean
+  clone of commit 49f3c3d ran `.ci/run` with an empty HOME in 383 s, every
+  step passing, against 1,764 s for a clean clone of commit 0bda87e
+  (see Use);
 - one `make signoff` from a clean checkout, end to end with no step by
   hand (run 18, 3 h 50 min).
 
@@ -164,17 +170,14 @@ Open:
   fallback;
 - the clk insertion delay is 402 ps at SS against the 300 ps planned
   (information, no limit);
-- `make ci` takes about 31 minutes in CI (1,889 s at the last landing)
-  against the 20 aimed at; the flow's global placement sets the time (see
-  Use);
 - with every flop started at ones or at random values (Verilator
   `+verilator+rand+reset+1` and `+2`) and the assertions on, two assertions
   fail at time 0, before the reset has taken effect: `no_read_of_written_pair`
   in kvg_tile_buffer and `main_data_held` in kvg_skid. Their reset
   qualifier is itself a flop, so it is unknown until the first edge in
   reset. With the default initial values every bench run passes. The
-  assertions have not been changed, because an RTL file change would alter
-  the release build's inputs;
+  assertions are not changed in the frozen RTL. Release 1.1 fixes them in
+  an ECO patch (issue 18, in progress, see Release 1.1);
 - the lite reset synchronizer's asynchronous stage (`reset_n_async`)
   gates the AXI4-Lite request offers, as the finding S3 intends, so through
   logic it reaches the D pins of 9 lite flops (the request skids' valid and
@@ -185,11 +188,42 @@ Open:
   clock-gate enables in this case. This was found by tracing the
   synthesized netlist of the release run while the reset structure check
   (`make reset-structure`) was written, and that check judges only
-  asynchronous pins. The RTL is not changed;
+  asynchronous pins. The frozen RTL is not changed. Release 1.1 fixes it
+  as a functional ECO on 1.0's database (issue 18, in progress, see
+  Release 1.1);
 - the fetch tracker's `beat_outstanding` assertion reads the same
   `line_in_flight` bits that it judges, so a fault in those bits is seen
   only by `bursts_closed` (the bench fault case
   tests/cases/bench_line_burst_not_closed.patch).
+
+## Releases
+
+| Version | Commit | Run | Change |
+|---|---|---|---|
+| 1.0 | 72ca535 | 18 | first release, signed off |
+| 1.1 | not yet | none | lite request skids cleared asynchronously (functional ECO, in progress) |
+
+## Release 1.1 (in progress)
+
+Release 1.1 changes the lite request skids as a functional ECO on 1.0's
+database (issue 18). The frozen RTL, bench and flow stay as 1.0 has them,
+so `make signoff` still rebuilds 1.0. `eco/` holds the change: patch 01
+clears the three request skids' valid and ready registers asynchronously
+from the lite synchronizer's asynchronous stage and drops the gating of
+the request offers, so that the asynchronous reset reaches no flop D pin
+or clock-gate enable through logic. `make eco-sources` copies and patches
+the sources, and `make eco-synth` synthesizes the copy with the frozen
+script (variant eco_synth). That netlist has 13 asynchronous flops, the 4
+synchronizer stages and the 9 skid registers, under 1.0's register names.
+
+Not done yet: the assertion fixes and the random-initial-value bench run,
+the independent review of the patch, the extended reset structure check,
+the scripted cone import into 1.0's database with its placement and
+incremental route, the [frozen] table and goals of
+`signoff/kv_gather_eco.toml`, the ECO's sign-off, the seeded DRC coverage
+of every window, and the release run. In this session 1.0's database was
+rebuilt from a clean build folder (synthesis to the ECO's views in 1 h 26
+min) and its views equal the committed ones byte for byte.
 
 ## Release 1.0
 
@@ -255,27 +289,18 @@ the same thread count. The detailed route and the ECO's route peak at 38 to
 42 GB, so nothing else large may run beside them on a 48 GB machine (run 12's
 first ECO was killed for memory while sign-off ran).
 
-`make ci` took 1,889 s (31 minutes) in CI on a clean checkout at the last
-landing (commit 95d82c9), and 1,878 s at the one before (commit 495b908).
-A clean clone of commit 0bda87e ran `.ci/run` with an empty HOME in 1,764 s
-(29 minutes) on this machine with nothing else running, every step
-passing. The bench, coverage and mutants now run beside
-the flow through global placement (commit 3b3a1c8), each pinned (sign-off
-at four jobs, the flow at eight threads). A clean clone of commit da5c907
-ran `.ci/run` in 1,962 s (33 minutes) on this machine with nothing else
-running: the side checks finished well inside the flow, whose global
-placement sets the time, so the 20 minutes aimed at are not reached. A
-clean clone of commit 46a8e32 ran `.ci/run` in 2,169 s (36 minutes), every
-step passing, while a sign-off run and a flow run shared the machine. On
-the machine of the release run, a clean clone of commit 67ca062 ran `make
-ci` in 1,499 s (25 minutes), every step passing, beside that run's
-synthesis, placement and clock tree; global placement there took 15.7
-minutes against 22 to 25 before. The flow's global placement still sets
-the time: in run 18, alone on the machine at eight threads, it took 18.5
-minutes of the flow's first 26. Most of it is the first timing-driven repair inside global
-placement (14.4 of 22.8 minutes in a profiled run of commit 46a8e32), and
-moving or dropping that repair would change the signed-off flow, so it has
-not been tried. `build/` holds every result and is never committed.
+`make ci` places its own variant (FLOW_VARIANT=ci, settings in
+`flow/ci.mk`): global placement runs without its timing-driven and
+routability-driven passes, which took most of its time (18.5 minutes of
+the flow's first 26 in run 18). The constraint, floorplan, scan, reset and
+early sign-off checks of CI read that placement, and `make signoff` keeps
+the signed-off base flow unchanged. A clean clone of commit 49f3c3d ran
+`.ci/run` with an empty HOME in 383 s on this machine with nothing else
+running, every step passing (flow through global placement and its checks
+301 s, function checks beside it 179 s, early sign-off 79 s). Before the
+change a clean clone of commit 0bda87e ran it in 1,764 s on the machine of
+the release run, and CI at the last landing took 1,889 s. `build/` holds
+every result and is never committed.
 
 ## Layout of the repository
 
