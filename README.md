@@ -153,9 +153,9 @@ Closed:
 - CI time: CI places its own variant (`flow/ci.mk`, FLOW_VARIANT=ci,
   global placement without the timing-driven and routability-driven
   passes) and runs every check of its flow on that placement. A clean
-  clone of commit 49f3c3d ran `.ci/run` with an empty HOME in 383 s, every
-  step passing, against 1,764 s for a clean clone of commit 0bda87e
-  (see Use);
+  clone with the change ran `.ci/run` with an empty HOME in 383 s, every
+  step passing, against 938 s for a clean clone of commit 604cb95 run
+  just before it on the same machine (see Use);
 - one `make signoff` from a clean checkout, end to end with no step by
   hand (run 18, 3 h 50 min).
 
@@ -291,15 +291,17 @@ first ECO was killed for memory while sign-off ran).
 
 `make ci` places its own variant (FLOW_VARIANT=ci, settings in
 `flow/ci.mk`): global placement runs without its timing-driven and
-routability-driven passes, which took most of its time (18.5 minutes of
-the flow's first 26 in run 18). The constraint, floorplan, scan, reset and
+routability-driven passes. The constraint, floorplan, scan, reset and
 early sign-off checks of CI read that placement, and `make signoff` keeps
-the signed-off base flow unchanged. A clean clone of commit 49f3c3d ran
-`.ci/run` with an empty HOME in 383 s on this machine with nothing else
-running, every step passing (flow through global placement and its checks
-301 s, function checks beside it 179 s, early sign-off 79 s). Before the
-change a clean clone of commit 0bda87e ran it in 1,764 s on the machine of
-the release run, and CI at the last landing took 1,889 s. `build/` holds
+the signed-off base flow unchanged. On one machine, one run after the
+other, a clean clone with an empty HOME ran `.ci/run` in 938 s at commit
+604cb95 and in 383 s with the change, every step passing in both. Global
+placement took 552 s before and 25 s after. With the change the flow
+through global placement and its checks took 301 s, the function checks
+beside it 179 s and the early sign-off 79 s, and a clean clone of commit
+d8aa19a took 417 s. The CI placement keeps the synthesized buffers that
+the timing-driven pass removes, so its cell counts and timing are not the
+signed-off flow's. `build/` holds
 every result and is never committed.
 
 ## Layout of the repository
