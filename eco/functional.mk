@@ -21,7 +21,7 @@ FECO_RESULTS      := $(dir $(FLOW_RESULTS))$(FECO_VARIANT)
 FECO_LOGS         := $(dir $(FLOW_LOGS))$(FECO_VARIANT)
 FECO_REPORTS      := $(dir $(FLOW_REPORTS))$(FECO_VARIANT)
 
-.PHONY: eco-sources eco-synth functional-eco functional-eco-cases xcheck-eco
+.PHONY: eco-sources eco-synth functional-eco functional-eco-finish functional-eco-cases xcheck-eco
 
 # A fresh copy of the frozen sources with every patch applied in order
 eco-sources:
@@ -48,12 +48,21 @@ functional-eco:
 	test -f $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 	mkdir -p $(FECO_RESULTS) $(FECO_LOGS)
 	rm -f $(addprefix $(FECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
-		6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds 6_feco_patch.json)
+		6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds 6_feco_patch.json \
+		6_feco_route.odb 6_feco_before_route.def 6_feco_after_route.def)
 	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(FECO_RESULTS)/
 	KVG_FECO_OUT_VARIANT=$(FECO_VARIANT) KVG_FECO_SYNTH=$(ECO_SYNTH_RESULTS)/1_2_yosys.v \
 		KVG_FECO_IMPORT=$(abspath eco/scripts/cone_import.py) \
 		$(ORFS) FLOW_VARIANT=$(ECO_BASE) LOG_DIR=$(FECO_LOGS) NUM_CORES=$(FECO_CORES) run \
 		RUN_SCRIPT=$(abspath eco/scripts/functional_eco.tcl) RUN_LOG_NAME_STEM=6_feco
+	$(MAKE) functional-eco-finish
+
+# From the routed ECO database on: fill, constraints, final report, GDS
+# and corner report
+functional-eco-finish:
+	test -f $(FECO_RESULTS)/6_feco_route.odb
+	KVG_FECO_SDC=$(ECO_BASE_RESULTS)/6_final.sdc $(ORFS) FLOW_VARIANT=$(FECO_VARIANT) run \
+		RUN_SCRIPT=$(abspath eco/scripts/feco_fill.tcl) RUN_LOG_NAME_STEM=6_feco_fill
 	cp $(FECO_RESULTS)/6_1_fill.sdc $(FECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(FECO_VARIANT) do-6_report do-gds
 	$(ORFS) FLOW_VARIANT=$(FECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/corner_report.tcl) \
@@ -64,7 +73,10 @@ xcheck-eco:
 	OUT=build/xcheck-eco XCHECK_PATCHES="$(abspath $(ECO_PATCHES))" bash scripts/reset_xcheck.sh
 
 # The import on two small cases: a changed register input is imported
-# with the port buffer kept, and a changed output port is refused.
+# with the port buffer kept, and a changed output port is refused. The
+# wire comparison names a net that the router laid again beside the new
+# one, by text also a net whose TAPER marks alone changed, and refuses a
+# changed rail.
 FECO_CASES_DIR := $(abspath build/eco/cases)
 FECO_LIBERTY    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*)
 FECO_IMPORT     = python3 eco/scripts/cone_import.py tests/cases/cone_import_base.v
@@ -82,3 +94,15 @@ functional-eco-cases:
 	fi
 	grep -q '^MISS output port port:q changed' $(FECO_CASES_DIR)/port.txt
 	@echo "cone_import.py imports a changed register cone and refuses a changed output port, as expected"
+	python3 eco/scripts/wire_diff.py tests/cases/wire_diff_before.def tests/cases/wire_diff_after.def \
+		> $(FECO_CASES_DIR)/wire_diff.txt
+	printf 'clock_ndr\neco_net\ntaken_up\n' | cmp - $(FECO_CASES_DIR)/wire_diff.txt
+	python3 eco/scripts/wire_diff.py --geometry tests/cases/wire_diff_before.def \
+		tests/cases/wire_diff_after.def > $(FECO_CASES_DIR)/wire_diff_geometry.txt
+	printf 'eco_net\ntaken_up\n' | cmp - $(FECO_CASES_DIR)/wire_diff_geometry.txt
+	@if python3 eco/scripts/wire_diff.py tests/cases/wire_diff_before.def tests/cases/wire_diff_power.def \
+		> /dev/null 2> $(FECO_CASES_DIR)/wire_diff_power.txt; then \
+		echo "wire_diff.py passed a changed power rail"; exit 1; \
+	fi
+	grep -q 'special net VDD changed' $(FECO_CASES_DIR)/wire_diff_power.txt
+	@echo "wire_diff.py names the routed and the retaken net, leaves out a net with new TAPER marks alone by geometry, and refuses a changed rail, as expected"

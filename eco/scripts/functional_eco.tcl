@@ -396,19 +396,54 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
 
-# The router's iterations 0 and 1 route only the nets without wires. On
-# this database it reads about 1,250 violations on wires that no ECO net
-# touches, which release 1.0's own route ended without. From iteration 2 on
-# it rips up routed nets near them: the count rose to 2,305 in iteration
-# 2, and an earlier run lost pin access on a lane flop there (DRT-1231).
-# So the route stops after iteration KVG_FECO_ROUTE_ITERATIONS (1), and
-# the violations are judged below by what they touch.
+# The router reads a routed database's wires of nets with a non-default
+# rule (the clock tree's, double spacing) without the TAPER that marks
+# their pin vias: run 19 read about 1,245 spacing violations between
+# those vias' first-metal landings and the rails, 18 nm apart as every
+# cell pin is, on wires that release 1.0's own route had ended without.
+# From iteration 2 on it ripped up routed nets to mend them. So the rule
+# is taken off every net that keeps its wires, for the route alone, and
+# put back after it. New and rerouted nets keep their rule. The router
+# then writes those nets' wires again with every segment marked TAPER,
+# shapes unchanged (run 20: 477 nets), so each is kept in a copy beside
+# the block and put back where its shapes did not change.
 set route_iterations [expr {[env_var_exists_and_non_empty KVG_FECO_ROUTE_ITERATIONS] ?
-  $::env(KVG_FECO_ROUTE_ITERATIONS) : 1}]
+  $::env(KVG_FECO_ROUTE_ITERATIONS) : 64}]
 lappend route_args -droute_end_iter $route_iterations -verbose 1 -output_drc $out_reports/6_feco_drc.rpt
 
-# The router can stop with DRT-1231 on a pin of an untouched net that a
-# new cell now crowds. That net is routed afresh too, up to three times.
+set rerouted_set {}
+foreach name $rerouted {
+  dict set rerouted_set $name 1
+}
+set ndr_record {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $rerouted_set [$net getName]]} {
+    dict set ndr_record [$net getName] $rule
+  }
+}
+# The DEF before the route, with every rule in place, against the one
+# after it tells which untouched nets the router took up (wire_diff.py).
+# Both stay in the results for a look at what changed.
+set def_before $out_results/6_feco_before_route.def
+set def_after  $out_results/6_feco_after_route.def
+write_def $def_before
+set wire_copies {}
+dict for {name rule} $ndr_record {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set holder [odb::dbNet_create $block feco_wire_copy]
+    set copy [odb::dbWire_create $holder]
+    $copy append $wire
+    $copy detach
+    odb::dbNet_destroy $holder
+    dict set wire_copies $name $copy
+  }
+  $net setNonDefaultRule NULL
+}
+puts "Non-default rules taken off [dict size $ndr_record] nets that keep their wires"
+
 set route_started [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -434,6 +469,11 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "Routing again with the wires of [join [lsort -unique $nets] {, }] removed"
   foreach name [lsort -unique $nets] {
+    if {[dict exists $ndr_record $name]} {
+      [$block findNet $name] setNonDefaultRule [dict get $ndr_record $name]
+      dict unset ndr_record $name
+    }
+    dict set rerouted_set $name 1
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -442,6 +482,41 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 set route_seconds [expr {[clock seconds] - $route_started}]
+dict for {name rule} $ndr_record {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+# The kept wires go back on the nets whose shapes the router left as they
+# were; the text of every net is then compared with the DEF before.
+set wire_diff [file join [file dirname $::env(KVG_FECO_IMPORT)] wire_diff.py]
+write_def $def_after
+set reshaped {}
+foreach name [split [string trim [exec python3 $wire_diff --geometry $def_before $def_after 2>@ stderr]] \n] {
+  dict set reshaped $name 1
+}
+set wires_restored 0
+dict for {name copy} $wire_copies {
+  if {[dict exists $reshaped $name]} {
+    odb::dbWire_destroy $copy
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $copy attach $net
+  incr wires_restored
+}
+puts "Wires put back as they were on $wires_restored nets with a non-default rule"
+write_def $def_after
+set changed_wires [split [string trim [exec python3 $wire_diff $def_before $def_after 2>@ stderr]] \n]
+set taken_up 0
+foreach name $changed_wires {
+  if {$name ne "" && ![dict exists $rerouted_set $name]} {
+    lappend rerouted $name
+    incr taken_up
+  }
+}
+puts "Nets with new wires: [llength $changed_wires], $taken_up of them untouched by the change and taken up by the router"
 set rerouted [lsort -unique $rerouted]
 
 if {![design_is_routed]} {
@@ -526,29 +601,26 @@ foreach entry $fill_record {
   incr fill_restored
 }
 puts "Fill restored: $fill_restored of [llength $fill_record] cells"
-filler_placement -prefix FECO_FILL_ $::env(FILL_CELLS)
-check_placement
 global_connect
 
-write_db  $out_results/6_1_fill.odb
-write_sdc -no_timestamp $out_results/6_1_fill.sdc
+# The gaps around the new cells are filled in a session of its own
+# (feco_fill.tcl), which also writes the constraints: in this one the
+# placer still holds the rows as they were without fill and would fill
+# every site again.
+write_db  $out_results/6_feco_route.odb
 
-set fill_added 0
-foreach inst [$block getInsts] {
-  if {[string match FECO_FILL_* [$inst getName]]} {
-    incr fill_added
-  }
-}
 set fill_removed [expr {[llength $fill_record] - $fill_restored}]
 
 set report [open $out_reports/6_feco_cells.rpt w]
-puts $report [format "functional ECO: %d s in all, %d s of detailed route in %d iterations" \
+puts $report [format "functional ECO: %d s in all, %d s of detailed route (at most %d iterations)" \
   [expr {[clock seconds] - $started}] $route_seconds $route_iterations]
 puts $report [format "router violations: %d, %d on ECO nets or cells, %d on untouched wires and cells" \
   $violations $eco_violations $other_violations]
-puts $report [format "%d added, %d removed, %d resized, %d moved; %d nets routed again; fill %d taken out for good, %d placed new" \
+puts $report [format "non-default rules taken off %d nets with wires for the route, %d of whose wires were put back as they were; %d untouched nets taken up by the router" \
+  [dict size $ndr_record] $wires_restored $taken_up]
+puts $report [format "%d added, %d removed, %d resized, %d moved; %d nets routed again; fill %d taken out for good" \
   [llength $added] [llength $removed] [llength $resized] [llength $moved] [llength $rerouted] \
-  $fill_removed $fill_added]
+  $fill_removed]
 foreach {title entries} [list added $added removed $removed resized $resized moved $moved rerouted $rerouted] {
   puts $report "[llength $entries] $title"
   foreach entry $entries {

@@ -1,0 +1,23 @@
+# wire_diff_after.def    the same nets after the route: eco_net routed, taken_up laid again,
+# clock_ndr written again with a TAPER mark and the same shapes
+VERSION 5.8 ;
+DESIGN wire_diff_case ;
+UNITS DISTANCE MICRONS 1000 ;
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 0 ) ( 10000 0 ) ;
+END SPECIALNETS
+NETS 4 ;
+    - kept ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED M2 ( 100 0 ) ( 900 * ) ;
+    - taken_up ( u3 Y ) ( u4 A ) + USE SIGNAL
+      + ROUTED M2 ( 1000 0 ) ( 1500 * )
+      NEW M3 ( 1500 0 ) ( * 300 ) ;
+    - eco_net ( u5 Y ) ( u6 A ) + USE SIGNAL
+      + ROUTED M2 ( 2000 0 ) ( 2900 * ) ;
+    - clock_ndr ( u7 Y ) ( u8 A ) + USE CLOCK + NONDEFAULTRULE NDR_2W
+      + ROUTED M2 TAPER ( 0 500 ) ( 100 * )
+      NEW M2 TAPER ( 100 500 ) ( 900 * )
+      NEW M1 TAPER ( 0 500 ) VIA12 ;
+END NETS
+END DESIGN
