@@ -23,7 +23,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 include flow/ci.mk
 
-.PHONY: synth floorplan place detail_place cts global_route route final views views-check views-check-cases views-update flow-ci flow-check flow-check-cases reset-structure reset-structure-cases flow-timing flow-images placed-odb
+.PHONY: synth floorplan place detail_place cts global_route route final views views-check views-check-cases views-update views-diff flow-ci flow-check flow-check-cases reset-structure reset-structure-cases flow-timing flow-images placed-odb
 
 # ------------------------------------------------------------------
 # Stages
@@ -99,6 +99,19 @@ views-check:
 		--liberty $(VIEWS_DIR)/kv_gather_ss.lib --liberty $(VIEWS_DIR)/kv_gather_ff.lib \
 		--report $(VIEWS_DIR)/views_check.txt
 
+# What changed in the committed views since release 1.0's (commit
+# 72ca535): the LEF without its comments, each model value by value.
+VIEWS_BASE_REF ?= 72ca535
+
+views-diff:
+	mkdir -p build/views_diff
+	for view in kv_gather.lef kv_gather_ss.lib kv_gather_ff.lib; do \
+		git show $(VIEWS_BASE_REF):views/$$view > build/views_diff/$$view || exit 1; done
+	python3 scripts/views_diff.py build/views_diff/kv_gather.lef views/kv_gather.lef \
+		build/views_diff/kv_gather_ss.lib views/kv_gather_ss.lib \
+		build/views_diff/kv_gather_ff.lib views/kv_gather_ff.lib > build/views_diff/report.txt; \
+		status=$$?; cat build/views_diff/report.txt; exit $$status
+
 # The views check must reject an R data pin on the east edge and a
 # tile_ready over its budget, each as its only miss.
 VIEWS_CASES_DIR := $(abspath build/views_cases)
@@ -116,6 +129,13 @@ views-check-cases:
 	grep -q "^MISS kv_gather_ss tile_ready: clock-to-output .* over its share" $(VIEWS_CASES_DIR)/over_budget.txt
 	test $$(grep -c '^MISS' $(VIEWS_CASES_DIR)/over_budget.txt) -eq 1
 	@echo "check_views.py rejects both faulty views, as expected"
+	@if python3 scripts/views_diff.py views/kv_gather.lef views/kv_gather.lef \
+		views/kv_gather_ss.lib tests/cases/views_over_budget.lib \
+		views/kv_gather_ff.lib views/kv_gather_ff.lib > $(VIEWS_CASES_DIR)/views_diff.txt; then \
+		echo "views_diff.py passed a model that has lost pins"; exit 1; \
+	fi
+	grep -q '^SS: [0-9]* values in one model only' $(VIEWS_CASES_DIR)/views_diff.txt
+	@echo "views_diff.py rejects a model that has lost pins, as expected"
 
 # The LEF and both models are committed as generated files, and sign-off
 # holds them to the ones that make views has just written ([[rebuilt]]).

@@ -2,10 +2,11 @@
 # ------------------------------------------------------------------
 # gds_image.py    picture of a routed GDS, by layer
 # ------------------------------------------------------------------
-"""Usage: gds_image.py LAYOUT.gds OUT.png [WIDTH]
+"""Usage: gds_image.py LAYOUT.gds OUT.png [WIDTH] [--box X0,Y0,X1,Y1]
 
 Draws the top cell flat, metals M1 to M9 only; the supply straps on M8
-and M9 are hatched so that the signal routing below shows.
+and M9 are hatched so that the signal routing below shows. With --box
+(um) only that window is drawn, the straps on M6 to M9 left out.
 """
 
 import sys
@@ -24,10 +25,21 @@ COLOURS = {
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    arguments = sys.argv[1:]
+    window = None
+    if "--box" in arguments:
+        where = arguments.index("--box")
+        try:
+            window = [float(value) for value in arguments[where + 1].split(",")]
+        except (IndexError, ValueError):
+            sys.exit(__doc__)
+        if len(window) != 4 or window[2] <= window[0] or window[3] <= window[1]:
+            sys.exit(__doc__)
+        del arguments[where:where + 2]
+    if len(arguments) not in (2, 3):
         sys.exit(__doc__)
-    source, target = sys.argv[1], sys.argv[2]
-    width = int(sys.argv[3]) if len(sys.argv) == 4 else 1600
+    source, target = arguments[0], arguments[1]
+    width = int(arguments[2]) if len(arguments) == 3 else 1600
 
     view = lay.LayoutView()
     index = view.load_layout(source, True)
@@ -38,6 +50,8 @@ def main():
         sys.exit(f"gds_image: no single top cell in {source}")
 
     for name, (layer, datatype) in ROUTING.items():
+        if window is not None and name in ("M6", "M7", "M8", "M9"):
+            continue
         props = lay.LayerPropertiesNode()
         props.source = f"{layer}/{datatype}@1"
         props.name = name
@@ -48,8 +62,12 @@ def main():
         view.insert_layer(view.end_layers(), props)
 
     view.max_hier()
-    view.zoom_fit()
-    box = top.dbbox()
+    if window is None:
+        view.zoom_fit()
+        box = top.dbbox()
+    else:
+        box = db.DBox(*window)
+        view.zoom_box(box)
     height = max(1, int(width * box.height() / box.width()))
     view.save_image(target, width, height)
     print(f"gds_image: {top.name} {box.width():.1f} x {box.height():.1f} um -> {target}")
