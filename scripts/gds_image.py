@@ -3,12 +3,16 @@
 # gds_image.py    picture of a routed GDS, by layer
 # ------------------------------------------------------------------
 """Usage: gds_image.py LAYOUT.gds OUT.png [WIDTH] [--box X0,Y0,X1,Y1]
+                    [--mark DEF PREFIX]
 
 Draws the top cell flat, metals M1 to M9 only; the supply straps on M8
 and M9 are hatched so that the signal routing below shows. With --box
-(um) only that window is drawn, the straps on M6 to M9 left out.
+(um) only that window is drawn, the straps on M6 to M9 left out. With
+--mark, the outline of every instance of DEF whose name starts with
+PREFIX is drawn in white over the metals, sized by its cell in the GDS.
 """
 
+import re
 import sys
 
 import klayout.db as db
@@ -24,6 +28,33 @@ COLOURS = {
 }
 
 
+def mark_boxes(layout, def_path, prefix):
+    """Boxes (um) of the DEF's placed instances whose names start with prefix."""
+    boxes = []
+    units = None
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_path) as handle:
+        for line in handle:
+            if units is None:
+                found = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+                if found:
+                    units = int(found.group(1))
+                continue
+            found = pattern.match(line)
+            if not found or not found.group(1).startswith(prefix):
+                continue
+            cell = layout.cell(found.group(2))
+            if cell is None:
+                sys.exit(f"gds_image: no cell {found.group(2)} in the GDS")
+            size = cell.dbbox()
+            x = int(found.group(3)) / units
+            y = int(found.group(4)) / units
+            boxes.append(db.DBox(x, y, x + size.width(), y + size.height()))
+    if units is None or not boxes:
+        sys.exit(f"gds_image: no instance named {prefix}* placed in {def_path}")
+    return boxes
+
+
 def main():
     arguments = sys.argv[1:]
     window = None
@@ -36,6 +67,13 @@ def main():
         if len(window) != 4 or window[2] <= window[0] or window[3] <= window[1]:
             sys.exit(__doc__)
         del arguments[where:where + 2]
+    mark = None
+    if "--mark" in arguments:
+        where = arguments.index("--mark")
+        if len(arguments) < where + 3:
+            sys.exit(__doc__)
+        mark = (arguments[where + 1], arguments[where + 2])
+        del arguments[where:where + 3]
     if len(arguments) not in (2, 3):
         sys.exit(__doc__)
     source, target = arguments[0], arguments[1]
@@ -60,6 +98,21 @@ def main():
         props.dither_pattern = 1 if name in ("M8", "M9") else 0
         props.transparent = name in ("M8", "M9")
         view.insert_layer(view.end_layers(), props)
+
+    if mark is not None:
+        marks = mark_boxes(layout, *mark)
+        marker = layout.layer(db.LayerInfo(1000, 0, "marks"))
+        for box in marks:
+            top.shapes(marker).insert(box)
+        props = lay.LayerPropertiesNode()
+        props.source = "1000/0@1"
+        props.name = "marks"
+        props.frame_color = 0xffffff
+        props.fill_color = 0xffffff
+        props.dither_pattern = 1
+        props.width = 2
+        view.insert_layer(view.end_layers(), props)
+        print(f"gds_image: {len(marks)} instances of {mark[0]} marked")
 
     view.max_hier()
     if window is None:
