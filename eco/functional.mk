@@ -21,7 +21,7 @@ FECO_RESULTS      := $(dir $(FLOW_RESULTS))$(FECO_VARIANT)
 FECO_LOGS         := $(dir $(FLOW_LOGS))$(FECO_VARIANT)
 FECO_REPORTS      := $(dir $(FLOW_REPORTS))$(FECO_VARIANT)
 
-.PHONY: eco-sources eco-synth functional-eco functional-eco-finish functional-eco-cases xcheck-eco
+.PHONY: eco-sources eco-synth functional-eco functional-eco-finish functional-eco-cases frozen-except xcheck-eco
 
 # A fresh copy of the frozen sources with every patch applied in order
 eco-sources:
@@ -67,6 +67,14 @@ functional-eco-finish:
 	$(ORFS) FLOW_VARIANT=$(FECO_VARIANT) do-6_report do-gds
 	$(ORFS) FLOW_VARIANT=$(FECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/corner_report.tcl) \
 		RUN_LOG_NAME_STEM=6_corners
+
+# The [frozen] except list of signoff/kv_gather_eco.toml from the ECO's
+# reports, written in place between its markers (a generated block, to be
+# committed again when the ECO's removed cells change)
+frozen-except:
+	python3 eco/scripts/frozen_except.py $(ECO_BASE_RESULTS)/6_final.v \
+		$(FECO_REPORTS)/6_feco_cells.rpt $(FECO_REPORTS)/6_feco_import.rpt \
+		--update signoff/kv_gather_eco.toml
 
 # Four-state reset check on the patched sources
 xcheck-eco:

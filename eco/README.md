@@ -56,15 +56,34 @@ base_feco:
    endpoint pins, removes the old cone cells left without a load, places
    each new cell at the mean of its inputs' drivers and its output's
    loads, takes the fill out, legalizes the new cells with every other
-   cell locked and routes the changed nets incrementally. The route stops
-   after the router's iteration 1 (`KVG_FECO_ROUTE_ITERATIONS`), since
-   later iterations rip up routed nets, and the stage fails on any router
+   cell locked and routes the changed nets incrementally, to the router's
+   convergence (at most `KVG_FECO_ROUTE_ITERATIONS`, 64). The router reads
+   a routed database's wires of nets with a non-default rule (the clock
+   tree's double spacing) without the TAPER mark of their pin vias, and
+   on 1.0's database saw about 1,245 spacing violations between those
+   vias and the rails that 1.0's own route had ended without (run 19). So
+   the rule is taken off every net that keeps its wires for the route
+   alone, each such wire is kept in a copy, and after the route the rule
+   goes back and the copy replaces every wire whose shapes the router did
+   not change. `scripts/wire_diff.py` compares the DEF written before the
+   route with the one after it, so that a net that the router took up
+   and laid again counts as rerouted, and the stage fails on any router
    violation that names a rerouted net or a new cell. Each fill cell is
-   then put back under its own name unless a new cell covers it, the gaps
-   are filled, and the report `6_feco_cells.rpt` gives the cells added,
-   removed, resized and moved, the nets routed again, the fill changed,
-   the router's violations and the run time.
-3. The final report, GDS and corner report of base_feco, as for base_eco.
+   then put back under its own name unless a new cell covers it, and the
+   report `6_feco_cells.rpt` gives the cells added, removed, resized and
+   moved, the nets routed again, the fill taken out, the router's
+   violations and the run time.
+3. `scripts/feco_fill.tcl`, in a session of its own (the routing
+   session's placer still holds the rows without fill), fills the gaps
+   around the new cells and writes the start database's constraints on
+   the changed netlist. `make functional-eco-finish` runs this step and
+   the next on an existing routed ECO database.
+4. The final report, GDS and corner report of base_feco, as for base_eco.
+
+`scripts/frozen_except.py` writes the `except` list of the ECO's
+sign-off configuration from the cell and import reports: each removed
+cell with the endpoints whose old cone it was, traced in the start
+netlist.
 
 ## Use
 
@@ -73,4 +92,5 @@ base_feco:
 | `make eco-sources` | `build/eco/src`, a copy of rtl, tb, sim and design.json with the patches applied in name order |
 | `make eco-synth` | the patched copy through the frozen synthesis script, variant eco_synth |
 | `make functional-eco` | variant base_feco from base_eco and eco_synth |
+| `make functional-eco-finish` | fill, constraints, final report, GDS and corner report of base_feco from its routed database |
 | `make xcheck-eco` | the four-state reset check on the patched sources |
