@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/kv_gather.toml
 OUT     := build/signoff
 
-.PHONY: all bench bench-faults mutants xcheck scan-sim scan-sim-cases early model ci signoff signoff-1.0 release-1.0 release clean
+.PHONY: all bench bench-faults mutants xcheck scan-sim scan-sim-cases early model ci signoff signoff-1.0 release-1.0 release drc-seeds drc-windows drc-windows-cases clean
 
 all: place
 
@@ -107,6 +107,46 @@ signoff-1.0: release-1.0
 release:
 	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --release -j 8 --out $(OUT)/release
 	signoff run signoff/kv_gather_eco.toml --release -j 8 --out $(OUT)/release_eco
+
+# Sign-off's drc check on ASAP7 runs the deck on a fifth of the die's
+# windows, drawn by --seed. drc-seed-N runs it alone on the ECO's GDS with
+# seed N; drc-windows lists the windows that the sign-off run and every
+# seeded run judged, and each window that none did. make -j3 drc-seeds
+# runs DRC_SEEDS three at a time.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8
+DRC_JOBS  ?= 3
+DRC_CONFIG ?= signoff/kv_gather_eco.toml
+DIE_UM    ?= 250.666 193.809
+
+drc-seed-%:
+	mkdir -p build/signoff
+	signoff run $(DRC_CONFIG) --only drc --seed $* -j $(DRC_JOBS) --out build/signoff/drc_seed$* \
+		> build/signoff/drc_seed$*.log 2>&1; grep -q '^PASS  drc ' build/signoff/drc_seed$*.log
+
+drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
+	$(MAKE) drc-windows
+
+drc-windows:
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py $(DIE_UM) build/signoff/$(basename $(notdir $(DRC_CONFIG))) \
+		$(patsubst %/drc/,%,$(sort $(wildcard build/signoff/drc_seed*/drc/))) > build/signoff/drc_windows.txt; \
+		status=$$?; cat build/signoff/drc_windows.txt; exit $$status
+
+# drc_windows.py on two made clips: one window found, and a clip that no
+# window holds alone refused
+drc-windows-cases:
+	rm -rf build/drc_windows_cases
+	$${PYTHON_EXE:-python3} tests/cases/drc_windows_case.py build/drc_windows_cases
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py 20 20 build/drc_windows_cases/good \
+		> build/drc_windows_cases/good.txt
+	grep -q '^windows judged: 1 of 4' build/drc_windows_cases/good.txt
+	grep -q '^  not judged: column 0 row 0,' build/drc_windows_cases/good.txt
+	! grep -q 'column 1 row 1,' build/drc_windows_cases/good.txt
+	@if $${PYTHON_EXE:-python3} scripts/drc_windows.py 20 20 build/drc_windows_cases/straddling \
+		> build/drc_windows_cases/straddling.txt 2>&1; then \
+		echo "drc_windows.py placed a clip that straddles two windows"; exit 1; \
+	fi
+	grep -q 'not in one' build/drc_windows_cases/straddling.txt
+	@echo "drc_windows.py finds the window of a clip and refuses a straddling one, as expected"
 
 clean:
 	rm -rf build/*

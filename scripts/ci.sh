@@ -45,6 +45,7 @@ mkdir -p build/ci
   # Four-state reset check, and the own target checks on their faulty cases
   step xcheck make xcheck
   step target-check-faults make power-checks-faults
+  step drc-windows-cases make drc-windows-cases
 
   echo "$passed ${failures[*]:-}" > build/ci/side.result
 ) > build/ci/side.log 2>&1 &

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# drc_windows.py    which of the die's windows sign-off's drc judged
+# ------------------------------------------------------------------
+"""Usage: drc_windows.py WIDTH_UM HEIGHT_UM [--size UM] DRC_FOLDER...
+
+Sign-off's drc check on ASAP7 runs the deck on a draw of the die's
+windows, writing each window's clip as drc/windowN.gds in its output
+folder, and prints how many it ran ("the deck ran on 104 of the die's 520
+windows"). The die is split into ceil(WIDTH / size) columns and
+ceil(HEIGHT / size) rows of equal windows (size 10 um). For each clip,
+the layer with the most shapes among those that fit in one window and
+its halo gives the window, by the centre of its shapes' box; a clip whose
+densest such layer lies within no window and its halo, or within more
+than one, fails the script, as does a folder
+without clips. Prints for each folder the windows it covered, then
+the union and every window not covered, with its box in um.
+Run it with the Python that has the klayout module ($PYTHON_EXE).
+"""
+
+import glob
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# A clip reaches this far (um) past its window: 0.606 to 0.618 on run 20's clips
+HALO = 0.63
+
+
+def windows_of(folder, columns, rows, width, height):
+    clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")),
+                   key=lambda path: int(re.search(r"window(\d+)\.gds$", path).group(1)))
+    if not clips:
+        sys.exit(f"drc_windows: no window clips in {folder}/drc")
+    step_x, step_y = width / columns, height / rows
+    covered = set()
+    for clip in clips:
+        layout = db.Layout()
+        layout.read(clip)
+        top = layout.top_cells()
+        if len(top) != 1:
+            sys.exit(f"drc_windows: {clip} has {len(top)} top cells")
+        # The layer with the most shapes among those that fit in one
+        # window and its halo gives the window: its shapes lie inside the
+        # clip, so the centre of their box lies in the window unless they
+        # all hug one edge, which the box test below refuses.
+        densest = None
+        for index in layout.layer_indexes():
+            region = db.Region(top[0].begin_shapes_rec(index))
+            if region.is_empty():
+                continue
+            box = region.bbox().to_dtype(layout.dbu)
+            if box.width() > step_x + 2 * HALO or box.height() > step_y + 2 * HALO:
+                continue
+            if densest is None or region.count() > densest[0]:
+                densest = (region.count(), box)
+        if densest is None:
+            sys.exit(f"drc_windows: {clip}: no layer fits in one window")
+        box = densest[1]
+        centre = box.center()
+        place = (min(columns - 1, int(centre.x // step_x)), min(rows - 1, int(centre.y // step_y)))
+        holders = []
+        for column in range(max(0, place[0] - 1), min(columns, place[0] + 2)):
+            for row in range(max(0, place[1] - 1), min(rows, place[1] + 2)):
+                window = db.DBox(column * step_x - HALO, row * step_y - HALO,
+                                 (column + 1) * step_x + HALO, (row + 1) * step_y + HALO)
+                if window.contains(box.p1) and window.contains(box.p2):
+                    holders.append((column, row))
+        if holders != [place]:
+            sys.exit(f"drc_windows: {clip}: its densest layer's box {box} lies in the windows {holders} "
+                     "with their halo, not in one")
+        covered.add(place)
+    return len(clips), covered
+
+
+def main():
+    arguments = sys.argv[1:]
+    size = 10.0
+    if "--size" in arguments:
+        where = arguments.index("--size")
+        size = float(arguments[where + 1])
+        del arguments[where:where + 2]
+    if len(arguments) < 3:
+        sys.exit(__doc__)
+    width, height = float(arguments[0]), float(arguments[1])
+    columns, rows = math.ceil(width / size), math.ceil(height / size)
+    step_x, step_y = width / columns, height / rows
+    union = set()
+    for folder in arguments[2:]:
+        count, covered = windows_of(folder, columns, rows, width, height)
+        if len(covered) != count:
+            sys.exit(f"drc_windows: {folder}: {count} clips but {len(covered)} distinct windows")
+        new = covered - union
+        union |= covered
+        print(f"{folder}: {count} windows, {len(new)} not judged before, {len(union)} of {columns * rows} so far")
+    missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union)
+    print(f"windows judged: {len(union)} of {columns * rows} ({columns} columns of {step_x:.3f} um, "
+          f"{rows} rows of {step_y:.3f} um); not judged: {len(missing)}")
+    for column, row in missing:
+        print(f"  not judged: column {column} row {row}, x {column * step_x:.2f} to {(column + 1) * step_x:.2f}, "
+              f"y {row * step_y:.2f} to {(row + 1) * step_y:.2f} um")
+
+
+if __name__ == "__main__":
+    main()
