@@ -18,3 +18,22 @@ kv_gather,sustained_page_cycles_32_lanes,64
 kv_gather,synth_cells,82983
 kv_gather,timed_endpoints,87168
 kv_gather,wire_length_um,818052
+kv_gather_eco,bench_lanes,16
+kv_gather_eco,bench_peak_page_cycles,128
+kv_gather_eco,bench_rstall_cycles,64
+kv_gather_eco,bench_sustained_page_cycles,128
+kv_gather_eco,cell_area_um2,14246.9
+kv_gather_eco,core_area_um2,46616.1
+kv_gather_eco,die_area_um2,48581.3
+kv_gather_eco,excepted_endpoints,8
+kv_gather_eco,exceptions,6
+kv_gather_eco,hold_slack_ns,0.004122
+kv_gather_eco,max_delays_ns,0.4445
+kv_gather_eco,peak_page_cycles_32_lanes,64
+kv_gather_eco,period_ns,0.889
+kv_gather_eco,power_mw,110.464
+kv_gather_eco,setup_slack_ns,0.005414
+kv_gather_eco,sustained_page_cycles_32_lanes,64
+kv_gather_eco,synth_cells,84228
+kv_gather_eco,timed_endpoints,87168
+kv_gather_eco,wire_length_um,819015
