@@ -17,13 +17,22 @@ south edge has no pins. The ports and registers are specified in
 *kv_gather: Ports, Formats and Registers*, and the floorplan in
 *kv_gather: Specification and Plan*, section 5.
 
-The figures in this document come from run 17's routed database after its
-ECO (variant ``base_eco``), signed off (SIGNOFF PASS). Run 18, the release
+Release 1.0's database is run 17's routed database after its ECO
+(variant ``base_eco``), signed off (SIGNOFF PASS). Run 18, the release
 run of version 1.0 (one ``make signoff`` from a clean checkout of commit
 72ca535), rebuilt the same database: the same placement, route and
-netlist, the same sign-off figures and the same views. The views are run
-16's byte for byte, and the figures that only the views give are quoted
-as run 16's.
+netlist, the same sign-off figures and the same views, which are run
+16's byte for byte.
+
+Release 1.1's database (variant ``base_feco``, run 20) is 1.0's with the
+functional ECO of 1.1, which changes how the AXI4-Lite request offers
+are gated while the lite reset is asserted (47 cells added and 33
+removed in the top rows, no other cell moved, 116 nets routed again). It
+passes sign-off under its own configuration (run 20, in the working
+build; its release run from a clean checkout has not been made). The
+hand-off views and the figures of sections 4 and 5 are run 20's; section
+2.1 says what changed against 1.0. The other figures are 1.0's, and run
+20 read the same where it measured them again (IR drop, power).
 
 2. Hand-off views
 =================
@@ -58,6 +67,32 @@ holds the block's own clock tree. They carry no derate. Each model's header
 gives the mean clock arrival at the registers, from which the port budgets
 count. ``make views-check`` reads the views as section 3 and 4 do and fails on
 a pin off its planned edge or layer and on a port over its budget.
+
+2.1 Changes in release 1.1
+--------------------------
+
+``make views-diff`` compares the committed views with release 1.0's
+(commit 72ca535). On run 20's views:
+
+* LEF: no change but the header comment. Every pin, the outline and the
+  straps are where 1.0 has them.
+* Mean register arrival of ``lite_clk``: 360.3 ps at SS (358.8 in 1.0) and
+  211.6 ps at FF (210.6); ``clk`` is unchanged (332.7 and 209.0 ps).
+* The AXI4-Lite inputs: the setup and hold arcs of ``s_axil_awvalid``,
+  ``s_axil_wvalid`` and ``s_axil_arvalid`` change most, since their
+  offers now pass the new gating cone. The largest is the setup of
+  ``s_axil_wvalid`` at SS, 16.2 ps in 1.0 and 188.8 ps now. The worst
+  AXI4-Lite input is still ``s_axil_bready``, which now uses 648.9 ps of
+  its 889 ps share at SS (605.1 ps in 1.0). 103 of the lite ports have
+  some arc changed.
+* The ``clk`` ports change by a few ps, from wires that the router laid
+  again beside the new cells: ``desc_valid``'s setup falls by 4.5 ps at
+  SS, and ``m_axi_araddr[11]``'s clock-to-output by 1.7 ps.
+* Pin capacitances change by at most 1.2 fF (``scan_out[6]``).
+
+Every port stays within its budget (section 4), so a chip that meets the
+1.0 views' budgets at the pins needs no change, but its timing should be
+run again on the 1.1 views.
 
 3. Pins
 =======
@@ -108,8 +143,9 @@ internal share is the period less the external budget, and the margin is that
 share less the 25 ps setup uncertainty and the figure. The hold margin of an
 input is the mean arrival less the model's hold and the 10 ps hold
 uncertainty, against the budgets' minimum external delay of 0. The worst port
-of each interface is given below, from the views of run 16 after its ECO
-(``make views FLOW_VARIANT=base_eco``, ``make views-check``).
+of each interface is given below, from the views of run 20, release
+1.1's database (``make views FLOW_VARIANT=base_feco``, ``make
+views-check``).
 
 =================== ====== ======== ======== ============ ============ ======== ========
 Interface           Side   External Internal SS figure,   FF figure,   Hold, SS Hold, FF
@@ -117,12 +153,12 @@ Interface           Side   External Internal SS figure,   FF figure,   Hold, SS 
 =================== ====== ======== ======== ============ ============ ======== ========
 AXI4 read manager   in     400      489      334.2, 129.8 203.8, 260.2 71.4     27.8
 AXI4 read manager   out    400      489      382.1, 81.9  209.8, 254.2
-Descriptors         in     356      533      397.8, 110.2 243.9, 264.1 101.5    39.2
+Descriptors         in     356      533      393.3, 114.7 240.1, 267.9 101.5    39.2
 Descriptors         out    356      533      422.0, 86.0  234.0, 274.0
 Tile read port      in     577.9    311.1    171.2, 114.9 83.2, 203.0  73.1     40.7
 Tile read port      out    577.9    311.1    238.3, 47.8  129.6, 156.6
-AXI4-Lite, ``irq``  in     889      889      605.1, 258.9 324.6, 539.4 78.2     30.4
-AXI4-Lite, ``irq``  out    889      889      331.3, 532.7 158.8, 705.2
+AXI4-Lite, ``irq``  in     889      889      648.9, 215.1 343.6, 520.4 80.3     34.7
+AXI4-Lite, ``irq``  out    889      889      343.5, 520.5 165.2, 698.8
 Scan, in ``func``   in     444.5    444.5    216.4, 203.1 137.4, 282.1 34.6     25.1
 Scan, in ``func``   out    444.5    444.5    241.9, 177.6 192.1, 227.4
 =================== ====== ======== ======== ============ ============ ======== ========
@@ -131,7 +167,7 @@ All figures are in ps. At SS the worst ports are ``m_axi_arready``,
 ``m_axi_arvalid``, ``desc_valid``, ``desc_ready``, ``tile_rd_addr[0]``,
 ``tile_ready``, ``s_axil_bready``, ``s_axil_arready``, ``scan_in[6]``
 and ``scan_out[1]``. The scan inputs captured by ``lite_clk``
-(``scan_in[0]``) have 261.1 ps of margin at SS. The input setup of the AXI4-Lite port is large because
+(``scan_in[0]``) have 264.8 ps of margin at SS. The input setup of the AXI4-Lite port is large because
 ``s_axil_bready`` and ``s_axil_rready`` drive the load enables of their
 response registers directly. The models carry no derate, and
 sign-off times the same ports with 5% on every cell and net, so its margins are
@@ -166,7 +202,7 @@ Paths between the two clocks are timed as synchronous, with no synchronizer,
 so the chip must deliver both from the same source with their rising edges
 aligned at the block's pins. The block's two trees are built to the same
 insertion delay, and any skew between the two pins adds to the gap between
-them. The insertion delays of run 17 after its ECO are given below,
+them. The insertion delays of run 20 (release 1.1) are given below,
 measured with ``make clock-insertion`` on the routed database with its SPEF.
 They are late arrivals with the 5% derate at the clock pins of every flop,
 with both clock pins driven by ``BUFx4_ASAP7_75t_L``.
@@ -175,12 +211,13 @@ with both clock pins driven by ``BUFx4_ASAP7_75t_L``.
 Corner ``clk`` mean (min to max), ps  ``lite_clk`` mean (min to max) ``lite_clk``
                                       ps                             after ``clk``
 ====== ============================== ============================== ==============
-SS     402.0 (295.3 to 539.8)         411.4 (399.3 to 433.4)         9.4 ps
-FF     243.0 (177.0 to 336.1)         237.0 (227.9 to 247.3)         -6.0 ps
+SS     402.0 (295.3 to 539.8)         413.0 (399.2 to 433.4)         11.0 ps
+FF     243.0 (177.0 to 336.1)         238.1 (227.9 to 248.6)         -5.0 ps
 ====== ============================== ============================== ==============
 
 The tree stage balances ``lite_clk`` 26 ps ahead of ``clk`` on placement
-parasitics, which covers the offset that extraction shows.
+parasitics, which covers the offset that extraction shows. In 1.0 the
+gap was 9.4 ps at SS and -6.0 ps at FF.
 
 The Liberty models count from an ideal edge at each clock pin and carry no
 derate, so their figures are lower than those above. They give each clock
@@ -191,8 +228,8 @@ arcs, and the mean register arrival in their headers, as given below.
 Corner ``clk`` tree, ps       ``lite_clk`` tree, ps  ``clk`` mean  ``lite_clk``
                                                      ps            mean, ps
 ====== ====================== ====================== ============= =============
-SS     228.8 to 470.8         342.3 to 384.2         332.7         358.8
-FF     144.9 to 301.5         199.5 to 222.6         209.0         210.6
+SS     228.8 to 470.8         342.2 to 384.2         332.7         360.3
+FF     144.9 to 301.5         199.4 to 223.9         209.0         211.6
 ====== ====================== ====================== ============= =============
 
 The chip's tree must treat the two pins as one group and deliver their rising

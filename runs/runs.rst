@@ -35,11 +35,15 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 18   routed         72ca535  -16.1    -0.040   -3.0     0         0     90,350   14,246   18-release-make-signoff
 18e  ECO (Vt swaps) 72ca535  +5.5     0        +4.1     0         0     90,350   14,246   18-release-make-signoff
 19f  ECO (cones)    bd213f5  \-       \-       \-       \-        6     \-       \-       19-functional-eco
+20f  ECO (cones)    010fa4e  +5.4     0        +4.1     0         0     90,364   14,247   20-functional-eco-signed-off
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Run 19f's DRC figure is the detailed router's count of violations on ECO
 nets after its second iteration. The router read 1,245 more on wires that
-the ECO did not touch, and its database was not written.
+the ECO did not touch, and its database was not written. Run 20f is the same stage with the
+clock tree's non-default rules taken off the untouched nets for the route;
+its figures are sign-off's on the ECO's database (variant base_feco), and
+its DRC column is the router's count.
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
 04's; run 10 starts again from synthesis, and run 11 from run 10's

@@ -19,6 +19,18 @@ against 320 ps and IR drop 2.39%. The block is signed off. Its database
 has run 17's placement, route and netlist, so its figures are run 17's
 record (runs/signoff.csv, commit bc8e2ba) to every digit recorded.
 
+Release 1.1 is a functional ECO on that database (issue 18, see Release
+1.1): the AXI4-Lite request offers are gated by the lite reset
+synchronizer's asynchronous stage in test mode only, so that in
+functional mode the asynchronous reset reaches no flop D pin or clock-gate
+enable through logic. Its database (run 20, variant base_feco: 47 cells
+added and 33 removed in the top rows, no other cell moved, 116 nets
+routed again) reads **SIGNOFF PASS** under its own configuration
+(`signoff/kv_gather_eco.toml`, with `--record`, in the working build),
+and every own check passes on it. Its release run, one `make signoff` in
+a clean checkout with `--release` for both configurations, has not been
+made, so 1.1 is not released.
+
 ![Routed layout, run 17](runs/images/run17_routed.png)
 
 The picture is run 17's signed-off GDS drawn by layer
@@ -178,8 +190,8 @@ Open:
   reset. With the default initial values every bench run passes. The
   assertions are not changed in the frozen RTL. Release 1.1's patch 02
   fixes them, and the random-initial-value runs pass on the patched
-  sources (issue 18, in progress, see Release 1.1);
-- the lite reset synchronizer's asynchronous stage (`reset_n_async`)
+  sources (issue 18, see Release 1.1);
+- in release 1.0, the lite reset synchronizer's asynchronous stage (`reset_n_async`)
   gates the AXI4-Lite request offers, as the finding S3 intends, so through
   logic it reaches the D pins of 9 lite flops (the request skids' valid and
   ready registers) and the enables of 6 clock gates in front of 112 flops.
@@ -191,8 +203,9 @@ Open:
   (`make reset-structure`) was written, and that check judges only
   asynchronous pins. The frozen RTL is not changed. Release 1.1's patch
   01 removes the reach, and the extended check passes on its synthesis
-  and fails on 1.0's; the ECO's database is not closed (issue 18, in
-  progress, see Release 1.1);
+  and fails on 1.0's. Release 1.1's database (run 20) carries the fix and
+  passes sign-off; the item closes with 1.1's release run, which has not
+  been made (issue 18, see Release 1.1);
 - a reset pulse shorter than a few clock edges reopens the output gates
   before the functional reset has cleared the registers behind them, in
   both domains (design review E1, E2). The interface now requires each
@@ -211,9 +224,9 @@ Open:
 | Version | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 72ca535 | 18 | first release, signed off |
-| 1.1 | not yet | none | lite request offers gated by the asynchronous reset in test mode only (functional ECO, in progress: its route is not closed) |
+| 1.1 | not yet | 20 (working build, not a release run) | lite request offers gated by the asynchronous reset in test mode only, as a functional ECO on 1.0's database; assertion reset qualifiers; bench test `lite_reset_phase` |
 
-## Release 1.1 (in progress)
+## Release 1.1 (signed off in the working build, not released)
 
 Release 1.1 removes the reach of the lite reset synchronizer's
 asynchronous stage through the AXI4-Lite request offers, as a functional
@@ -255,20 +268,45 @@ expected misses, 9 D pins and 6 clock-gate enables
 
 `make functional-eco` (eco/README.md) takes the patched synthesis into
 1.0's signed-off database by cone import, legalizes the new cells with
-every other cell locked and routes the changed nets. Its first runs (run
-19, runs/19-functional-eco.rst, on the flow of commit 3d706cf and the
-patches of bd213f5) imported 47 cells for 9 register inputs and 15 clock-gate
-copies, removed 33 cells of the old cones, moved no other cell and
-routed 78 nets again, and the import's own model of the patched database
-equals the synthesis at all 21,811 shared endpoints. The route did not
-close: after the router's second iteration 6 violations lie on ECO nets
-(shorts on M2 and M4, V5 cut spacing), 4 with three free sites beside each
-new cell, and the router reads 1,245 more
-on clock and supply wires that the ECO did not touch, whose cause was not
-found. From its third iteration it rips up routed nets near those and
-does not converge. So no base_feco database exists yet, and the ECO's
-sign-off, its [frozen] table and goals, the views, the seeded DRC
-coverage and the release run of 1.1 are not done.
+every other cell locked and routes the changed nets. Run 20
+(runs/20-functional-eco-signed-off.rst, the stage of commit 010fa4e)
+imported 47 cells for 9 register inputs and 15 clock-gate enables,
+removed 33 cells of the old cones and moved no other cell, and the
+import's model of the patched database equals the synthesis at all
+21,811 shared endpoints. The route converged to no violation in four
+iterations: 78 nets whose pins changed and 5 untouched nets that the
+router took up beside them. Run 19's 1,245 violations on untouched clock
+and supply wires came from the router reading the clock tree's
+non-default rule on pin vias that 1.0's route had written to the default
+rule (``TAPER``); the stage takes the rule off the untouched nets for the
+route and puts their wires back as they were.
+
+Run 20's sign-off, in the working build on base_feco, with the views of
+base_feco committed under `views/`:
+
+| Check | Result |
+|---|---|
+| `signoff run signoff/kv_gather_eco.toml --record` | **SIGNOFF PASS**, 30 checks passed (not applicable: antenna, levels, faults, record); record rows written to runs/signoff.csv (commit 26698d0) |
+| frozen, against 1.0's database | 7 of 7: ports, pins, pin order, outline, placement (the 33 removed cells listed under `except`), clock tree; cells_added 47, cells_removed 33, cells_resized 0, cells_moved 0, nets_rerouted 116 |
+| goals | 8 of 8, with the ECO's bounds at those figures |
+| timing | setup +5.4 ps at SS, hold +4.1 ps at FF (1.0: +5.5, +4.1) |
+| equiv, rtl, gatesim, bench | pass on the patched RTL and the ECO's netlist |
+| drc, lvs, routing, ir | pass; IR drop 2.39% on VDD, as in 1.0 |
+| `signoff run signoff/kv_gather.toml --release` on base_eco | **SIGNOFF PASS**, 30 checks passed, the record of run 17 matched (release 1.0 judged again beside 1.1, with 1.1's views committed) |
+| own checks on base_feco | all pass: four-state reset on the patched sources, scan shift 0 mismatches, floorplan, clock insertion (lite_clk 11.0 ps after clk at SS), power (idle 11.6%, quarter 35.7%), gating share 99.0%, SLVT 3.7%, views |
+
+The views change at no pin; the AXI4-Lite request inputs' arcs change
+most (*kv_gather: Integration Notes*, section 2.1, from `make
+views-diff`). Sign-off's drc check judges a fifth of the die's 520 windows per run;
+the sign-off run and seeded runs of it on base_feco's GDS (`make
+drc-seeds`, `make drc-windows`), all passing, have judged the windows
+listed in runs/20-functional-eco-signed-off.rst, section DRC windows, and
+not yet all of them (see there for the count and the windows left).
+
+Not done for 1.1: the release run (one `make signoff` in a clean
+checkout, with `--release` for both configurations, about 4 h 30 min
+including 1.0's rebuild), and therefore the release commit and tag in the
+table above.
 
 The bench passes on the patched sources under the ECO's configuration
 (`signoff run signoff/kv_gather_eco.toml --only lock,design,bench`: 16 of
@@ -328,9 +366,12 @@ for `make model` only, the Debian package `rumur`.
 | `make bump-sources` | the supply feed points at the bumps, written into the sign-off configuration from the floorplan database |
 | `make reset-structure` | the asynchronous pins of the ECO's synthesized netlist and every pin that an asynchronous reset net reaches through logic, against the table of *Specification and Plan*, section 7.1 (in CI, with its cases; `make reset-structure-base` shows it failing on 1.0's synthesis) |
 | `make eco-sources`, `make eco-synth`, `make functional-eco`, `make xcheck-eco` | release 1.1's patched sources, their synthesis, the cone-import ECO on 1.0's database (variant base_feco) and the four-state reset check of the patched sources (eco/README.md) |
+| `make functional-eco-finish`, `make frozen-except` | the ECO's fill, constraints, final report, GDS and corner report from its routed database; the `except` list of the ECO's configuration written from its reports |
+| `make views-diff` | the committed views against release 1.0's, value by value |
+| `make -j3 drc-seeds DRC_SEEDS="1 2 3"`, `make drc-windows` | sign-off's drc check alone on the ECO's GDS with each seed, then the list of the die's windows that the sign-off run and the seeded runs judged, and each one not judged |
 | `make scan-sim`, `make power-checks` | scan shift simulation, and the gating, Vt and power checks |
 | `make clock-insertion` | insertion delay of both trees and the lite_clk to clk gap, one corner per session, on the routed database with its SPEF |
-| `make signoff` | from a clean checkout: the flow, the timing ECO (1.0's database), the functional ECO (1.1's), the views of 1.1's database, then sign-off of both databases under their own configurations beside every own check on 1.1's (scripts/signoff_checks.sh), failing if any fails; sign-off runs with `--release` for a configuration whose record runs/signoff.csv holds, else (or with `SIGNOFF_MODE=record`) with `--record`. It cannot pass until the functional ECO's route closes |
+| `make signoff` | from a clean checkout: the flow, the timing ECO (1.0's database), the functional ECO (1.1's), the views of 1.1's database, then sign-off of both databases under their own configurations beside every own check on 1.1's (scripts/signoff_checks.sh), failing if any fails; sign-off runs with `--release` for a configuration whose record runs/signoff.csv holds, else (or with `SIGNOFF_MODE=record`) with `--record`. The ECO configuration's record is committed (run 20), so a clean checkout runs both with `--release` |
 | `make signoff-1.0` | release 1.0 alone: its database, views and sign-off, as run 18 ran them |
 | `make release` | sign-off alone under the release bars (`--release`: nothing open, figures within the record's tolerance) on a built ECO database, after a new record is committed |
 
