@@ -92,13 +92,14 @@ signoff: release-1.0
 	$(MAKE) eco-synth
 	test -f $(FECO_RESULTS)/6_final.odb || $(MAKE) functional-eco FECO_CORES=$(ROUTE_CORES)
 	$(MAKE) views FLOW_VARIANT=$(FECO_VARIANT)
+	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEWS_DIR=$(abspath build/views-1.0)
 	XCHECK_TARGET=xcheck-eco bash scripts/signoff_checks.sh $(FECO_VARIANT) signoff/kv_gather_eco.toml \
 		signoff/kv_gather.toml=$(SIGNOFF_VARIANT)
 
 # Release 1.0 alone: its database, its views and its sign-off
 signoff-1.0: release-1.0
-	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT)
-	bash scripts/signoff_checks.sh $(SIGNOFF_VARIANT)
+	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEWS_DIR=$(abspath build/views-1.0)
+	VIEWS_DIR=$(abspath build/views-1.0) bash scripts/signoff_checks.sh $(SIGNOFF_VARIANT)
 
 # The release bars alone on a built database: every check, nothing open,
 # and the figures within the record's tolerance. A release run may not

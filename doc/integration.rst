@@ -71,8 +71,8 @@ a pin off its planned edge or layer and on a port over its budget.
 2.1 Changes in release 1.1
 --------------------------
 
-``make views-diff`` compares the committed views with release 1.0's
-(commit 72ca535). On run 20's views:
+``make views-diff`` compares the committed views with release 1.0's,
+which ``views/1.0`` keeps (those of commit 72ca535). On run 20's views:
 
 * LEF: no change but the header comment. Every pin, the outline and the
   straps are where 1.0 has them.

@@ -66,7 +66,7 @@ final:
 # Hand-off views
 # ------------------------------------------------------------------
 
-VIEWS_DIR   := $(abspath build/views)
+VIEWS_DIR   ?= $(abspath build/views)
 VIEWS_DB    ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_MODEL := $(VIEWS_DIR)/kv_gather_model.sdc
 VIEWS_RUN    = KVG_VIEWS_DIR=$(VIEWS_DIR) KVG_VIEWS_DB=$(VIEWS_DB) KVG_VIEWS_MODEL_SDC=$(VIEWS_MODEL) \
@@ -99,17 +99,13 @@ views-check:
 		--liberty $(VIEWS_DIR)/kv_gather_ss.lib --liberty $(VIEWS_DIR)/kv_gather_ff.lib \
 		--report $(VIEWS_DIR)/views_check.txt
 
-# What changed in the committed views since release 1.0's (commit
-# 72ca535): the LEF without its comments, each model value by value.
-VIEWS_BASE_REF ?= 72ca535
-
+# What changed in the committed views since release 1.0's (views/1.0):
+# the LEF without its comments, each model value by value.
 views-diff:
 	mkdir -p build/views_diff
-	for view in kv_gather.lef kv_gather_ss.lib kv_gather_ff.lib; do \
-		git show $(VIEWS_BASE_REF):views/$$view > build/views_diff/$$view || exit 1; done
-	python3 scripts/views_diff.py build/views_diff/kv_gather.lef views/kv_gather.lef \
-		build/views_diff/kv_gather_ss.lib views/kv_gather_ss.lib \
-		build/views_diff/kv_gather_ff.lib views/kv_gather_ff.lib > build/views_diff/report.txt; \
+	python3 scripts/views_diff.py views/1.0/kv_gather.lef views/kv_gather.lef \
+		views/1.0/kv_gather_ss.lib views/kv_gather_ss.lib \
+		views/1.0/kv_gather_ff.lib views/kv_gather_ff.lib > build/views_diff/report.txt; \
 		status=$$?; cat build/views_diff/report.txt; exit $$status
 
 # The views check must reject an R data pin on the east edge and a

@@ -103,7 +103,7 @@ Views
 
 ``make views FLOW_VARIANT=base_feco`` and ``make views-update``; the
 views check passed. ``make views-diff`` against release 1.0's views
-(commit 72ca535)::
+(``views/1.0``, the views of commit 72ca535)::
 
     LEF: 8744 and 8744 lines without comments, 0 differ
     SS header: Mean register clock arrival: clk 332.7 ps, lite_clk 358.8 ps  ->  clk 332.7 ps, lite_clk 360.3 ps
@@ -152,9 +152,12 @@ database, with the release bars::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS kv_gather: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Its rebuilt check held the committed views, now base_feco's, to
-build/views, which also holds base_feco's: both configurations read the
-same hand-off views.
+Its rebuilt check held the committed views, by then base_feco's, to
+build/views, which also held base_feco's, so in this run both
+configurations read the same hand-off views. Since then 1.0's
+configuration holds 1.0's own views (``views/1.0``, the files of commit
+72ca535) to ``build/views-1.0``, which ``make signoff`` builds from
+base_eco.
 
 Own checks
 ==========
@@ -208,4 +211,13 @@ The synthesized cell count is that of each configuration's synthesis:
 DRC windows
 ===========
 
-DRC_RESULT
+Sign-off's drc check ran the deck on 104 of the die's 520 windows of
+about 10 um in the sign-off run. ``make drc-seed-N`` runs the check alone
+on base_feco's GDS with ``--seed N`` (3 jobs each), and ``make
+drc-windows`` (``scripts/drc_windows.py``) finds each judged window from
+the clips that each run leaves (26 columns of 9.641 um, 20 rows of
+9.690 um). Every run passed (no marker in a judged rule)::
+
+DRC_WINDOWS_LOG
+
+DRC_WINDOWS_TEXT

@@ -341,9 +341,17 @@ verdict.
 `make views` builds the hand-off views of the signed-off variant into
 `build/views`: the GDS, the abstract LEF, SS and FF Liberty, the netlist,
 SPEF for SS and FF, and the SDC of the func and shift modes. The LEF and
-both Liberty files are committed under `views/` (run 16's, which runs 17
+both Liberty files were committed under `views/` (run 16's, which runs 17
 and 18 wrote again byte for byte) and held to the rebuilt ones by sign-off. The GDS, netlist and SPEF are built and never
-committed. *kv_gather: Integration Notes* gives the pins, port timing,
+committed. Since release 1.1 the files under `views/` are 1.1's, and
+1.0's are kept under `views/1.0`, which 1.0's configuration holds to
+`build/views-1.0` (`make views FLOW_VARIANT=base_eco
+VIEWS_DIR=build/views-1.0`).
+
+To rebuild and sign off release 1.0 alone: `make signoff-1.0` in a clean
+checkout (its database, its views into `build/views-1.0`, sign-off under
+`signoff/kv_gather.toml` with `--release`, and the own checks on
+base_eco). *kv_gather: Integration Notes* gives the pins, port timing,
 clocks, resets, supply and test of these views.
 
 ## Use
