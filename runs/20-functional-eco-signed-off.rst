@@ -145,7 +145,18 @@ cells_removed 33, cells_resized 0, cells_moved 0 and nets_rerouted 116 (the
 78 nets whose pins changed, the 5 taken up, and the 33 removed cells'
 output nets), each at its goal.
 
-Then, as ``make signoff`` does, release 1.0's configuration on its own
+With the record committed (commit 26698d0), the ECO's configuration
+then ran again on the same database with the release bars, as a clean
+checkout's ``make signoff`` will run it::
+
+    signoff run signoff/kv_gather_eco.toml --release -j 8
+    PASS  frozen       7 of 7 items passed, 277 s
+    PASS  drc          3 of 3 items passed, 1412 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kv_gather_eco: 31 passed; not applicable: antenna, levels, faults
+
+Before that, as ``make signoff`` does, release 1.0's configuration on its own
 database, with the release bars::
 
     signoff run signoff/kv_gather.toml -D variant=base_eco --release -j 8

@@ -26,7 +26,8 @@ functional mode the asynchronous reset reaches no flop D pin or clock-gate
 enable through logic. Its database (run 20, variant base_feco: 47 cells
 added and 33 removed in the top rows, no other cell moved, 116 nets
 routed again) reads **SIGNOFF PASS** under its own configuration
-(`signoff/kv_gather_eco.toml`, with `--record`, in the working build),
+(`signoff/kv_gather_eco.toml`, with `--record` and then with
+`--release`, in the working build),
 and every own check passes on it. Its release run, one `make signoff` in
 a clean checkout with `--release` for both configurations, has not been
 made, so 1.1 is not released.
@@ -292,6 +293,7 @@ base_feco committed under `views/`:
 | timing | setup +5.4 ps at SS, hold +4.1 ps at FF (1.0: +5.5, +4.1) |
 | equiv, rtl, gatesim, bench | pass on the patched RTL and the ECO's netlist |
 | drc, lvs, routing, ir | pass; IR drop 2.39% on VDD, as in 1.0 |
+| `signoff run signoff/kv_gather_eco.toml --release`, after the record | **SIGNOFF PASS**, 31 checks passed, the record matched (the same database, in the working build) |
 | `signoff run signoff/kv_gather.toml --release` on base_eco | **SIGNOFF PASS**, 30 checks passed, the record of run 17 matched (release 1.0 judged again beside 1.1, with 1.1's views committed) |
 | own checks on base_feco | all pass: four-state reset on the patched sources, scan shift 0 mismatches, floorplan, clock insertion (lite_clk 11.0 ps after clk at SS), power (idle 11.6%, quarter 35.7%), gating share 99.0%, SLVT 3.7%, views |
 
