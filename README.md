@@ -282,6 +282,12 @@ non-default rule on pin vias that 1.0's route had written to the default
 rule (``TAPER``); the stage takes the rule off the untouched nets for the
 route and puts their wires back as they were.
 
+![ECO cells of release 1.1, run 20](runs/images/run20_eco_region.png)
+
+The 47 new cells (white outlines) in the top rows of base_feco, x 20 to
+104 um, on the first metals (scripts/gds_image.py with `--box` and
+`--mark`).
+
 Run 20's sign-off, in the working build on base_feco, with the views of
 base_feco committed under `views/`:
 
