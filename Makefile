@@ -129,11 +129,11 @@ drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
 
 drc-windows:
 	$${PYTHON_EXE:-python3} scripts/drc_windows.py $(DIE_UM) build/signoff/$(basename $(notdir $(DRC_CONFIG))) \
-		$(patsubst %/drc/,%,$(sort $(wildcard build/signoff/drc_seed*/drc/))) > build/signoff/drc_windows.txt; \
+		$$(ls -d build/signoff/drc_seed*/drc 2>/dev/null | sed 's|/drc$$||' | sort -V) > build/signoff/drc_windows.txt; \
 		status=$$?; cat build/signoff/drc_windows.txt; exit $$status
 
-# drc_windows.py on two made clips: one window found, and a clip that no
-# window holds alone refused
+# drc_windows.py on made clips: one window found, a clip that no window
+# holds alone refused, and a run without its report refused
 drc-windows-cases:
 	rm -rf build/drc_windows_cases
 	$${PYTHON_EXE:-python3} tests/cases/drc_windows_case.py build/drc_windows_cases
@@ -147,7 +147,12 @@ drc-windows-cases:
 		echo "drc_windows.py placed a clip that straddles two windows"; exit 1; \
 	fi
 	grep -q 'not in one' build/drc_windows_cases/straddling.txt
-	@echo "drc_windows.py finds the window of a clip and refuses a straddling one, as expected"
+	@if $${PYTHON_EXE:-python3} scripts/drc_windows.py 20 20 build/drc_windows_cases/unfinished \
+		> build/drc_windows_cases/unfinished.txt 2>&1; then \
+		echo "drc_windows.py counted a run without its report"; exit 1; \
+	fi
+	grep -q 'report.json' build/drc_windows_cases/unfinished.txt
+	@echo "drc_windows.py finds the window of a clip and refuses a straddling one and an unfinished run, as expected"
 
 clean:
 	rm -rf build/*

@@ -12,13 +12,16 @@ ceil(HEIGHT / size) rows of equal windows (size 10 um). For each clip,
 the layer with the most shapes among those that fit in one window and
 its halo gives the window, by the centre of its shapes' box; a clip whose
 densest such layer lies within no window and its halo, or within more
-than one, fails the script, as does a folder
-without clips. Prints for each folder the windows it covered, then
+than one, fails the script, as does a folder without clips, a folder
+whose report.json does not show its drc check passed (an unfinished or
+failed run), and a report whose count of windows differs from the clips.
+Prints for each folder the windows it covered, then
 the union and every window not covered, with its box in um.
 Run it with the Python that has the klayout module ($PYTHON_EXE).
 """
 
 import glob
+import json
 import math
 import os
 import re
@@ -28,6 +31,26 @@ import klayout.db as db
 
 # A clip reaches this far (um) past its window: 0.606 to 0.618 on run 20's clips
 HALO = 0.63
+
+
+def finished_run(folder, columns, rows):
+    """The number of windows that the folder's passed drc run judged, by its report."""
+    path = os.path.join(folder, "report.json")
+    try:
+        report = json.load(open(path))
+    except (OSError, ValueError) as error:
+        sys.exit(f"drc_windows: {path}: {error}")
+    check = report.get("checks", {}).get("drc")
+    if not check or check.get("status") != "pass":
+        sys.exit(f"drc_windows: {folder}: its drc check did not pass or did not run")
+    for note in check.get("notes", []):
+        found = re.search(r"the deck ran on (\d+) of the die's (\d+) windows", note)
+        if found:
+            if int(found.group(2)) != columns * rows:
+                sys.exit(f"drc_windows: {folder}: the report counts {found.group(2)} windows, "
+                         f"not {columns * rows}")
+            return int(found.group(1))
+    sys.exit(f"drc_windows: {folder}: its report gives no count of windows")
 
 
 def windows_of(folder, columns, rows, width, height):
@@ -90,7 +113,10 @@ def main():
     step_x, step_y = width / columns, height / rows
     union = set()
     for folder in arguments[2:]:
+        judged = finished_run(folder, columns, rows)
         count, covered = windows_of(folder, columns, rows, width, height)
+        if count != judged:
+            sys.exit(f"drc_windows: {folder}: {count} clips, but its report says {judged} windows")
         if len(covered) != count:
             sys.exit(f"drc_windows: {folder}: {count} clips but {len(covered)} distinct windows")
         new = covered - union
