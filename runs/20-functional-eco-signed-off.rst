@@ -44,11 +44,7 @@ reads as a violation.
 The stage now takes the non-default rule off every net that keeps its
 wires for the duration of the route, keeps a copy of each such wire
 beside the block, and afterwards puts the rule back and the copy in place
-of every wire whose shapes the router did not change. Without the copy,
-the router wrote all 477 nets again with every segment marked ``TAPER``
-and the same shapes (seen in the first run of this record; the DEF
-comparison below found 482 changed nets, 477 of them by their marks
-alone).
+of every wire whose shapes the router did not change.
 
 Routing
 =======
@@ -75,11 +71,21 @@ comparing each net's DEF text before and after the route. The stage took
 39 GB). The fill step, final report, GDS and corner report
 (``make functional-eco-finish``) took 7 min 38 s.
 
-A first pass of this run wrote its constraints from a session that had
-not read any, so its corner report timed nothing (infinite slack). The
-constraints are now the start database's, read on the changed netlist
-in the fill step and written beside the result; the database itself is
-the same file (same checksum) in both passes.
+The stage ran three times in this run. The first pass, without the wire
+copies, filled the gaps in the routing session, and the placer, which
+still held the rows as they were without fill, placed 172,845 fill cells
+over the 172,784 restored ones (DPL-0005, the overlap check failed); the
+fill step is now a session of its own (``eco/scripts/feco_fill.tcl``).
+The second pass ended, but the DEF comparison found 482 nets changed
+beside the 78: the router had written all 477 nets whose rule it had
+been without again, every segment marked ``TAPER`` and the shapes the
+same, and five others. The wire copies came from that. The third pass is
+the one logged above. Its fill step at first wrote constraints from a
+session that had not read any, so its corner report timed nothing
+(infinite slack). The fill step now reads the start database's
+constraints on the changed netlist and writes them beside the result,
+and ``make functional-eco-finish`` ran again on the third pass's routed
+database; the final database is the same file (same checksum) both times.
 
 The corner report of base_feco (flow's timer, extracted parasitics), with
 base_eco's for comparison::
