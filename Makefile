@@ -118,6 +118,8 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8
 DRC_JOBS  ?= 3
 DRC_CONFIG ?= signoff/kv_gather_eco.toml
 DIE_UM    ?= 250.666 193.809
+DRC_DEF   ?= build/flow/results/asap7/kv_gather/base_feco/6_final.def
+DRC_MACRO_LEFS = $(shell echo $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) | tr ' ' ',')
 
 drc-seed-%:
 	mkdir -p build/signoff
@@ -128,7 +130,8 @@ drc-seeds: $(addprefix drc-seed-,$(DRC_SEEDS))
 	$(MAKE) drc-windows
 
 drc-windows:
-	$${PYTHON_EXE:-python3} scripts/drc_windows.py $(DIE_UM) build/signoff/$(basename $(notdir $(DRC_CONFIG))) \
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py $(DIE_UM) --macros $(DRC_DEF) $(DRC_MACRO_LEFS) \
+		build/signoff/$(basename $(notdir $(DRC_CONFIG))) \
 		$$(ls -d build/signoff/drc_seed*/drc 2>/dev/null | sed 's|/drc$$||' | sort -V) > build/signoff/drc_windows.txt; \
 		status=$$?; cat build/signoff/drc_windows.txt; exit $$status
 

@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 # drc_windows.py    which of the die's windows sign-off's drc judged
 # ------------------------------------------------------------------
-"""Usage: drc_windows.py WIDTH_UM HEIGHT_UM [--size UM] DRC_FOLDER...
+"""Usage: drc_windows.py WIDTH_UM HEIGHT_UM [--size UM] [--macros DEF LEF,LEF...] DRC_FOLDER...
 
 Sign-off's drc check on ASAP7 runs the deck on a draw of the die's
 windows, writing each window's clip as drc/windowN.gds in its output
@@ -17,6 +17,8 @@ whose report.json does not show its drc check passed (an unfinished or
 failed run), and a report whose count of windows differs from the clips.
 Prints for each folder the windows it covered, then
 the union and every window not covered, with its box in um.
+With --macros, each window not judged also gets the share of its area
+that the DEF's instances of the LEFs' macros cover.
 Run it with the Python that has the klayout module ($PYTHON_EXE).
 """
 
@@ -99,8 +101,41 @@ def windows_of(folder, columns, rows, width, height):
     return len(clips), covered
 
 
+def macro_boxes(def_path, lef_paths):
+    """Boxes (um) of the DEF's instances of the macros that the LEFs define."""
+    sizes = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                                               text, re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    boxes = []
+    units = None
+    for line in open(def_path):
+        if units is None:
+            found = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = int(found.group(1))
+            continue
+        found = re.match(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+        if found and found.group(1) in sizes:
+            width, height = sizes[found.group(1)]
+            if found.group(4) in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(found.group(2)) / units, int(found.group(3)) / units
+            boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        sys.exit(f"drc_windows: no instance of {', '.join(sorted(sizes)) or 'any macro'} in {def_path}")
+    return boxes
+
+
 def main():
     arguments = sys.argv[1:]
+    macros = None
+    if "--macros" in arguments:
+        where = arguments.index("--macros")
+        macros = macro_boxes(arguments[where + 1], arguments[where + 2].split(","))
+        del arguments[where:where + 3]
     size = 10.0
     if "--size" in arguments:
         where = arguments.index("--size")
@@ -126,8 +161,13 @@ def main():
     print(f"windows judged: {len(union)} of {columns * rows} ({columns} columns of {step_x:.3f} um, "
           f"{rows} rows of {step_y:.3f} um); not judged: {len(missing)}")
     for column, row in missing:
-        print(f"  not judged: column {column} row {row}, x {column * step_x:.2f} to {(column + 1) * step_x:.2f}, "
-              f"y {row * step_y:.2f} to {(row + 1) * step_y:.2f} um")
+        x0, y0, x1, y1 = column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y
+        share = ""
+        if macros is not None:
+            covered_area = sum(max(0.0, min(x1, c) - max(x0, a)) * max(0.0, min(y1, d) - max(y0, b))
+                               for a, b, c, d in macros)
+            share = f", {100 * covered_area / (step_x * step_y):.0f}% under macros"
+        print(f"  not judged: column {column} row {row}, x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f} um{share}")
 
 
 if __name__ == "__main__":
