@@ -9,10 +9,12 @@ windows, writing each window's clip as drc/windowN.gds in its output
 folder, and prints how many it ran ("the deck ran on 104 of the die's 520
 windows"). The die is split into ceil(WIDTH / size) columns and
 ceil(HEIGHT / size) rows of equal windows (size 10 um). For each clip,
-the layer with the most shapes among those that fit in one window and
-its halo gives the window, by the centre of its shapes' box; a clip whose
-densest such layer lies within no window and its halo, or within more
-than one, fails the script, as does a folder without clips, a folder
+each layer whose shapes some window's box, grown by the halo, holds
+counts them for every such window (a layer that the clip keeps whole,
+past every window's halo, is left out), and the clip covers the window
+that holds the most counted shapes, at least half of them, and more than
+any other. A clip without such a window fails the script, as does a folder
+without clips, a folder
 whose report.json does not show its drc check passed (an unfinished or
 failed run), and a report whose count of windows differs from the clips.
 Prints for each folder the windows it covered, then
@@ -68,11 +70,14 @@ def windows_of(folder, columns, rows, width, height):
         top = layout.top_cells()
         if len(top) != 1:
             sys.exit(f"drc_windows: {clip} has {len(top)} top cells")
-        # The layer with the most shapes among those that fit in one
-        # window and its halo gives the window: its shapes lie inside the
-        # clip, so the centre of their box lies in the window unless they
-        # all hug one edge, which the box test below refuses.
-        densest = None
+        # Each layer lies in the windows whose box, grown by the halo,
+        # holds its shapes' box, and counts its shapes for each of them.
+        # The clip's window is the one that holds the most counted shapes,
+        # at least half of them, and more than any other window does
+        # (a clip over a macro may hold one row of cells on a window's
+        # edge, which its other layers place).
+        votes = {}
+        total = 0
         for index in layout.layer_indexes():
             region = db.Region(top[0].begin_shapes_rec(index))
             if region.is_empty():
@@ -80,23 +85,26 @@ def windows_of(folder, columns, rows, width, height):
             box = region.bbox().to_dtype(layout.dbu)
             if box.width() > step_x + 2 * HALO or box.height() > step_y + 2 * HALO:
                 continue
-            if densest is None or region.count() > densest[0]:
-                densest = (region.count(), box)
-        if densest is None:
-            sys.exit(f"drc_windows: {clip}: no layer fits in one window")
-        box = densest[1]
-        centre = box.center()
-        place = (min(columns - 1, int(centre.x // step_x)), min(rows - 1, int(centre.y // step_y)))
-        holders = []
-        for column in range(max(0, place[0] - 1), min(columns, place[0] + 2)):
-            for row in range(max(0, place[1] - 1), min(rows, place[1] + 2)):
-                window = db.DBox(column * step_x - HALO, row * step_y - HALO,
-                                 (column + 1) * step_x + HALO, (row + 1) * step_y + HALO)
-                if window.contains(box.p1) and window.contains(box.p2):
-                    holders.append((column, row))
-        if holders != [place]:
-            sys.exit(f"drc_windows: {clip}: its densest layer's box {box} lies in the windows {holders} "
-                     "with their halo, not in one")
+            holders = set()
+            first_column, first_row = int(box.left // step_x), int(box.bottom // step_y)
+            for column in range(max(0, first_column - 1), min(columns, first_column + 2)):
+                for row in range(max(0, first_row - 1), min(rows, first_row + 2)):
+                    window = db.DBox(column * step_x - HALO, row * step_y - HALO,
+                                     (column + 1) * step_x + HALO, (row + 1) * step_y + HALO)
+                    if window.contains(box.p1) and window.contains(box.p2):
+                        holders.add((column, row))
+            if not holders:
+                continue  # kept whole by the clip: its shapes reach past every window's halo
+            total += region.count()
+            for holder in holders:
+                votes[holder] = votes.get(holder, 0) + region.count()
+        if not votes:
+            sys.exit(f"drc_windows: {clip}: no layer lies in one window and its halo")
+        ranked = sorted(votes.items(), key=lambda item: -item[1])
+        place, count = ranked[0]
+        if count < 0.5 * total or (len(ranked) > 1 and ranked[1][1] == count):
+            sys.exit(f"drc_windows: {clip}: its layers lie in the windows {ranked[:3]} of {total} shapes, "
+                     "not in one")
         covered.add(place)
     return len(clips), covered
 
