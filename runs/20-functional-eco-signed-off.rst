@@ -235,6 +235,54 @@ drc-windows`` (``scripts/drc_windows.py``) finds each judged window from
 the clips that each run leaves (26 columns of 9.641 um, 20 rows of
 9.690 um). Every run passed (no marker in a judged rule)::
 
-DRC_WINDOWS_LOG
+    build/signoff/kv_gather_eco: 104 windows, 104 not judged before, 104 of 520 so far
+    build/signoff/drc_seed1: 104 windows, 65 not judged before, 169 of 520 so far
+    build/signoff/drc_seed2: 104 windows, 53 not judged before, 222 of 520 so far
+    build/signoff/drc_seed3: 104 windows, 41 not judged before, 263 of 520 so far
+    build/signoff/drc_seed4: 104 windows, 25 not judged before, 288 of 520 so far
+    build/signoff/drc_seed5: 104 windows, 20 not judged before, 308 of 520 so far
+    build/signoff/drc_seed6: 104 windows, 22 not judged before, 330 of 520 so far
+    build/signoff/drc_seed7: 104 windows, 10 not judged before, 340 of 520 so far
+    build/signoff/drc_seed8: 104 windows, 13 not judged before, 353 of 520 so far
+    build/signoff/drc_seed9: 104 windows, 6 not judged before, 359 of 520 so far
+    build/signoff/drc_seed10: 104 windows, 8 not judged before, 367 of 520 so far
+    build/signoff/drc_seed11: 104 windows, 4 not judged before, 371 of 520 so far
+    build/signoff/drc_seed12: 104 windows, 4 not judged before, 375 of 520 so far
+    build/signoff/drc_seed13: 104 windows, 2 not judged before, 377 of 520 so far
+    build/signoff/drc_seed14: 104 windows, 3 not judged before, 380 of 520 so far
+    build/signoff/drc_seed15: 104 windows, 2 not judged before, 382 of 520 so far
+    build/signoff/drc_seed16: 104 windows, 2 not judged before, 384 of 520 so far
+    build/signoff/drc_seed17: 104 windows, 4 not judged before, 388 of 520 so far
+    build/signoff/drc_seed18: 104 windows, 1 not judged before, 389 of 520 so far
+    build/signoff/drc_seed19: 104 windows, 2 not judged before, 391 of 520 so far
+    build/signoff/drc_seed20: 104 windows, 1 not judged before, 392 of 520 so far
+    build/signoff/drc_seed21: 104 windows, 1 not judged before, 393 of 520 so far
+    build/signoff/drc_seed22: 104 windows, 1 not judged before, 394 of 520 so far
+    build/signoff/drc_seed23: 104 windows, 1 not judged before, 395 of 520 so far
+    build/signoff/drc_seed24: 104 windows, 1 not judged before, 396 of 520 so far
+    build/signoff/drc_seed25: 104 windows, 0 not judged before, 396 of 520 so far
+    build/signoff/drc_seed26: 104 windows, 1 not judged before, 397 of 520 so far
+    build/signoff/drc_seed27: 104 windows, 3 not judged before, 400 of 520 so far
+    build/signoff/drc_seed28: 104 windows, 1 not judged before, 401 of 520 so far
+    build/signoff/drc_seed29: 104 windows, 1 not judged before, 402 of 520 so far
+    windows judged: 402 of 520 (26 columns of 9.641 um, 20 rows of 9.690 um); not judged: 118
 
-DRC_WINDOWS_TEXT
+The sign-off run and the 29 seeded runs (seeds 1 to 29), 30 runs of 104
+windows each, judged 402 of the 520 windows at least once. Each new seed
+added fewer: 65 for seed 1, 25 for seed 4, about 1 from seed 18 on, none
+for seed 25. The draw favours windows with much wiring, and **118
+windows were not judged**, listed with their boxes in
+runs/20-drc-windows.txt (the whole output of ``make drc-windows``):
+
+* 71 lie at least 90% under the SRAM macros, which have no layout in
+  the kit (black boxes taken as their LEF pins);
+* 16 lie partly under them (55% to 84%);
+* 31 lie under no macro: in the south row (row 0: columns 0 to 2 and 21
+  to 25), the north row (row 19: columns 18 to 25), row 18 (columns 20,
+  23 and 24), and the east columns 21 to 24 in rows 1 to 3 and 15 to 17.
+  The draw, weighted by wiring, reached none of them in 30 runs; their
+  wiring was not measured.
+
+So the drc check has not judged every window of release 1.1's GDS. No
+judged window of any run had a marker in a rule that stock blocks do not
+break. Each seeded run took 18 to 22 min at 3 jobs, two to five side by side.

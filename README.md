@@ -305,11 +305,13 @@ base_feco committed under `views/`:
 
 The views change at no pin; the AXI4-Lite request inputs' arcs change
 most (*kv_gather: Integration Notes*, section 2.1, from `make
-views-diff`). Sign-off's drc check judges a fifth of the die's 520 windows per run;
-the sign-off run and seeded runs of it on base_feco's GDS (`make
-drc-seeds`, `make drc-windows`), all passing, have judged the windows
-listed in runs/20-functional-eco-signed-off.rst, section DRC windows, and
-not yet all of them (see there for the count and the windows left).
+views-diff`). Sign-off's drc check judges a fifth of the die's 520 windows per run.
+The sign-off run and 29 seeded runs of it on base_feco's GDS (`make
+drc-seeds`, `make drc-windows`), all passing, judged 402 windows; **118
+were not judged**: 71 at least 90% under the SRAMs, 16 partly under
+them, and 31 in the die's south and north rows and its east columns
+(runs/20-drc-windows.txt lists each with its box). The drc check has
+therefore not judged every window of 1.1's GDS.
 
 Not done for 1.1: the release run (one `make signoff` in a clean
 checkout, with `--release` for both configurations, about 4 h 30 min
