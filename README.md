@@ -415,8 +415,9 @@ beside it 179 s and the early sign-off 79 s, and a clean clone of commit
 d8aa19a took 417 s. Since `make reset-structure` judges the ECO's
 synthesis, CI also synthesizes the patched sources: a clean clone of
 commit c6d7a22 ran `.ci/run` in 492 s (flow 418 s) while no other job
-ran, and a clean clone of commit 1cf1b72 in 586 s (flow 506 s) beside two
-seeded drc runs of 3 jobs each. The CI placement keeps the synthesized buffers that
+ran, a clean clone of commit 1cf1b72 in 586 s (flow 506 s) beside two
+seeded drc runs of 3 jobs each, and a clean clone of commit 0cf1f0c in
+561 s with no other job running. The CI placement keeps the synthesized buffers that
 the timing-driven pass removes, so its cell counts and timing are not the
 signed-off flow's. `build/` holds
 every result and is never committed.
