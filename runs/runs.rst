@@ -36,6 +36,9 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 18e  ECO (Vt swaps) 72ca535  +5.5     0        +4.1     0         0     90,350   14,246   18-release-make-signoff
 19f  ECO (cones)    bd213f5  \-       \-       \-       \-        6     \-       \-       19-functional-eco
 20f  ECO (cones)    010fa4e  +5.4     0        +4.1     0         0     90,364   14,247   20-functional-eco-signed-off
+21   routed         d35a0d7  -16.1    -0.040   -3.0     0         0     90,350   14,246   21-release-1.1-make-signoff
+21e  ECO (Vt swaps) d35a0d7  +5.5     0        +4.1     0         0     90,350   14,246   21-release-1.1-make-signoff
+21f  ECO (cones)    d35a0d7  +5.4     0        +4.1     0         0     90,364   14,247   21-release-1.1-make-signoff
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Run 19f's DRC figure is the detailed router's count of violations on ECO
@@ -44,6 +47,15 @@ the ECO did not touch, and its database was not written. Run 20f is the same sta
 clock tree's non-default rules taken off the untouched nets for the route;
 its figures are sign-off's on the ECO's database (variant base_feco), and
 its DRC column is the router's count.
+
+Run 21 is the release run of version 1.1: one ``make signoff`` in a clean
+clone of commit d35a0d7, run through with no step by hand. It rebuilt
+release 1.0's database (row 21, the flow's corner report on the routed
+database; row 21e, sign-off's figures on the timing ECO's) and the
+functional ECO (row 21f, sign-off's figures on base_feco), and sign-off
+passed under ``--release`` for both configurations. The routed DEFs and
+netlists of base_eco and base_feco are those of the working build of
+runs 19 and 20 byte for byte, and their GDS files have the same geometry.
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
 04's; run 10 starts again from synthesis, and run 11 from run 10's
