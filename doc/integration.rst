@@ -29,8 +29,11 @@ functional ECO of 1.1, which changes how the AXI4-Lite request offers
 are gated while the lite reset is asserted (47 cells added and 33
 removed in the top rows, no other cell moved, 116 nets routed again). It
 passes sign-off under its own configuration (run 20, in the working
-build; its release run from a clean checkout has not been made). The
-hand-off views and the figures of sections 4 and 5 are run 20's; section
+build) and is release 1.1: run 21, one ``make signoff`` from a clean
+checkout of commit d35a0d7, rebuilt the same database (the same DEF and
+netlist, GDS of the same geometry) and the same views, and passed
+sign-off under the release bars. The hand-off views and the figures of
+sections 4 and 5 are run 20's, and run 21's are equal; section
 2.1 says what changed against 1.0. The other figures are 1.0's, and run
 20 read the same where it measured them again (IR drop, power).
 

@@ -1094,6 +1094,12 @@ sign-off ran under the release bars and passed with every own check. Its
 database has run 17's placement, route and netlist, and its figures are
 run 17's to every digit recorded, so the figures of this document that
 name run 17 hold for it too.
+
+Run 21 is the release run of version 1.1: one ``make signoff`` in a clean
+checkout of commit d35a0d7, with no step by hand. It rebuilt release
+1.0's database and the functional ECO's (variant ``base_feco``), whose
+DEF and netlist are run 20's byte for byte, and sign-off passed under the
+release bars for both configurations with every own check passing.
 The cell counts, the clock insertion delay, the static IR drop and the
 power at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
 

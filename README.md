@@ -25,12 +25,14 @@ synchronizer's asynchronous stage in test mode only, so that in
 functional mode the asynchronous reset reaches no flop D pin or clock-gate
 enable through logic. Its database (run 20, variant base_feco: 47 cells
 added and 33 removed in the top rows, no other cell moved, 116 nets
-routed again) reads **SIGNOFF PASS** under its own configuration
-(`signoff/kv_gather_eco.toml`, with `--record` and then with
-`--release`, in the working build),
-and every own check passes on it. Its release run, one `make signoff` in
-a clean checkout with `--release` for both configurations, has not been
-made, so 1.1 is not released.
+routed again) is released: run 21 (runs/21-release-1.1-make-signoff.rst),
+one `make signoff` in a clean clone of commit d35a0d7 with no step by
+hand, rebuilt 1.0's database and the ECO's, and ended with exit status 0:
+**SIGNOFF PASS** under `--release` for both configurations
+(`signoff/kv_gather_eco.toml` on base_feco, 31 checks; `signoff/kv_gather.toml`
+on base_eco, 30 checks) and 7 of 7 own steps passed, with setup +5.4 ps
+at SS and hold +4.1 ps at FF. Its routed DEF and netlist are run 20's
+byte for byte, so run 20's figures are the release's.
 
 ![Routed layout, run 17](runs/images/run17_routed.png)
 
@@ -134,8 +136,10 @@ limits as a ceiling of 48,650 um2 (runs/rtl-freeze.rst). The RTL of commit 46a8e
 freeze for idle power, which run 13 missed (15.5% of full load), and runs
 16 to 18 measure 11.6% on it. The design is signed off: run 18, one `make
 signoff` from a clean checkout of commit 72ca535, reads SIGNOFF PASS under
-the release bars with every own check passing, and `signoff/pending` is
-empty.
+the release bars with every own check passing (release 1.0), and run 21,
+one `make signoff` from a clean checkout of commit d35a0d7, reads SIGNOFF
+PASS under the release bars for 1.0's and the ECO's configurations with
+every own check passing (release 1.1). `signoff/pending` is empty.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
@@ -170,7 +174,11 @@ Closed:
   step passing, against 938 s for a clean clone of commit 604cb95 run
   just before it on the same machine (see Use);
 - one `make signoff` from a clean checkout, end to end with no step by
-  hand (run 18, 3 h 50 min).
+  hand (run 18, 3 h 50 min, release 1.0; run 21, 2 h 36 min, release 1.1
+  with 1.0 rebuilt and signed off again beside it);
+- release 1.1 (issue 18): the functional ECO, its review, the extended
+  reset structure check, the ECO's configuration with `[frozen]` and
+  goals, the views, and its release run (run 21).
 
 Open:
 - the ECO's timer reads a port register's clock arrival a few ps early
@@ -183,6 +191,13 @@ Open:
   fallback;
 - the clk insertion delay is 402 ps at SS against the 300 ps planned
   (information, no limit);
+- at a release, sign-off runs only the design's own bench, so `make
+  signoff` does not run the ECO configuration's random-initial-value
+  benches (`[[extra_bench]]`); run 21's were run beside it with `signoff
+  run signoff/kv_gather_eco.toml --only coverage` and passed. No own
+  step of `make signoff` runs them yet;
+- 115 of the die's 520 DRC windows of 1.1's GDS were not judged by the
+  sign-off run and 31 seeded drc runs (see Release 1.1);
 - with every flop started at ones or at random values (Verilator
   `+verilator+rand+reset+1` and `+2`) and the assertions on, two assertions
   fail at time 0, before the reset has taken effect: `no_read_of_written_pair`
@@ -204,9 +219,9 @@ Open:
   (`make reset-structure`) was written, and that check judges only
   asynchronous pins. The frozen RTL is not changed. Release 1.1's patch
   01 removes the reach, and the extended check passes on its synthesis
-  and fails on 1.0's. Release 1.1's database (run 20) carries the fix and
-  passes sign-off; the item closes with 1.1's release run, which has not
-  been made (issue 18, see Release 1.1);
+  and fails on 1.0's. **Closed in release 1.1** by run 21, its release
+  run (commit d35a0d7), which signed off the ECO's database under
+  `--release`; 1.0 itself keeps the fault;
 - a reset pulse shorter than a few clock edges reopens the output gates
   before the functional reset has cleared the registers behind them, in
   both domains (design review E1, E2). The interface now requires each
@@ -225,9 +240,9 @@ Open:
 | Version | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 72ca535 | 18 | first release, signed off |
-| 1.1 | not yet | 20 (working build, not a release run) | lite request offers gated by the asynchronous reset in test mode only, as a functional ECO on 1.0's database; assertion reset qualifiers; bench test `lite_reset_phase` |
+| 1.1 | d35a0d7 | 21 (release run; database first built in run 20) | lite request offers gated by the asynchronous reset in test mode only, as a functional ECO on 1.0's database; assertion reset qualifiers; bench test `lite_reset_phase` |
 
-## Release 1.1 (signed off in the working build, not released)
+## Release 1.1
 
 Release 1.1 removes the reach of the lite reset synchronizer's
 asynchronous stage through the AXI4-Lite request offers, as a functional
@@ -306,24 +321,38 @@ base_feco committed under `views/`:
 The views change at no pin; the AXI4-Lite request inputs' arcs change
 most (*kv_gather: Integration Notes*, section 2.1, from `make
 views-diff`). Sign-off's drc check judges a fifth of the die's 520 windows per run.
-The sign-off run and 29 seeded runs of it on base_feco's GDS (`make
-drc-seeds`, `make drc-windows`), all passing, judged 402 windows; **118
-were not judged**: 71 at least 90% under the SRAMs, 16 partly under
-them, and 31 in the die's south and north rows and its east columns
-(runs/20-drc-windows.txt lists each with its box). The drc check has
-therefore not judged every window of 1.1's GDS.
+The sign-off run and 31 seeded runs of it on base_feco's GDS (`make
+drc-seeds`, `make drc-windows`; seeds 1 to 29 in run 20, 30 and 31 beside
+run 21, whose GDS has the same geometry), all passing, judged 405
+windows; **115 were not judged**: 70 at least 90% under the SRAMs, 14
+partly under them, and 31 in the die's south and north rows and its east
+columns (runs/21-drc-windows.txt lists each with its box; the draw, which
+favours windows with much wiring, added one or two windows a seed from
+seed 18 on). The drc check has therefore not judged every window of 1.1's
+GDS. Run 21's own sign-off run judged the same 104 windows as run 20's.
 
-Not done for 1.1: the release run (one `make signoff` in a clean
-checkout, with `--release` for both configurations; from the stage times
-of runs 19 and 20 an estimated 3 to 3.5 h, of which 1 h 40 min is 1.0's
-rebuild), and therefore the release commit in the table above. Until it
-is made, the lite reset item under Status stays open.
+Run 21 is 1.1's release run (runs/21-release-1.1-make-signoff.rst):
+one `make signoff` in a clean clone of commit d35a0d7, 2 h 36 min at the
+pinned thread counts, exit status 0:
+
+| Check | Result |
+|---|---|
+| `signoff run signoff/kv_gather_eco.toml -D variant=base_feco --release` | **SIGNOFF PASS**, 31 checks passed (not applicable: antenna, levels, faults); record matched |
+| `signoff run signoff/kv_gather.toml -D variant=base_eco --release` | **SIGNOFF PASS**, 30 checks passed (not applicable: frozen, antenna, levels, faults); record matched |
+| frozen, against 1.0's database | 7 of 7; cells_added 47, cells_removed 33, cells_resized 0, cells_moved 0, nets_rerouted 116, each at its goal |
+| own checks on base_feco | 7 of 7 steps passed, with the figures of run 20 |
+| reproducibility | base_eco's and base_feco's DEFs and netlists equal the working build's of runs 19 and 20 byte for byte, their GDS files have the same geometry (klayout LayoutDiff), and the views equal the committed ones |
+| make signoff, wall clock | 2 h 36 min (release 1.0's run 18: 3 h 50 min) |
 
 The bench passes on the patched sources under the ECO's configuration
 (`signoff run signoff/kv_gather_eco.toml --only lock,design,bench`: 16 of
 16 items). The random-initial-value runs are the configuration's
 `[[extra_bench]]`, which sign-off runs under coverage and mutants and, by
-its own rule, not at a release.
+its own rule, not at a release: run 21's `--release` did not run them.
+They were run beside it on the same patched sources (`signoff run
+signoff/kv_gather_eco.toml --only coverage`, SIGNOFF PARTIAL with
+coverage 3 of 3), and both printed `BENCH PASS`; `make signoff` itself
+does not run them.
 
 ## Release 1.0
 
