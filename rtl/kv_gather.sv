@@ -346,6 +346,7 @@ module kv_gather (
     .lite_clk           (lite_clk),
     .reset_n            (lite_reset_n),
     .reset_n_async      (lite_reset_n_async),
+    .test_mode          (test_mode),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (lite_awready),
     .s_axil_awaddr      (s_axil_awaddr[11:2]),

@@ -167,8 +167,20 @@ module kvg_tile_buffer
   // Access checks
   // ----------------------------------------------------------------
 
+  // reset_n comes from a flop without reset and is arbitrary until the first
+  // reset reaches it, so the checks start once reset_n has been sampled low.
+  // reset_seen is given a start value for that reason, and it is swept out
+  // with the assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_comb begin
-    if (reset_n) begin
+    if (reset_seen && reset_n) begin
       no_read_of_written_pair : assert (!(write_valid && read_issue && (write_pair == read_pair)));
       no_write_of_presented_pair : assert (!(write_valid && presented && (write_pair == presented_pair)));
     end
