@@ -49,11 +49,21 @@ module kvg_desc_queue (
 
   assign desc_ready = skid_ready && cfg_valid;
 
+  // DESC_COUNT counts a descriptor two edges after the skid takes it. From
+  // the fall of rst_n the pin's ready is low while the skid's stays high, so
+  // at the first edge after the fall the skid can take a descriptor that
+  // was never transferred. The functional reset asserts at the next edge
+  // and clears the counters at the one after, where such a count would
+  // land, with no asynchronous path into these registers.
+  logic taken;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      taken    <= 1'b0;
       accepted <= 1'b0;
     end else begin
-      accepted <= desc_valid && desc_ready;
+      taken    <= desc_valid && desc_ready;
+      accepted <= taken;
     end
   end
 

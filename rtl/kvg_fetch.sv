@@ -126,6 +126,7 @@ module kvg_fetch (
   logic [1:0]   line_beat_id;
   logic         line_beat_error;
   logic [3:0]   line_in_flight;
+  logic         line_ar_done;
   logic [255:0] beat_data;
   logic         walk_valid;
   logic         walk_take;
@@ -139,6 +140,9 @@ module kvg_fetch (
   logic         walk_kv;
   logic         walk_last;
   logic         walker_busy;
+
+  // A table line's burst opens at its AR transfer
+  assign line_ar_done = m_axi_arvalid && m_axi_arready && m_axi_arid[5:2] == 4'b1000;
 
   kvg_page_walker u_page_walker (
     .clk             (clk),
@@ -156,6 +160,8 @@ module kvg_fetch (
     .line_req_id     (line_req_id),
     .line_req_line   (line_req_line),
     .line_req_take   (line_req_take),
+    .line_ar_done    (line_ar_done),
+    .line_ar_id      (m_axi_arid[1:0]),
     .line_beat_valid (line_beat_valid),
     .line_beat_id    (line_beat_id),
     .line_beat_error (line_beat_error),
@@ -277,6 +283,7 @@ module kvg_fetch (
     .m_axi_rlast        (m_axi_rlast),
     .m_axi_arvalid      (m_axi_arvalid),
     .m_axi_arready      (m_axi_arready),
+    .m_axi_arid         (m_axi_arid),
     .line_in_flight     (line_in_flight),
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),

@@ -16,6 +16,7 @@ module kvg_fetch_tracker (
   // AR handshake and table lines in flight
   input  logic          m_axi_arvalid,
   input  logic          m_axi_arready,
+  input  logic [5:0]    m_axi_arid,
   input  logic [3:0]    line_in_flight,
   // slot allocation
   input  logic          alloc_valid,
@@ -109,8 +110,13 @@ module kvg_fetch_tracker (
   // ----------------------------------------------------------------
   // Per-slot state, indexed by the first landing slot of a page
   // ----------------------------------------------------------------
+  // A slot's burst is open from its AR transfer (data_issued, scale_issued)
+  // until its expected last beat, and its page waits on it from the slot's
+  // allocation (data_open, scale_open) until that beat.
   logic [15:0] data_open;
   logic [15:0] scale_open;
+  logic [15:0] data_issued;
+  logic [15:0] scale_issued;
   logic [15:0] slot_int4;
   logic [15:0] slot_parity;
   logic [5:0]  data_count  [16];
@@ -142,8 +148,8 @@ module kvg_fetch_tracker (
   assign scale_end   = scale_count[slot] == 2'd3;
   assign bad_resp    = beat_resp != 2'b00;
 
-  assign data_hit       = fire && is_data && data_open[slot];
-  assign scale_hit      = fire && is_scale && scale_open[slot];
+  assign data_hit       = fire && is_data && data_open[slot] && data_issued[slot];
+  assign scale_hit      = fire && is_scale && scale_open[slot] && scale_issued[slot];
   assign data_mismatch  = beat_last != data_end;
   assign scale_mismatch = beat_last != scale_end;
 
@@ -194,15 +200,15 @@ module kvg_fetch_tracker (
   end
 
   // Beat window check
-  // A beat on an ID that the tracker or the walker holds open must arrive
-  // while a burst is outstanding, or the skid drops it. A beat on any other
-  // ID is discarded in either case.
+  // A beat on an ID whose burst is open (AR transferred, expected last beat
+  // not yet taken) must arrive while a burst is outstanding, or the skid
+  // drops it. A beat on any other ID is discarded in either case.
   logic beat_expected;
 
   always_comb begin
     case (m_axi_rid[5:4])
-      2'b00:   beat_expected = data_open[m_axi_rid[3:0]];
-      2'b01:   beat_expected = scale_open[m_axi_rid[3:0]];
+      2'b00:   beat_expected = data_open[m_axi_rid[3:0]] && data_issued[m_axi_rid[3:0]];
+      2'b01:   beat_expected = scale_open[m_axi_rid[3:0]] && scale_issued[m_axi_rid[3:0]];
       default: beat_expected = m_axi_rid[5:2] == 4'b1000 && line_in_flight[m_axi_rid[1:0]];
     endcase
   end
@@ -261,6 +267,36 @@ module kvg_fetch_tracker (
                                  (scale_hit && (bad_resp || scale_mismatch)))) begin
             slot_error[s]       <= 1'b1;
             slot_rlast_error[s] <= !bad_resp;
+          end
+        end
+      end
+    end
+  end
+
+  // A slot's bursts count as issued from their AR transfers. The AR channel
+  // serves them at least two edges after the slot's allocation, so the two
+  // never meet on one slot; the allocation comes first here regardless.
+  logic data_ar;
+  logic scale_ar;
+
+  assign data_ar  = burst_issued && m_axi_arid[5:4] == 2'b00;
+  assign scale_ar = burst_issued && m_axi_arid[5:4] == 2'b01;
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      data_issued  <= 16'd0;
+      scale_issued <= 16'd0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (alloc_valid && alloc_slot == 4'(s)) begin
+          data_issued[s]  <= 1'b0;
+          scale_issued[s] <= 1'b0;
+        end else begin
+          if (data_ar && m_axi_arid[3:0] == 4'(s)) begin
+            data_issued[s] <= 1'b1;
+          end
+          if (scale_ar && m_axi_arid[3:0] == 4'(s)) begin
+            scale_issued[s] <= 1'b1;
           end
         end
       end

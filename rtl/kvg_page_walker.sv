@@ -20,6 +20,8 @@ module kvg_page_walker (
   output logic [1:0]    line_req_id,
   output logic [34:0]   line_req_line,
   input  logic          line_req_take,
+  input  logic          line_ar_done,
+  input  logic [1:0]    line_ar_id,
   input  logic          line_beat_valid,
   input  logic [1:0]    line_beat_id,
   input  logic          line_beat_error,
@@ -445,7 +447,7 @@ module kvg_page_walker (
           stage_stale[k] <= 1'b0;
         end else if (line_req_valid && line_req_take && line_req_id == 2'(k)) begin
           stage_state[k] <= S_OUT;
-        end else if (line_beat_valid && line_beat_id == 2'(k) && stage_state[k] == S_OUT) begin
+        end else if (line_beat_valid && line_beat_id == 2'(k) && line_in_flight[k]) begin
           stage_state[k] <= stage_stale[k] ? S_FREE : S_FULL;
         end else if (stage_state[k] == S_FULL) begin
           if (stage_stale[k] || (install_finish && install_id == 2'(k)) || (consume_error && result_id == 2'(k))) begin
@@ -464,17 +466,35 @@ module kvg_page_walker (
       if (allocate && free_id == 2'(k)) begin
         stage_line[k] <= probe_line;
       end
-      if (line_beat_valid && line_beat_id == 2'(k) && stage_state[k] == S_OUT) begin
+      if (line_beat_valid && line_beat_id == 2'(k) && line_in_flight[k]) begin
         stage_data[k]  <= line_beat_data;
         stage_error[k] <= line_beat_error;
       end
     end
   end
 
-  // Lines in flight
+  // Lines in flight: a line request leaves S_REQ when the AR output
+  // register takes it, and its burst is open from its AR transfer until its
+  // beat. A beat on its ID before that transfer is discarded.
+  logic [3:0] stage_issued;
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      stage_issued <= 4'd0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (allocate && free_id == 2'(k)) begin
+          stage_issued[k] <= 1'b0;
+        end else if (line_ar_done && line_ar_id == 2'(k)) begin
+          stage_issued[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      line_in_flight[k] = stage_state[k] == S_OUT;
+      line_in_flight[k] = stage_state[k] == S_OUT && stage_issued[k];
     end
   end
 

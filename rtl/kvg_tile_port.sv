@@ -35,6 +35,11 @@ module kvg_tile_port (
   // Input registers
   // ----------------------------------------------------------------
 
+  // A read or release is judged against the presentation that the consumer
+  // saw at its sampling edge: one sampled while no tile is presented, at the
+  // edge at which tile_ready rises too, is not registered. A release
+  // accepted at that edge ends the presentation, so the registered request
+  // is judged again below.
   logic       read_request;
   logic       release_request;
   logic [5:0] address;
@@ -44,8 +49,8 @@ module kvg_tile_port (
       read_request    <= 1'b0;
       release_request <= 1'b0;
     end else begin
-      read_request    <= tile_rd_en;
-      release_request <= tile_release;
+      read_request    <= tile_rd_en && presented;
+      release_request <= tile_release && presented;
     end
   end
 
@@ -57,8 +62,8 @@ module kvg_tile_port (
   // Presentation
   // ----------------------------------------------------------------
 
-  // Requests sampled while no tile is presented are dropped here, so
-  // they never reach a macro.
+  // Requests sampled while no tile is presented, or taken at an edge that
+  // ends the presentation, are dropped, so they never reach a macro.
   logic       present_pair;
   logic       hold;
   logic [1:0] written;
