@@ -6,13 +6,12 @@ SHELL   := /bin/bash
 CONFIG  := signoff/kv_gather.toml
 OUT     := build/signoff
 
-.PHONY: all bench bench-faults mutants xcheck scan-sim scan-sim-cases early model ci signoff signoff-1.0 release-1.0 release drc-seeds drc-windows drc-windows-cases clean
+.PHONY: all bench bench-faults mutants xcheck scan-sim scan-sim-cases early model ci layout signoff release drc-seeds drc-windows drc-windows-cases clean
 
 all: place
 
 include flow/flow.mk
 include flow/eco.mk
-include eco/functional.mk
 include scripts/power_checks.mk
 include scripts/bump_sources.mk
 include scripts/clock_insertion.mk
@@ -70,36 +69,25 @@ early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # From a clean checkout: synthesis to the routed database, the timing ECO
-# with fill and GDS (release 1.0's database, variant base_eco), the
-# functional ECO of release 1.1 on it (variant base_feco), the hand-off
-# views of the functional ECO's database, then sign-off of both databases
-# under their own configurations and the own checks on the functional
-# ECO's. Sign-off runs with --release for a configuration whose record
-# runs/signoff.csv holds, else with --record (SIGNOFF_MODE=record forces
-# it). Placement to global route run at eight threads, the detailed
-# routes at ROUTE_CORES, so that a rebuild repeats exactly.
+# with fill and GDS (variant base_eco), the hand-off views of that
+# database, then sign-off beside the own checks. Sign-off runs with
+# --release for a configuration whose record runs/signoff.csv holds, else
+# with --record (SIGNOFF_MODE=record forces it). Placement to global route
+# run at eight threads, the detailed routes at ROUTE_CORES, so that a
+# rebuild repeats exactly.
 ROUTE_CORES     ?= 14
 SIGNOFF_VARIANT ?= $(FLOW_VARIANT)_eco
 
-release-1.0:
+layout:
 	$(MAKE) global_route
 	$(MAKE) route FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
 	$(MAKE) final
 	test -f $(dir $(FLOW_RESULTS))$(SIGNOFF_VARIANT)/6_final.odb || \
 		$(MAKE) eco ECO_VARIANT=$(SIGNOFF_VARIANT) FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
 
-signoff: release-1.0
-	$(MAKE) eco-synth
-	test -f $(FECO_RESULTS)/6_final.odb || $(MAKE) functional-eco FECO_CORES=$(ROUTE_CORES)
-	$(MAKE) views FLOW_VARIANT=$(FECO_VARIANT)
-	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEWS_DIR=$(abspath build/views-1.0)
-	XCHECK_TARGET=xcheck-eco bash scripts/signoff_checks.sh $(FECO_VARIANT) signoff/kv_gather_eco.toml \
-		signoff/kv_gather.toml=$(SIGNOFF_VARIANT)
-
-# Release 1.0 alone: its database, its views and its sign-off
-signoff-1.0: release-1.0
-	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEWS_DIR=$(abspath build/views-1.0)
-	VIEWS_DIR=$(abspath build/views-1.0) bash scripts/signoff_checks.sh $(SIGNOFF_VARIANT)
+signoff: layout
+	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT)
+	bash scripts/signoff_checks.sh $(SIGNOFF_VARIANT)
 
 # The release bars alone on a built database: every check, nothing open,
 # and the figures within the record's tolerance. A release run may not
@@ -107,18 +95,17 @@ signoff-1.0: release-1.0
 # once runs/signoff.csv is committed.
 release:
 	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --release -j 8 --out $(OUT)/release
-	signoff run signoff/kv_gather_eco.toml --release -j 8 --out $(OUT)/release_eco
 
 # Sign-off's drc check on ASAP7 runs the deck on a fifth of the die's
-# windows, drawn by --seed. drc-seed-N runs it alone on the ECO's GDS with
+# windows, drawn by --seed. drc-seed-N runs it alone on the signed-off GDS with
 # seed N; drc-windows lists the windows that the sign-off run and every
 # seeded run judged, and each window that none did. make -j3 drc-seeds
 # runs DRC_SEEDS three at a time.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8
 DRC_JOBS  ?= 3
-DRC_CONFIG ?= signoff/kv_gather_eco.toml
+DRC_CONFIG ?= $(CONFIG)
 DIE_UM    ?= 250.666 193.809
-DRC_DEF   ?= build/flow/results/asap7/kv_gather/base_feco/6_final.def
+DRC_DEF   ?= build/flow/results/asap7/kv_gather/$(SIGNOFF_VARIANT)/6_final.def
 DRC_MACRO_LEFS = $(shell echo $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) | tr ' ' ',')
 
 drc-seed-%:

@@ -99,13 +99,15 @@ views-check:
 		--liberty $(VIEWS_DIR)/kv_gather_ss.lib --liberty $(VIEWS_DIR)/kv_gather_ff.lib \
 		--report $(VIEWS_DIR)/views_check.txt
 
-# What changed in the committed views since release 1.0's (views/1.0):
-# the LEF without its comments, each model value by value.
+# What changed in the committed views since an earlier release's
+# (VIEWS_BEFORE): the LEF without its comments, each model value by value.
+VIEWS_BEFORE ?= views/1.1
+
 views-diff:
 	mkdir -p build/views_diff
-	python3 scripts/views_diff.py views/1.0/kv_gather.lef views/kv_gather.lef \
-		views/1.0/kv_gather_ss.lib views/kv_gather_ss.lib \
-		views/1.0/kv_gather_ff.lib views/kv_gather_ff.lib > build/views_diff/report.txt; \
+	python3 scripts/views_diff.py $(VIEWS_BEFORE)/kv_gather.lef views/kv_gather.lef \
+		$(VIEWS_BEFORE)/kv_gather_ss.lib views/kv_gather_ss.lib \
+		$(VIEWS_BEFORE)/kv_gather_ff.lib views/kv_gather_ff.lib > build/views_diff/report.txt; \
 		status=$$?; cat build/views_diff/report.txt; exit $$status
 
 # The views check must reject an R data pin on the east edge and a
@@ -160,7 +162,7 @@ flow-check: place
 		--log $(FLOW_LOGS)/flow_checks_flow.log --log $(FLOW_LOGS)/flow_checks_func.log \
 		--names-log $(FLOW_LOGS)/flow_checks_shift.log --report $(FLOW_CHECK_DIR)/floorplan_check.txt
 
-flow-ci: flow-check reset-structure flow-check-cases views-check-cases reset-structure-cases functional-eco-cases
+flow-ci: flow-check reset-structure flow-check-cases views-check-cases reset-structure-cases
 
 # The floorplan check must reject a pin on the wrong edge.
 flow-check-cases:
@@ -171,31 +173,25 @@ flow-check-cases:
 	grep -q "m_axi_rdata\[0\]: on the east edge, expected west" $(FLOW_WORK)/floorplan_wrong_edge.txt
 	@echo "check_floorplan.py rejects a pin on the wrong edge, as expected"
 
-# Asynchronous set and clear pins of the synthesized netlist, reached only
-# in the first two stages of each reset synchronizer or where section 7.1
-# of the specification lists them, and every flop or clock-gate pin that an
-# asynchronous reset net reaches through logic, or through a flop that it
-# clears or sets, against the same table.
-# Release 1.0 fails it, so it runs on the ECO's synthesis, which is
-# synthesized again when a patch or RTL file is newer, and every row of the
+# Asynchronous set and clear pins of FLOW_VARIANT's synthesized netlist,
+# reached only in the first two stages of each reset synchronizer or where
+# section 7.1 of the specification lists them, and every flop or clock-gate
+# pin that an asynchronous reset net reaches through logic, or through a
+# flop that it clears or sets, against the same table. Every row of the
 # table must match a pin there.
 RESET_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*)
 RESET_CHECK   = python3 scripts/check_reset_structure.py --spec doc/spec.rst --liberty $(RESET_LIBERTY)
-RESET_NETLIST = $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+RESET_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 
 reset-structure:
 	mkdir -p $(FLOW_WORK)
-	test -n "$(ECO_SYNTH_RESULTS)"
-	if [ ! -f $(RESET_NETLIST) ] || find eco/patches eco/scripts/design_json.py rtl design.json -type f -newer $(RESET_NETLIST) | grep -q .; then \
-		$(MAKE) eco-synth; \
-	fi
+	test -f $(RESET_NETLIST) || $(MAKE) synth
 	$(RESET_CHECK) --every-row --report $(FLOW_WORK)/reset_structure.txt -- $(RESET_NETLIST)
 
-# Release 1.0 lets the lite synchronizer's asynchronous stage reach, through
+# Release 1.0 let the lite synchronizer's asynchronous stage reach, through
 # the request offers, the valid and ready registers of the three request
 # skids and the enables of their six data clock gates.
 RESET_CASES_DIR   := $(abspath build/reset_structure)
-RESET_BASE        ?= $(dir $(FLOW_RESULTS))base/1_2_yosys.v
 RESET_OFFER_FLOPS := lite_awready_reg lite_wready_reg lite_arready_reg \
 	u_lite_regs.aw_valid_reg u_lite_regs.u_w_skid.out_valid_reg u_lite_regs.ar_valid_reg \
 	u_lite_regs.u_aw_skid.spare_full_reg u_lite_regs.u_w_skid.spare_full_reg \
@@ -210,31 +206,13 @@ define reset_offer_misses
 	test $$(grep -c '^MISS' $(1)) -eq 15
 endef
 
-# The check on 1.0's synthesis must fail with those 15 misses, and the
-# committed extract of that netlist must still match it.
-.PHONY: reset-structure-base
-reset-structure-base:
-	mkdir -p $(RESET_CASES_DIR)
-	test -f $(RESET_BASE) || { echo "$(RESET_BASE) missing, run make synth first"; exit 1; }
-	@if $(RESET_CHECK) --report $(RESET_CASES_DIR)/base.txt -- $(RESET_BASE) > /dev/null; then \
-		echo "check_reset_structure.py passed release 1.0's synthesis"; exit 1; \
-	fi
-	$(call reset_offer_misses,$(RESET_CASES_DIR)/base.txt)
-	python3 tests/cases/reset_structure_extract.py $(RESET_BASE) --liberty $(RESET_LIBERTY) \
-		--module reset_structure_lite_offer --title "release 1.0's reach of the asynchronous resets" \
-		--source "build/flow/results/asap7/kv_gather/base/1_2_yosys.v, release 1.0's synthesized netlist." \
-		--out $(RESET_CASES_DIR)/reset_structure_lite_offer.v
-	diff $(RESET_CASES_DIR)/reset_structure_lite_offer.v tests/cases/reset_structure_lite_offer.v
-	@grep '^MISS' $(RESET_CASES_DIR)/base.txt
-	@echo "check_reset_structure.py rejects release 1.0's synthesis with the 15 expected misses"
-
 # The committed cases. A configuration bit cleared from the lite
-# synchronizer's asynchronous stage is the only miss. The extract of 1.0
-# fails as its whole netlist does. The extract of the withdrawn skid clear
-# fails on its nine cleared flags, and a skid flag cleared the same way
-# fails on the gate enable and D pin that its output reaches. The extract of
-# the ECO passes with every row matched, and fails once a row of the table
-# cannot be read.
+# synchronizer's asynchronous stage is the only miss. The extract of release
+# 1.0's netlist fails with the 15 misses of its request offers. The extract
+# of a withdrawn skid clear fails on its nine cleared flags, and a skid flag
+# cleared the same way fails on the gate enable and D pin that its output
+# reaches. The extract of release 1.1's netlist passes with every row
+# matched, and fails once a row of the table cannot be read.
 reset-structure-cases:
 	mkdir -p $(RESET_CASES_DIR)
 	@if $(RESET_CHECK) -- tests/cases/reset_structure_async_config.v \
@@ -276,7 +254,7 @@ reset-structure-cases:
 	grep -q "^MISS u_lite_reset.timed1_n_reg: D of DFF.* reached from lite_reset_n_async through logic, not listed" \
 		$(RESET_CASES_DIR)/unread_row.txt
 	test $$(grep -c '^MISS' $(RESET_CASES_DIR)/unread_row.txt) -eq 2
-	@echo "check_reset_structure.py passes the ECO's extract and rejects a table row it cannot read, as expected"
+	@echo "check_reset_structure.py passes release 1.1's extract and rejects a table row it cannot read, as expected"
 
 # ------------------------------------------------------------------
 # Placed timing and picture

@@ -19,6 +19,18 @@ odb   = "build/flow/results/asap7/kv_gather/$variant/$stage.odb"
 gds   = "build/flow/results/asap7/kv_gather/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
+# Random initial values
+# ------------------------------------------------------------------
+
+# The bench again with every flop and memory of the RTL at a random value
+# before the reset, for the assertions whose reset qualifier is itself a
+# flop. Sign-off runs it under coverage and mutants, not at a release.
+[[extra_bench]]
+top      = "kv_gather_tb"
+files    = ["tb/kvg_ref_model.sv", "tb/kvg_axi_read_memory.sv", "tb/kv_gather_tb.sv"]
+plusargs = ["+verilator+rand+reset+2 +test=idle", "+verilator+rand+reset+2 +test=lite_reset_phase"]
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
@@ -110,22 +122,21 @@ reason = "asynchronous active-low resets, each released through its own two-stag
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Release 1.0's views: make views FLOW_VARIANT=base_eco
-# VIEWS_DIR=build/views-1.0 writes them from 1.0's signed-off database,
-# and views/1.0 holds them as generated files (the views of commit
-# 72ca535, which release 1.0's run wrote byte for byte). The hand-off
-# views in views/ are release 1.1's (signoff/kv_gather_eco.toml).
+# make views writes them from the routed database that is signed off,
+# and make views-update copies them into views/ as generated files, to be
+# committed again whenever that database changes. views/1.0 and views/1.1
+# hold earlier releases' views.
 [[rebuilt]]
-committed = "views/1.0/kv_gather.lef"
-built     = "build/views-1.0/kv_gather.lef"
+committed = "views/kv_gather.lef"
+built     = "build/views/kv_gather.lef"
 
 [[rebuilt]]
-committed = "views/1.0/kv_gather_ss.lib"
-built     = "build/views-1.0/kv_gather_ss.lib"
+committed = "views/kv_gather_ss.lib"
+built     = "build/views/kv_gather_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.0/kv_gather_ff.lib"
-built     = "build/views-1.0/kv_gather_ff.lib"
+committed = "views/kv_gather_ff.lib"
+built     = "build/views/kv_gather_ff.lib"
 
 # BEGIN bump-sources
 # ------------------------------------------------------------------

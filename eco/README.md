@@ -2,6 +2,14 @@
 
 Functional ECO of release 1.1 on release 1.0's signed-off database.
 
+Release 1.2 is a new layout of sources that hold these patches, so
+nothing here is part of the build or of CI. The patches, `functional.mk`,
+the scripts, the ECO's sign-off configuration `kv_gather_eco.toml` and
+their cases in tests/cases (`cone_import_*.v`, `wire_diff_*.def`) run as
+described below at commit a8d9962. There rtl/ and tb/ are release 1.0's,
+the Makefile includes `eco/functional.mk`, and the configuration lies at
+`signoff/kv_gather_eco.toml`.
+
 ## Change
 
 Release 1.0 gated the AXI4-Lite request offers with the lite reset
