@@ -377,8 +377,9 @@ ports are timed on ``clk`` with half the period on each side (section 4).
 =============
 
 The four SRAM macros have a typical Liberty view only, which timing reads at
-both corners with a derate of 10% in place of 5%. Every figure that rests on
-it is an estimate. That covers the timing of every path into and out of a
+both corners. The 10% derate applies to the macros' delay arcs, as the 5%
+does to the cells, and their setup and hold checks are the typical model's,
+unscaled. Every figure that rests on the view is an estimate. That covers the timing of every path into and out of a
 macro (the landing, scale and block-table reads and the tile buffer's writes
 and reads) and the macros' clock-pin loads in the insertion delays of
 section 5. Every port is registered next to its pin, so no port arc of

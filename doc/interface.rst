@@ -18,8 +18,10 @@ in *Specification and Plan*.
 1. Ports
 ========
 
-Every input is registered at the pin and every output is driven by a register.
-The only exception is ``scan_out``, which is the end of a scan chain. It is
+Every output is driven by a register, the valid and ready outputs through the
+reset gate of section 8.2. Every input enters a register of its port directly,
+through that port's skid logic, or as the load enable of an output register
+(``m_axi_arready``, ``s_axil_bready``, ``s_axil_rready``). The only exception is ``scan_out``, which is the end of a scan chain. It is
 tied low in the RTL, follows the last flop of its chain once the chains are
 stitched, and carries no meaning outside shift mode.
 
@@ -50,6 +52,7 @@ Port           Dir   Width Description
 
 The descriptor port is a valid/ready channel on ``clk``. A transfer takes place
 at a rising edge at which both ``desc_valid`` and ``desc_ready`` are high.
+``desc_valid`` may fall without a transfer, and the offer is then not taken.
 
 ============== ===== ===== ==========================================================
 Port           Dir   Width Description
@@ -188,14 +191,18 @@ Such a page still takes one landing slot (section 4.1).
 
 Lines are cached. An entry whose valid bit is clear is never used from the
 cache. The line is read again from memory and the page uses the entry as read,
-so an entry that software appends after the line was cached is always seen. A
-valid entry that software rewrites is seen only after ``CTRL.FLUSH``.
+so an entry that software appends after the line was cached is always seen. An
+entry appended after a read of its line was issued, and before that line is
+installed in the cache, can be seen invalid (code 2) by descriptors transferred
+in that time. A flush (CTRL = 0x3) after the append makes every later
+descriptor see it. A valid entry that software rewrites is seen only after ``CTRL.FLUSH``.
 Descriptors transferred after the B response of the write that sets
 ``CTRL.FLUSH`` never use an entry read before that write. A line that is in
 flight when the flush is seen is discarded on return and read again if a page
 still needs it. Lines are prefetched up to two lines ahead of the current page
 within its descriptor, and the first line of the next accepted descriptor when
-fewer than two lines of the current one remain. No line beyond the line that
+fewer than two lines of the current one remain after the current page's line.
+No line beyond the line that
 holds the last page of the descriptors already accepted is read. A core reset
 also empties the cache.
 
@@ -260,7 +267,8 @@ of the previous burst on that ID has been transferred.
 
 The 16 landing slots are allocated in ring order, in page order. An FP8 page
 takes two consecutive slots and uses the ID of the first, and an INT4 page
-takes one. A page in error with code 2 or 3 takes one slot and issues no
+takes one. After a core reset the first page takes slot 0. An FP8 page that
+starts at slot 15 takes slots 15 and 0. A page in error with code 2 or 3 takes one slot and issues no
 burst, so its slot number is skipped on the AR channel. A page's slots are
 freed when its last group of 32 dimensions starts to drain into the lanes.
 Up to 16 pages (8 FP8 pages) are in flight. Within the AR channel, line
@@ -309,9 +317,9 @@ No ``rlast`` on the expected last beat          Burst closed, page in error, err
 Error response and wrong ``rlast`` on one beat  Error code 4
 Fewer beats than ``arlen + 1``                  Burst never closed. Page and slots held until a
                                                 core reset
-Table line with a response other than 0         Line not installed. The page that was waiting for
-                                                it is in error with code 3, and later pages of
-                                                the line request it again
+Table line with a response other than 0         Line not installed. The first page that uses the
+                                                line after its return is in error with code 3,
+                                                and later pages of the line request it again
 Beat on an ID with no burst open, or on IDs 36  Accepted and discarded
 to 63
 ``rlast`` on a table line beat                  Ignored
@@ -372,7 +380,10 @@ The edges below are rising edges of ``clk``, numbered in the consumer's terms.
   written into its bank pair, or at edge ``r + 3`` if that is later.
   ``tile_info`` changes only at that edge.
 * Reads and releases sampled at edge ``r + 1`` or later while no tile is
-  presented are dropped and never reach a tile macro.
+  presented are dropped and never reach a tile macro. A release sampled at the
+  edge at which ``tile_ready`` rises is sampled while no tile is presented, and
+  is dropped. Whether a read sampled at that edge returns a word of the new
+  tile is free.
 
 The consumer must keep one rule: after a release it neither reads nor releases
 until it sees ``tile_ready`` high with the other tag. Tiles are presented in
@@ -501,6 +512,12 @@ writing 0x3. STATUS[0] is high when no descriptor, page, burst or tile is held
 anywhere in the unit, including a presented tile. STATUS[0] and STATUS[2] are
 registered copies, one ``clk`` cycle behind the state they show.
 
+Each counter counts its event within 16 ``clk`` cycles, with three exceptions.
+A page error is counted when its page is taken for assembly (section 4.4). A
+rejected descriptor is counted within 16 cycles of the walker taking every
+earlier descriptor. ``BT_MISS_COUNT`` counts a line request when it is made,
+which can be before its AR transfer.
+
 ``BT_MISS_COUNT`` counts each line
 request on IDs 32 to 35, whether on demand, as a prefetch, or as a repeat of a
 stale line, of a line that returned an error, or of a line that held an
@@ -516,7 +533,9 @@ the counter value from before that edge. An event counted at that edge or later
 sets the bit again. A write is performed at the first ``lite_clk`` edge after
 both its AW and its W transfer have taken place, whether they came in one cycle
 or in different cycles, at which the B response register is free (empty, or its
-response taken in that cycle). While either
+response taken in that cycle). A read is performed at the first ``lite_clk``
+edge after its AR transfer at which the R response register is free, and
+returns the register values from before that edge. While either
 domain's functional reset is asserted the copies follow the counters, so neither
 reset raises a bit or ``irq`` without a new event. Both bits read 0 while the
 core functional reset is asserted. After a lite reset a bit is set only by an
@@ -636,6 +655,11 @@ descriptor is accepted until all earlier work has drained and every presented
 tile has been released. Descriptors accepted after that use the new
 configuration.
 
+A write that clears ENABLE, performed at ``lite_clk`` edge E, is taken by the
+core from E, as edge LA is for a lite reset. ``desc_ready`` is low after
+``clk`` edge E + 1, and a descriptor transferred at E + 1 or earlier runs with
+the copy.
+
 8.5 Reset of one domain alone
 -----------------------------
 
@@ -707,7 +731,10 @@ R beats of different IDs                                    Order free, beats ma
 Two bursts on one ID                                        Never issued. The slot is held until both bursts close
 AXI4-Lite read and write of one register at the same edge   The read returns the value before the write
 IRQ_STATUS W1C performed at the edge of a counter increment The increment keeps the bit pending
-Core reset during an AXI4-Lite read of a counter            Reads 0 once the reset is seen, no ``irq`` without an event
+Core reset during an AXI4-Lite read of a counter            A counter or ERR_INFO read performed at the second ``clk``
+                                                            edge after the functional reset asserts, or later, reads
+                                                            0. One performed earlier returns the value before the
+                                                            reset. No ``irq`` without an event
 Page error and rejected descriptor in the same cycle        Page error counted first, rejection in a later cycle
 Descriptor done and another rejected in the same cycle      ``DONE_COUNT`` increases by 2
 =========================================================== ==========================================================
