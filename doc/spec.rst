@@ -129,8 +129,13 @@ output register serves line requests first, then data bursts, then scale
 bursts. Its load enable is ``m_axi_arready`` itself, so no request is offered
 twice.
 
-The fetch tracker keeps, for each slot, an open flag per burst, a beat counter
-and a count of beats taken but not yet written into a macro. That count falls
+The fetch tracker keeps, for each slot, two flags per burst, a beat counter
+and a count of beats taken but not yet written into a macro. The page waits
+on a burst from the slot's allocation until its expected last beat, and the
+burst is open from its AR transfer until that beat, so a beat on the ID of a
+burst still waiting for the AR channel is dropped. The walker likewise holds
+a table line in flight from its AR transfer, not from the cycle in which the
+AR output register takes the request. That count falls
 when a beat enters the macro input registers. A burst closes only on its
 expected last beat. An ``rlast`` on any other beat, or none on the last beat,
 is error code 5, and the beats that follow an early ``rlast`` keep being
@@ -818,8 +823,8 @@ because one would put ``m_axi_arready`` on a gate. At idle the count is zero
 and the skid's gate is closed. A beat accepted while no burst is outstanding
 has no burst open on its ID, and the skid drops it (*Ports, Formats and
 Registers*, section 4.4). Two RTL assertions in the tracker check that every beat on an
-ID that the tracker or the walker holds open arrives while the count is above
-zero, and that the count is zero whenever nothing is open.
+ID whose burst is open arrives while the count is above zero, and that the
+count is zero whenever nothing is open.
 
 The lite domain has no clock gate. The operand isolation of the lanes
 (section 3.4) is measured by the quarter-load run. Idle power must be at most
