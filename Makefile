@@ -36,6 +36,14 @@ bench-faults:
 	  test=idle "main_data_held"
 	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_line_burst_not_closed.patch \
 	  test=bt_cache "bursts_closed"
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_slot_burst_open_at_allocation.patch \
+	  test=errors "tile_info e00010000, expected c0001ffff"
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_line_burst_open_at_request.patch \
+	  test=errors "page 0 head 10 kv 1"
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_release_before_presentation.patch \
+	  test=release "tile_ready fell without a release"
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_desc_count_at_skid_take.patch \
+	  test=core_reset "expected 3 until the reset is seen"
 
 # Four-state reset check in Icarus, and its deliberate failure
 xcheck:

@@ -662,6 +662,30 @@ module kv_gather_tb;
     end
   end
 
+  // Release held high while no tile is presented. It is driven just after
+  // each falling edge, once the consumer has driven its inputs for the
+  // cycle, and every rise of tile_ready that it meets is counted.
+  bit stray_release;
+  int stray_release_rises;
+
+  always @(negedge clk) begin
+    if (stray_release) begin
+      #0.01;
+      if (!consumer_busy) begin
+        tile_release = !tile_ready;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (stray_release && rst_n && tile_release === 1'b1 && tile_ready === 1'b0) begin
+      #0.001;
+      if (tile_ready === 1'b1) begin
+        stray_release_rises++;
+      end
+    end
+  end
+
   // ----------------------------------------------------------------
   // Tile port checks
   // ----------------------------------------------------------------
@@ -2026,6 +2050,154 @@ module kv_gather_tb;
     check_registers("after bases and shifts at their extremes");
   endtask
 
+  // ----------------------------------------------------------------
+  // Stray R beats
+  // ----------------------------------------------------------------
+
+  // Waits for the AR transfer at address and holds arready low from the
+  // next edge on. Returns the ID of the transfer.
+  task automatic stop_ar_after(input logic [39:0] address, input string where, output int id);
+    longint start;
+    start = cycle;
+    id = -1;
+    while (id < 0) begin
+      @(posedge clk);
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && m_axi_araddr === address) begin
+        memory.arready_mode = 2;
+        id = int'(m_axi_arid);
+      end else if (cycle - start > 4000) begin
+        fail($sformatf("%s: no AR transfer at %h within 4000 cycles", where, address));
+      end
+    end
+  endtask
+
+  // Offers one beat on an ID with no burst open for the edge after next,
+  // and waits until it is taken. Another burst must be open at that edge,
+  // so that the beat reaches the R skid rather than being dropped at it.
+  task automatic send_stray(input int id, input logic [1:0] resp, input bit last, input string where);
+    int taken_before;
+    longint start;
+    taken_before = memory.stray_taken;
+    memory.stray_id = id;
+    memory.stray_resp = resp;
+    memory.stray_last = last;
+    memory.stray_cycle = cycle + 2;
+    start = cycle;
+    while (memory.stray_taken == taken_before) begin
+      @(posedge clk);
+      if (cycle - start > 100) begin
+        fail($sformatf("%s: stray beat on ID %0d not taken within 100 cycles", where, id));
+      end
+    end
+    memory.stray_cycle = -1;
+    if (memory.stray_id_open || memory.stray_open_bursts == 0) begin
+      fail($sformatf("%s: stray beat on ID %0d taken with %0d bursts open, %s on its own ID", where, id,
+                     memory.stray_open_bursts, memory.stray_id_open ? "one" : "none"));
+    end
+    note($sformatf("%s: stray beat on ID %0d (rresp %0d, rlast %0d) taken at edge %0d with %0d bursts open",
+                   where, id, resp, last, cycle, memory.stray_open_bursts));
+  endtask
+
+  // An FP8 page and an INT4 page, with arready held low from the data AR
+  // of the first. The second page's slot is allocated behind the held AR
+  // channel, and a stray beat arrives on an ID of the pair whose AR has not
+  // been transferred: either burst of the second page, or the scale burst
+  // of the first, which waits at the pins. The beat must be discarded.
+  task automatic stray_slot_checks(input config_t c);
+    logic [34:0] pointer;
+    logic [27:0] block;
+    logic [39:0] data_address;
+    int first_slot;
+    int id;
+    string where;
+    int targets [6];
+    logic [1:0] responses [6];
+    bit lasts [6];
+    targets = '{0, 0, 0, 0, 1, 2};
+    responses = '{2'd0, 2'd2, 2'd0, 2'd2, 2'd0, 2'd0};
+    lasts = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+    memory.latency_min = 100;
+    memory.latency_max = 100;
+    for (int n = 0; n < 6; n++) begin
+      pointer = 35'h0_0280_0000 + 35'(n);
+      block = 28'h0006_000 + 28'(16 * n);
+      set_entry(pointer, 0, {1'b1, 1'b0, 2'b00, block});
+      set_entry(pointer, 1, {1'b1, 1'b1, 2'b00, block + 28'd1});
+      data_address = page_address(c.data_base, block, c.block_code, 4'(n), n[0]);
+      offer(descriptor(pointer, 0, 32, n, n[0]));
+      where = $sformatf("stray beat on a slot ID, case %0d", n);
+      stop_ar_after(data_address, where, first_slot);
+      wait_cycles(12);
+      case (targets[n])
+        0:       id = 16 + (first_slot + 2) % 16;
+        1:       id = (first_slot + 2) % 16;
+        default: id = 16 + first_slot;
+      endcase
+      send_stray(id, responses[n], lasts[n], where);
+      wait_cycles(20);
+      memory.arready_mode = 0;
+      wait_drained(where);
+      check_registers(where);
+    end
+  endtask
+
+  // A table line request waits in the AR output register while the page
+  // burst of an earlier descriptor is open, and a stray beat arrives on the
+  // line's ID. It must not be taken for the line.
+  task automatic stray_line_checks(input config_t c);
+    logic [34:0] earlier;
+    logic [34:0] pointer;
+    logic [31:0] entry;
+    logic [39:0] data_address;
+    logic [39:0] scale_addr;
+    longint start;
+    int id;
+    string where;
+    memory.latency_min = 60;
+    memory.latency_max = 60;
+    for (int n = 0; n < 2; n++) begin
+      where = $sformatf("stray beat on a table line ID, case %0d", n);
+      earlier = 35'h0_0290_0000 + 35'(n);
+      pointer = 35'h0_02A0_0000 + 35'(n);
+      build_table(earlier, 1, 50, 28'h0006_800 + 28'(16 * n));
+      build_table(pointer, 8, 50, 28'h0006_900 + 28'(16 * n));
+      entry = get_entry(earlier, 0);
+      data_address = page_address(c.data_base, entry[27:0], c.block_code, 4'(n + 8), 1'b0);
+      scale_addr = scale_address(c.scale_base, entry[27:0], c.scale_code, 4'(n + 8), 1'b0);
+      hold_page(earlier, 0, n + 8, 1'b0, 400);
+      offer(descriptor(earlier, 0, 16, n + 8, 1'b0));
+      start = cycle;
+      while (!memory.fetched.exists(data_address) || !memory.fetched.exists(scale_addr)) begin
+        @(posedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("%s: bursts of the earlier page not issued", where));
+        end
+      end
+      memory.arready_mode = 2;
+      wait_cycles(4);
+
+      // Line request held at the pins
+      offer(descriptor(pointer, 16 * n, 48, n + 10, 1'b1));
+      start = cycle;
+      id = -1;
+      while (id < 0) begin
+        @(posedge clk);
+        if (m_axi_arvalid === 1'b1 && m_axi_arid >= 6'd32 && m_axi_araddr === table_line(pointer, 0)) begin
+          id = int'(m_axi_arid);
+        end else if (cycle - start > 4000) begin
+          fail($sformatf("%s: line %h not requested", where, table_line(pointer, 0)));
+        end
+      end
+      wait_cycles(4);
+      send_stray(id, n == 0 ? 2'd0 : 2'd2, n == 0, where);
+      wait_cycles(20);
+      memory.arready_mode = 0;
+      wait_drained(where);
+      memory.latency_extra.delete();
+      check_registers(where);
+    end
+  endtask
+
   // Reports how soon the ID of a burst is reused after the burst closes
   task automatic reuse_gap(input logic [39:0] address, input string where);
     int id;
@@ -2065,15 +2237,19 @@ module kv_gather_tb;
     logic [31:0] entry;
     logic [31:0] value;
     int requests;
-    max_cycles = 40000;
+    max_cycles = 48000;
     startup();
     c = make_config(40'h20_0000_0000, 40'h30_0000_0000, 1, 3);
     configure(c, 2'b01);
     pointer = 35'h0_0200_0000;
     build_table(pointer, 64, 40, 28'h0001_000);
+    consumer_mode = 0;
+
+    // Stray beats on IDs with no burst open
+    stray_slot_checks(c);
+    stray_line_checks(c);
     memory.latency_min = 60;
     memory.latency_max = 90;
-    consumer_mode = 0;
 
     // Data burst with SLVERR
     entry = get_entry(pointer, 2);
@@ -2484,7 +2660,82 @@ module kv_gather_tb;
     offer(descriptor(pointer, 300, 100, 7, 1'b1));
     wait_drained("after the truncated burst");
     check_registers("after the truncated burst");
+    desc_count_through_reset(pointer);
     irq_must_be_low = 1'b0;
+  endtask
+
+  // rst_n falls between clk edges X and X + 1 with a descriptor offered for
+  // X + 1, which desc_ready at the pin no longer takes. DESC_COUNT, read at
+  // every lite_clk edge from before the fall, must show the transfers up to
+  // X and then 0. X is a lite_clk edge or the clk edge after one, and the
+  // fall lies at four points within the cycle.
+  task automatic desc_count_through_reset(input logic [34:0] pointer);
+    real         offsets [4];
+    logic [11:0] addresses [$];
+    logic [63:0] held;
+    longint      first_lite;
+    int          count;
+    bit          cleared;
+    string       where;
+    offsets = '{0.05, 0.3 * period_ns, 0.7 * period_ns, period_ns - 0.05};
+    for (int n = 0; n < 14; n++) begin
+      addresses.push_back(REG_DESC_COUNT);
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        where = $sformatf("rst_n falling %0.3f ns after %s", offsets[phase],
+                          parity == 1 ? "a lite_clk edge" : "the clk edge after a lite_clk edge");
+        held = descriptor(pointer, 32 * phase, 24, phase + 4 * parity, 1'(parity));
+        offer(descriptor(pointer, 16 * phase + 100, 20, 15 - phase, 1'(parity)));
+        wait_drained({"before ", where});
+        count = desc_accepted;
+
+        // Reads from four lite_clk cycles before the fall
+        b_log.delete();
+        r_log.delete();
+        lite_step();
+        first_lite = lite_cycle;
+        fork
+          stream_ar(addresses);
+          begin
+            repeat (4) begin
+              lite_step();
+            end
+            @(posedge lite_clk);
+            if (parity == 0) begin
+              @(posedge clk);
+            end
+            offer(held, cycle);
+            #(offsets[phase]);
+            rst_n = 1'b0;
+          end
+        join
+        if (lite_cycle - first_lite != addresses.size()) begin
+          fail($sformatf("%s: %0d reads of DESC_COUNT took %0d lite_clk cycles, expected one each", where,
+                         addresses.size(), lite_cycle - first_lite));
+        end
+        wait_lite_responses(0, addresses.size(), where);
+        cleared = 1'b0;
+        foreach (r_log[i]) begin
+          if (r_log[i][33:32] !== OKAY) begin
+            fail($sformatf("%s: read %0d of DESC_COUNT returned response %0d", where, i, r_log[i][33:32]));
+          end
+          if (r_log[i][31:0] === 32'h0) begin
+            cleared = 1'b1;
+          end else if (cleared || r_log[i][31:0] !== 32'(count)) begin
+            fail($sformatf("%s: read %0d of DESC_COUNT returned %0d, expected %0d until the reset is seen, then 0",
+                           where, i, r_log[i][31:0], count));
+          end
+        end
+        if (!cleared) begin
+          fail($sformatf("%s: DESC_COUNT never read 0 during the core reset", where));
+        end
+
+        core_reset_pulse(held, 4);
+        wait_drained(where);
+        check_registers(where);
+      end
+    end
   endtask
 
   task automatic test_lite_reset();
@@ -3134,6 +3385,28 @@ module kv_gather_tb;
     offer(descriptor(pointer, 0, 16, 1, 1'b1));
     wait_drained("release at idle");
     check_registers("after release turnaround");
+
+    // Release held high whenever no tile is presented, from a core reset
+    // on. It meets the rise of the first tile after the reset and of each
+    // tile after a release, and must be dropped every time.
+    consumer_mode = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_pulse(descriptor(pointer, 40, 40, 6, 1'b0), 8);
+    stray_release_rises = 0;
+    stray_release = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      offer(descriptor(pointer, 16 * n + 64, 16 * n + 16, n + 11, n & 1));
+    end
+    wait_drained("release held while no tile is presented");
+    stray_release = 1'b0;
+    @(negedge clk);
+    tile_release = 1'b0;
+    if (stray_release_rises != tiles_released) begin
+      fail($sformatf("release held while no tile is presented: it met the rise of %0d of %0d tiles",
+                     stray_release_rises, tiles_released));
+    end
+    check_registers("after releases held while no tile is presented");
   endtask
 
   task automatic test_bt_cache();
@@ -3502,6 +3775,7 @@ module kv_gather_tb;
     irq_must_be_low = 1'b0;
     idle_hold = 1'b0;
     reset_window = 1'b0;
+    stray_release = 1'b0;
     offer_edge = -1;
     bready_mode = 0;
     rready_mode = 0;

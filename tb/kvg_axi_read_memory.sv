@@ -60,8 +60,10 @@ module kvg_axi_read_memory (
   int error_pause      = 0;
 
   // One beat on an ID with no burst open, offered for the edge of this cycle
-  longint stray_cycle  = -1;
-  int     stray_id     = 0;
+  longint     stray_cycle = -1;
+  int         stray_id    = 0;
+  logic [1:0] stray_resp  = 2'd0;
+  bit         stray_last  = 1'b1;
 
   // ----------------------------------------------------------------
   // Statistics, read by the test
@@ -81,6 +83,8 @@ module kvg_axi_read_memory (
   int          active_count;
   int          boundary_bursts;
   int          stray_taken;
+  int          stray_open_bursts;
+  bit          stray_id_open;
   string       first_protocol_error;
 
   // ----------------------------------------------------------------
@@ -456,6 +460,8 @@ module kvg_axi_read_memory (
       if (rvalid && rready && stray_pending) begin
         stray_pending = 1'b0;
         stray_taken++;
+        stray_open_bursts = active_count;
+        stray_id_open = active[int'(rid)];
       end else if (rvalid && rready) begin
         id = int'(rid);
         beat_count++;
@@ -526,8 +532,8 @@ module kvg_axi_read_memory (
         rvalid = 1'b1;
         rid = 6'(stray_id);
         rdata = {8{32'hDEAD_BEEF}};
-        rresp = 2'd0;
-        rlast = 1'b1;
+        rresp = stray_resp;
+        rlast = stray_last;
         stray_pending = 1'b1;
       end else if (!keep) begin
         id = -1;
