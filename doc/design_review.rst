@@ -509,10 +509,12 @@ are faults of release 1.0 that the patch neither causes nor removes.
        the pin, and DESC_COUNT read before the functional reset clears it
        returns 1.
      - Minor
-     - Not fixed in this ECO. The counters and ERR_INFO would read 0 while
-       the core's functional reset is asserted, as IRQ_STATUS does.
-       Listed as open in the README.
-     - Not covered
+     - Fixed in release 1.2: DESC_COUNT counts a descriptor two edges
+       after the skid takes it, so the functional reset clears the
+       counters before such a count lands, with no asynchronous path into
+       the count.
+     - ``test=core_reset`` (DESC_COUNT read at every ``lite_clk`` edge
+       while ``rst_n`` falls at eight phases with a descriptor offered)
    * - E5
      - The patch comment said that a request taken after the fall is
        cleared at the second edge. It is performed there, and stays
