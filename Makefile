@@ -77,21 +77,23 @@ early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # From a clean checkout: synthesis to the routed database, the timing ECO
-# with fill and GDS (variant base_eco), the hand-off views of that
-# database, then sign-off beside the own checks. Sign-off runs with
-# --release for a configuration whose record runs/signoff.csv holds, else
-# with --record (SIGNOFF_MODE=record forces it). Placement to global route
-# run at eight threads, the detailed routes at ROUTE_CORES, so that a
-# rebuild repeats exactly.
+# (variant base_eco), the port buffers with fill and GDS (variant
+# base_port), the hand-off views of that database, then sign-off beside the
+# own checks. Sign-off runs with --release for a configuration whose
+# record runs/signoff.csv holds, else with --record (SIGNOFF_RUN=record
+# forces it). Placement to global route run at eight threads, the detailed
+# routes at ROUTE_CORES, so that a rebuild repeats exactly.
 ROUTE_CORES     ?= 14
-SIGNOFF_VARIANT ?= $(FLOW_VARIANT)_eco
+SIGNOFF_VARIANT ?= $(FLOW_VARIANT)_port
 
 layout:
 	$(MAKE) global_route
 	$(MAKE) route FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
 	$(MAKE) final
+	test -f $(dir $(FLOW_RESULTS))$(FLOW_VARIANT)_eco/6_final.odb || \
+		$(MAKE) eco ECO_VARIANT=$(FLOW_VARIANT)_eco FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
 	test -f $(dir $(FLOW_RESULTS))$(SIGNOFF_VARIANT)/6_final.odb || \
-		$(MAKE) eco ECO_VARIANT=$(SIGNOFF_VARIANT) FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
+		$(MAKE) port-buffers ECO_VARIANT=$(FLOW_VARIANT)_eco PORT_VARIANT=$(SIGNOFF_VARIANT) PORT_CORES=$(ROUTE_CORES)
 
 signoff: layout
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT)
@@ -99,7 +101,7 @@ signoff: layout
 
 # The release bars alone on a built database: every check, nothing open,
 # and the figures within the record's tolerance. A release run may not
-# write the record, so after make signoff SIGNOFF_MODE=record it comes
+# write the record, so after make signoff SIGNOFF_RUN=record it comes
 # once runs/signoff.csv is committed.
 release:
 	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --release -j 8 --out $(OUT)/release

@@ -42,3 +42,41 @@ eco:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/corner_report.tcl) \
 		RUN_LOG_NAME_STEM=6_corners
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Sign-off wants a buffer between every input port and its logic. The scan
+# stitch joins each chain head to its port, and only repair buffers that
+# net afterwards, so a chain can start at the port itself (run 22:
+# scan_in[3]). The stage puts a buffer at each such port of the swap ECO's
+# database and takes it in with the functional ECO's placement and
+# incremental route (eco/scripts), into variant PORT_VARIANT.
+PORT_BASE     ?= $(ECO_VARIANT)
+PORT_VARIANT  ?= $(FLOW_VARIANT)_port
+PORT_CORES    ?= 14
+PORT_RESULTS  := $(dir $(FLOW_RESULTS))$(PORT_VARIANT)
+PORT_LOGS     := $(dir $(FLOW_LOGS))$(PORT_VARIANT)
+PORT_BASE_DIR := $(dir $(FLOW_RESULTS))$(PORT_BASE)
+
+.PHONY: port-buffers
+
+port-buffers:
+	test "$(PORT_VARIANT)" != "$(PORT_BASE)"
+	test -f $(PORT_BASE_DIR)/6_final.odb
+	mkdir -p $(PORT_RESULTS) $(PORT_LOGS)
+	rm -f $(addprefix $(PORT_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
+		6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds 6_feco_patch.json \
+		6_feco_route.odb 6_feco_before_route.def 6_feco_after_route.def)
+	cp $(PORT_BASE_DIR)/1_2_yosys.v $(PORT_RESULTS)/
+	KVG_FECO_OUT_VARIANT=$(PORT_VARIANT) KVG_FECO_SYNTH=$(PORT_BASE_DIR)/1_2_yosys.v \
+		KVG_FECO_IMPORT=$(abspath eco/scripts/port_buffers.py) \
+		$(ORFS) FLOW_VARIANT=$(PORT_BASE) LOG_DIR=$(PORT_LOGS) NUM_CORES=$(PORT_CORES) run \
+		RUN_SCRIPT=$(abspath eco/scripts/functional_eco.tcl) RUN_LOG_NAME_STEM=6_feco
+	KVG_FECO_SDC=$(PORT_BASE_DIR)/6_final.sdc $(ORFS) FLOW_VARIANT=$(PORT_VARIANT) run \
+		RUN_SCRIPT=$(abspath eco/scripts/feco_fill.tcl) RUN_LOG_NAME_STEM=6_feco_fill
+	cp $(PORT_RESULTS)/6_1_fill.sdc $(PORT_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(PORT_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(PORT_VARIANT) run RUN_SCRIPT=$(abspath flow/scripts/corner_report.tcl) \
+		RUN_LOG_NAME_STEM=6_corners

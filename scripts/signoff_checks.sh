@@ -35,16 +35,18 @@ step() {
 # Only SIGNOFF PASS counts. With a record committed for a configuration
 # (its rows in runs/signoff.csv), sign-off runs with --release: every
 # check, nothing open, and the figures within the record's tolerance.
-# Without one, or with SIGNOFF_MODE=record after a change to the design,
+# Without one, or with SIGNOFF_RUN=record after a change to the design,
 # it runs with --record and writes the record, which is then committed
 # and followed by make release (sign-off refuses the two flags together).
 # Sign-off runs in the background beside the own checks, which read the
 # same database and write elsewhere in build/ (release run 16: sign-off
 # peaked at 27 GB, the own checks at 14 GB).
-if [ -n "${SIGNOFF_MODE:-}" ]; then
-  case "$SIGNOFF_MODE" in
+# The constraints read SIGNOFF_MODE as the timing mode (func or shift), so
+# the sign-off run's choice has a name of its own.
+if [ -n "${SIGNOFF_RUN:-}" ]; then
+  case "$SIGNOFF_RUN" in
     release|record) ;;
-    *) echo "signoff_checks: SIGNOFF_MODE must be release or record, not $SIGNOFF_MODE"; exit 1 ;;
+    *) echo "signoff_checks: SIGNOFF_RUN must be release or record, not $SIGNOFF_RUN"; exit 1 ;;
   esac
 fi
 
@@ -53,7 +55,7 @@ signoff_one() {
   local name mode log
   name=$(basename "$config" .toml)
   log=build/signoff/$name.log
-  mode=${SIGNOFF_MODE:-}
+  mode=${SIGNOFF_RUN:-}
   if [ -z "$mode" ]; then
     if grep -q "^$name," runs/signoff.csv 2>/dev/null; then mode=release; else mode=record; fi
   fi

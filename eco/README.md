@@ -2,13 +2,19 @@
 
 Functional ECO of release 1.1 on release 1.0's signed-off database.
 
-Release 1.2 is a new layout of sources that hold these patches, so
-nothing here is part of the build or of CI. The patches, `functional.mk`,
-the scripts, the ECO's sign-off configuration `kv_gather_eco.toml` and
-their cases in tests/cases (`cone_import_*.v`, `wire_diff_*.def`) run as
-described below at commit a8d9962. There rtl/ and tb/ are release 1.0's,
-the Makefile includes `eco/functional.mk`, and the configuration lies at
+Release 1.2 is a new layout of sources that hold these patches. The
+patches, `functional.mk`, `cone_import.py`, `frozen_except.py`,
+`design_json.py`, the ECO's sign-off configuration `kv_gather_eco.toml`
+and their cases in tests/cases (`cone_import_*.v`, `wire_diff_*.def`) are
+part of neither the build nor CI, and run as described below at commit
+a8d9962. There rtl/ and tb/ are release 1.0's, the Makefile includes
+`eco/functional.mk`, and the configuration lies at
 `signoff/kv_gather_eco.toml`.
+
+Release 1.2's flow uses `functional_eco.tcl`, `feco_fill.tcl` and
+`wire_diff.py` in its port-buffer stage (`make port-buffers`,
+flow/eco.mk), with `port_buffers.py` in place of the cone import: a
+buffer goes in at each input port that meets logic directly.
 
 ## Change
 
