@@ -77,14 +77,15 @@ early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # From a clean checkout: synthesis to the routed database, the timing ECO
-# (variant base_eco), the port buffers with fill and GDS (variant
-# base_port), the hand-off views of that database, then sign-off beside the
-# own checks. Sign-off runs with --release for a configuration whose
-# record runs/signoff.csv holds, else with --record (SIGNOFF_RUN=record
-# forces it). Placement to global route run at eight threads, the detailed
-# routes at ROUTE_CORES, so that a rebuild repeats exactly.
+# (variant base_eco), the port buffers (variant base_port), the timing ECO
+# again on their database (variant base_port_eco), the hand-off views of
+# that database, then sign-off beside the own checks. Sign-off runs with
+# --release for a configuration whose record runs/signoff.csv holds, else
+# with --record (SIGNOFF_RUN=record forces it). Placement to global route
+# run at eight threads, the detailed routes at ROUTE_CORES, so that a
+# rebuild repeats exactly.
 ROUTE_CORES     ?= 14
-SIGNOFF_VARIANT ?= $(FLOW_VARIANT)_port
+SIGNOFF_VARIANT ?= $(FLOW_VARIANT)_port_eco
 
 layout:
 	$(MAKE) global_route
@@ -92,8 +93,10 @@ layout:
 	$(MAKE) final
 	test -f $(dir $(FLOW_RESULTS))$(FLOW_VARIANT)_eco/6_final.odb || \
 		$(MAKE) eco ECO_VARIANT=$(FLOW_VARIANT)_eco FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
+	test -f $(dir $(FLOW_RESULTS))$(FLOW_VARIANT)_port/6_final.odb || \
+		$(MAKE) port-buffers ECO_VARIANT=$(FLOW_VARIANT)_eco PORT_VARIANT=$(FLOW_VARIANT)_port PORT_CORES=$(ROUTE_CORES)
 	test -f $(dir $(FLOW_RESULTS))$(SIGNOFF_VARIANT)/6_final.odb || \
-		$(MAKE) port-buffers ECO_VARIANT=$(FLOW_VARIANT)_eco PORT_VARIANT=$(SIGNOFF_VARIANT) PORT_CORES=$(ROUTE_CORES)
+		$(MAKE) eco FLOW_VARIANT=$(FLOW_VARIANT)_port ECO_VARIANT=$(SIGNOFF_VARIANT) FLOW_OVERRIDES="NUM_CORES=$(ROUTE_CORES)"
 
 signoff: layout
 	$(MAKE) views FLOW_VARIANT=$(SIGNOFF_VARIANT)

@@ -6,11 +6,12 @@ include  = "signoff/kv_gather.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The signed-off database is the port-buffer stage's (make signoff). A
-# flow variant and an earlier stage's database can be judged with
-# -D variant=NAME and -D stage=5_1_grt (then without the decks).
+# The signed-off database is that of the timing ECO after the port
+# buffers (make signoff). A flow variant and an earlier stage's database
+# can be judged with -D variant=NAME and -D stage=5_1_grt (then without
+# the decks).
 [vars]
-variant = "base_port"
+variant = "base_port_eco"
 stage   = "6_final"
 
 [files]

@@ -144,6 +144,7 @@ if {$eco_mode eq "swap"} {
   source [file join [file dirname [info script]] eco_swap.tcl]
   set ::eco_swaps {}
   eco_swap_port_skew $::eco_align_window
+  eco_swap_clock_slew 70.0
   eco_swap_slew 320.0 0.95 fast $::env(HOLD_SLACK_MARGIN)
 
   # The timer keeps each net's reduced parasitics, so a swap that changes

@@ -155,9 +155,12 @@ proc eco_swap_repair {side corner margin guard_corner guard_margin} {
 
 # A port register later than the window after its clock's port-register
 # mean gets the clock cells on its own branch one flavour faster, nearest
-# first and at most six, until it is inside the window less 5 ps. Cells
-# that clock more than 64 registers are left alone, so that the rest of
-# the tree stays where the repair found it.
+# first and at most six, until it is inside the window less 5 ps, and one
+# earlier than the window before the mean gets them one flavour slower.
+# Cells that clock more than 64 registers are left alone, so that the rest
+# of the tree stays where the repair found it. An early register is a
+# chain head that the scan stitch joined to its port after the tree
+# (run 22: u_assemble.scales[95]_reg, 61 ps before the mean).
 proc eco_swap_port_skew {window} {
   set port_pins [port_register_pins 1]
   foreach clock {clk lite_clk} {
@@ -174,12 +177,13 @@ proc eco_swap_port_skew {window} {
     set mean [mean_arrival $pins]
     foreach pin $pins {
       set arrival [clock_arrival $pin]
-      if {$arrival eq "" || $arrival - $mean <= $window} {
+      if {$arrival eq "" || abs($arrival - $mean) <= $window} {
         continue
       }
+      set step [expr {$arrival > $mean ? 1 : -1}]
       set net [[sta::sta_to_db_pin $pin] getNet]
       set swapped 0
-      while {$swapped < 6 && [clock_arrival $pin] - $mean > $window - 5.0} {
+      while {$swapped < 6 && $step * ([clock_arrival $pin] - $mean) > $window - 5.0} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
           break
@@ -188,10 +192,10 @@ proc eco_swap_port_skew {window} {
         if {[llength [$net getITerms]] > 65} {
           break
         }
-        set faster [eco_vt_neighbour [$inst getMaster] 1]
-        if {$faster ne "NULL"} {
-          lappend ::eco_swaps [list [$inst getName] [[$inst getMaster] getName] [$faster getName]]
-          $inst swapMaster $faster
+        set other [eco_vt_neighbour [$inst getMaster] $step]
+        if {$other ne "NULL"} {
+          lappend ::eco_swaps [list [$inst getName] [[$inst getMaster] getName] [$other getName]]
+          $inst swapMaster $other
           incr swapped
         }
         set input [$inst findITerm A]
@@ -203,10 +207,57 @@ proc eco_swap_port_skew {window} {
         }
         set net [$input getNet]
       }
-      utl::info FLW 932 [format "eco_swap: %s from %+.1f to %+.1f ps of the %s port-register mean, %d clock cells faster" \
-        [get_full_name $pin] [expr {$arrival - $mean}] [expr {[clock_arrival $pin] - $mean}] $clock $swapped]
+      utl::info FLW 932 [format "eco_swap: %s from %+.1f to %+.1f ps of the %s port-register mean, %d clock cells %s" \
+        [get_full_name $pin] [expr {$arrival - $mean}] [expr {[clock_arrival $pin] - $mean}] $clock $swapped \
+        [expr {$step > 0 ? "faster" : "slower"}]]
     }
   }
+}
+
+# ------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------
+
+# Sign-off holds the register clock pins to 60 ps at TT, a corner that
+# this session does not load. The driver of each clock net with a register
+# pin at the limit or more at the slow corner gets one flavour faster. On
+# run 22's database a BUFx8 tree buffer to eight flops gave 66.3 ps at TT
+# in sign-off and 73.5 ps at the slow corner here, and the slowest pin that
+# sign-off passed read 67.1 ps here, so the limit is 70 ps.
+proc eco_swap_clock_slew {limit} {
+  set nets {}
+  set read 0
+  foreach clock {clk lite_clk} {
+    foreach pin [flop_clock_pins $clock] {
+      incr read
+      if {[get_property $pin slew_max] >= $limit} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {$read == 0} {
+    error "eco_swap_clock_slew: no clock pin read"
+  }
+  set swapped 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set faster [eco_vt_neighbour [$inst getMaster] 1]
+    if {$faster eq "NULL"} {
+      puts "  clock slew: $name, driver [$inst getName] has no faster flavour"
+      continue
+    }
+    lappend ::eco_swaps [list [$inst getName] [[$inst getMaster] getName] [$faster getName]]
+    $inst swapMaster $faster
+    puts "  clock slew: $name, driver [$inst getName] now [$faster getName]"
+    incr swapped
+  }
+  utl::info FLW 935 [format "eco_swap: clock-pin slew, %d pins read, %d nets at %.0f ps or more at the slow corner, %d drivers swapped" \
+    $read [dict size $nets] $limit $swapped]
 }
 
 # ------------------------------------------------------------------
