@@ -117,7 +117,7 @@ release:
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8
 DRC_JOBS  ?= 3
 DRC_CONFIG ?= $(CONFIG)
-DIE_UM    ?= 250.666 193.809
+DIE_UM    ?= 250.588 193.749
 DRC_DEF   ?= build/flow/results/asap7/kv_gather/$(SIGNOFF_VARIANT)/6_final.def
 DRC_MACRO_LEFS = $(shell echo $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(m).lef) | tr ' ' ',')
 
