@@ -39,6 +39,10 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 21   routed         d35a0d7  -16.1    -0.040   -3.0     0         0     90,350   14,246   21-release-1.1-make-signoff
 21e  ECO (Vt swaps) d35a0d7  +5.5     0        +4.1     0         0     90,350   14,246   21-release-1.1-make-signoff
 21f  ECO (cones)    d35a0d7  +5.4     0        +4.1     0         0     90,364   14,247   21-release-1.1-make-signoff
+22   routed         7802671  +12.7    0        -2.6     0         0     89,470   14,167   22-release-1.2-new-layout
+22e  ECO (Vt swaps) 7802671  +12.7    0        +4.0     0         0     89,470   14,167   22-release-1.2-new-layout
+22p  port buffer    daee483  +12.7    0        +4.0     0         0     89,471   14,167   22-release-1.2-new-layout
+22pe ECO (Vt swaps) 2beb6e4  +12.7    0        +4.0     0         0     89,471   14,167   22-release-1.2-new-layout
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Run 19f's DRC figure is the detailed router's count of violations on ECO
@@ -56,6 +60,15 @@ functional ECO (row 21f, sign-off's figures on base_feco), and sign-off
 passed under ``--release`` for both configurations. The routed DEFs and
 netlists of base_eco and base_feco are those of the working build of
 runs 19 and 20 byte for byte, and their GDS files have the same geometry.
+
+Run 22 lays out release 1.2's RTL from synthesis in the working build.
+Rows 22 and 22e give the flow's corner reports on the routed database and
+on the timing ECO's. Row 22p gives sign-off's figures on the port-buffer
+stage's database (variant base_port), where sign-off failed its clocks
+check (an early port register and four clock pins over 60 ps at TT), and
+row 22pe sign-off's figures on the timing ECO run again on it (variant
+base_port_eco), the database of release 1.2. Their DRC column is the
+router's count after the port-buffer stage's incremental route.
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
 04's; run 10 starts again from synthesis, and run 11 from run 10's
@@ -102,8 +115,9 @@ run 17's, and its ECO database the same netlist and GDS geometry. Row 18 gives t
 on the routed database and row 18e sign-off's figures on the ECO's.
 
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
---record`` (the full run on row 17e's database); it is not edited by hand.
-Run 18's release run compared its figures with it and left it unchanged.
+--record`` (the full run on row 22pe's database); it is not edited by
+hand. Its ``kv_gather_eco`` rows are release 1.1's (row 20f), whose
+configuration runs at commit a8d9962.
 
 Placement by unit
 =================
