@@ -73,17 +73,14 @@ storage that the plan fixes: the corner-turn and its return entries (5,120
 flops), the scale staging (2,048), the landing write buffer and read channel
 (about 2,100), the block-table line staging (1,024) and the tile read
 pipeline. The eight write-source select copies of
-section 3.3 added about 3,400 cells (run 04). In run 13 the frozen RTL
-(commit 8bb096e) synthesizes to 83,469 cells at 16 lanes (sign-off's count),
-with every register kept as the RTL names it. Scan, the clock tree and
-timing repair bring run 13's routed database to 90,899 cells without taps
-and fill, and its ECO adds none. The RTL of commit 46a8e32, which loads the
-registers on the free-running clock only on a transfer, synthesizes to
-82,983 cells in runs 16 and 17, whose routed databases have 90,350. All these counts
-are inside the ceiling of
-100,000 in the specification's limits. The plan's size is therefore
-corrected to the synthesized count, and the outline of section 5.1 is sized
-from synthesis rather than from the estimate.
+section 3.3 added about 3,400 cells (run 04). In run 22 the RTL of release
+1.2 synthesizes to 82,613 cells at 16 lanes (sign-off's count), with every
+register kept as the RTL names it. Scan, the clock tree, timing repair and
+the port buffer bring run 22's routed database to 89,461 standard cells
+without taps and fill. Both counts are inside the ceiling of 100,000 in the
+specification's limits. The plan's size is therefore corrected to the
+synthesized count, and the outline of section 5.1 is sized from synthesis
+rather than from the estimate.
 
 =================== ========================== ==============================================
 Unit                Module                     Function
@@ -450,15 +447,17 @@ The outline was frozen with the RTL from run 12, whose netlist and macros
 fill 24,305 um2 at floorplan. The same settings then give a core of 246.46
 by 189.54 um at 52.0% and a die of 250.825 by 193.932 um (48,643 um2). The
 floorplan sizes the core from the synthesized area, so the outline follows
-the netlist. The RTL of run 16 synthesizes to 82,983 cells and gives a die
-of 250.666 by 193.809 um (48,581 um2), inside the limit of 48,650 um2.
+the netlist. In run 22 the netlist and macros of release 1.2 fill
+24,258 um2 at floorplan, which gives a core of 246.24 by 189.27 um at 52.0%
+and a die of 250.588 by 193.749 um (48,551 um2), inside the limit of
+48,650 um2.
 
 5.2 Regions
 -----------
 
 Data flows from west to east. The regions are not fenced, and the placer puts
 each unit near the macro pins and ports that it connects. The regions as built
-are given below.
+in run 22 are given below.
 
 ================= ============= ==================================================
 Region            x (um)        Contents
@@ -469,14 +468,14 @@ Landing row       17.28 to      Two banks, each two macros facing a 10.8 um
                                 row
 Scale buffer      105.79 to     Scale macro at the east end of the row, scale
                   122.51        staging beside it
-Centre column     122.5 to      Corner-turn and lanes, 30.96 um wide, with the
-                  153.5         core reset synchronizer at its east end
-Tile block        153.47 to     Tile macros in two columns facing a 16.2 um
-                  236.18        channel, pair A north and pair B south. Write
+Centre column     122.51 to     Corner-turn and lanes, 32.42 um wide, with the
+                  154.93        core reset synchronizer at its east end
+Tile block        154.93 to     Tile macros in two columns facing a 16.2 um
+                  237.64        channel, pair A north and pair B south. Write
                                 registers, read capture and pair multiplexer in
                                 the channel
-East strip        236.18 to     Tile port input and output registers, 10.8 um
-                  246.94
+East strip        237.64 to     Tile port input and output registers, 10.8 um
+                  248.40
 ================= ============= ==================================================
 
 The corner-turn and lanes also use the areas above and below the tile columns,
@@ -488,24 +487,24 @@ and the ``lite_clk`` logic lie near their pins on the north edge.
 
 Every macro has its pins on one edge on M4. In R0 that edge faces west, and
 mirrored (MY) it faces east, so each macro is oriented toward its logic. The
-positions as built are given below (lower-left corner).
+positions as built in run 22 are given below (lower-left corner).
 
 ========================= ======== ======= ====== ==========
 Macro                     x (um)   y (um)  Orient Pin edge
 ========================= ======== ======= ====== ==========
-Landing bank 0, high half 17.28    54.00   MY     east
-Landing bank 0, low half  44.82    54.00   R0     west
-Landing bank 1, high half 61.56    54.00   MY     east
-Landing bank 1, low half  89.05    54.00   R0     west
-Scale buffer              105.79   75.06   MY     east
-Block-table cache         44.82    143.64  MY     east
-Tile pair A, even         153.47   96.39   MY     east
-Tile pair A, odd          202.93   96.39   R0     west
-Tile pair B, even         153.47   49.41   MY     east
-Tile pair B, odd          202.93   49.41   R0     west
+Landing bank 0, high half 17.28    54.58   MY     east
+Landing bank 0, low half  44.82    54.58   R0     west
+Landing bank 1, high half 61.56    54.58   MY     east
+Landing bank 1, low half  89.05    54.58   R0     west
+Scale buffer              105.79   75.60   MY     east
+Block-table cache         44.82    144.19  MY     east
+Tile pair A, even         154.93   96.96   MY     east
+Tile pair A, odd          204.39   96.96   R0     west
+Tile pair B, even         154.93   49.97   MY     east
+Tile pair B, odd          204.39   49.97   R0     west
 ========================= ======== ======= ====== ==========
 
-The landing row runs from y 54.00 to 138.00, centred on the core's height. The
+The landing row runs from y 54.58 to 138.58, centred on the core's height. The
 two macros of a bank face each other across a 10.8 um channel that holds the
 bank's 512 read-channel flops and their hold buffers, and the two banks abut
 back to back. The scale buffer is centred on the row at its east end, with
@@ -537,7 +536,7 @@ The strips are removed before detailed placement, because the detailed placer
 treats a partial blockage as a full keep-out.
 
 The two asynchronous flops of the core reset synchronizer are fixed before
-global placement at x 145.5 and 147.5 um, y 96.39 um, at the east end of the
+global placement at x 146.93 and 148.93 um, y 96.93 um, at the east end of the
 centre column beside the tile block (``flow/scripts/reset_sync_place.tcl``).
 Their second stage gates ``tile_ready`` on the east edge, whose port keeps
 311 ps of the cycle, as well as ``desc_ready`` and the AXI4 valid and ready on
@@ -585,7 +584,7 @@ direction. Each unit has an RTL clock gate (section 9.3) placed near the root of
 its branch, so the gated branches are balanced by the tree like any other.
 
 The mean ``lite_clk`` arrival must lie within 30 ps of the mean ``clk``
-arrival at both corners. The insertion delays of run 17 after its ECO,
+arrival at both corners. The insertion delays of run 22 (release 1.2),
 measured with ``make clock-insertion`` on the routed database with its
 extracted parasitics, are given below. They are late arrivals with the 5%
 derate at the clock pins of every flop, with both clock ports driven by
@@ -595,13 +594,15 @@ derate at the clock pins of every flop, with both clock ports driven by
 Corner   ``clk``    ``clk``   ``clk``   ``lite_clk``  ``lite_clk``
          mean       min       max       mean          after ``clk``
 ======== ========== ========= ========= ============= ==============
-SS       402.0 ps   295.3 ps  539.8 ps  411.4 ps      9.4 ps
-FF       243.0 ps   177.0 ps  336.1 ps  237.0 ps      -6.0 ps
+SS       413.2 ps   305.0 ps  505.8 ps  396.4 ps      -16.7 ps
+FF       242.6 ps   176.8 ps  298.8 ps  229.0 ps      -13.7 ps
 ======== ========== ========= ========= ============= ==============
 
 The gap meets the 30 ps limit at both corners. The tree stage balances
-``lite_clk`` 26 ps ahead of the ``clk`` mean on placement parasitics, which
-covers the offset that extraction shows. The ``clk`` insertion delay is
+``lite_clk`` 26 ps ahead of the ``clk`` mean on placement parasitics, because
+extraction makes the long ``clk`` tree faster than the placement estimate.
+Balanced without the lead, run 12's ``lite_clk`` came out 35.4 ps after
+``clk`` at SS. The ``clk`` insertion delay is
 longer than the 300 ps planned. It is given for information and has no
 limit.
 
@@ -693,9 +694,9 @@ clock gate takes its test enable from ``scan_en``, so every flop shifts in
 After floorplan every flop except the asynchronous reset stages is replaced by
 a scan flop (``SDFH``) of the same drive and threshold voltage. After global
 placement the scan flops are stitched by location into eight chains, and again
-in clock-group order after the clock tree. The netlist of run 17 after its ECO
-has 19,422 scan flops in chains of 2,427 or 2,428, and ``make scan-sim``
-shifts a pattern through every chain without a mismatch.
+in clock-group order after the clock tree. The netlist of run 22 has 19,459
+scan flops in chains of 2,432 or 2,433, and ``make scan-sim`` shifts a
+pattern through every chain in 2,689 cycles without a mismatch.
 Chain 0 holds the ``lite_clk`` flops and changes to ``clk`` once, through one
 ``DLLx1`` lockup latch. Every other chain holds ``clk`` flops only. The four
 asynchronous flops of the two reset synchronizers are in no chain.
@@ -720,9 +721,8 @@ M5        0.120        2.16       Straps over each macro, on its M4 supply bars
 M8, M9    2.000        10.8       Mesh. The M9 straps are the block's supply pins
 ========= ============ ========== ================================================
 
-Run 13 is the first run built with this grid (commit 8235292). Run 12 was
-built with an earlier grid, with M5 at a 10.8 um pitch and M8 and M9 straps
-of 1.6 um at 21.6 um.
+Run 12 was built with an earlier grid, with M5 at a 10.8 um pitch and M8
+and M9 straps of 1.6 um at 21.6 um.
 
 The fakeram supply pins are M4 bars across the whole macro, and the denser M5
 straps over each macro pick them up and meet the core grid's M6. The supply
@@ -739,26 +739,26 @@ whole share because the chip supplies it from bumps directly above. The loads
 are the 256x128 and 64x256 macros at 5 mW each, the 256x64 and 256x32 at 3 mW
 each, which is 46 mW, and the cells from the power analysis of the workload
 run. The cells were planned at about 45 mW and draw less at full load
-(section 9.3). With the macros' estimated 46 mW the block draws about 79 mW,
-about 126 mA at 0.63 V or about 13 mA per VDD site. The landing row draws
+(section 9.3). With the macros' estimated 46 mW the block draws about 81 mW,
+about 129 mA at 0.63 V or about 13 mA per VDD site. The landing row draws
 the largest current in one place, 20 mW or about 32 mA on 5,618 um2. By area
 the block-table cache (3 mW on 351 um2, 8.5 mW per 1,000 um2) and the scale
 buffer (4.3) are denser than the landing row (3.6), but their currents are
 small. The grid is uniform over the core, with the denser M5 straps over
 every macro.
 
-Sign-off's ir check on the routed database of run 17 after its ECO, with the
-bumps fed along their pads at points derived from its floorplan, is given
-below. The drops in mV are of the 0.7 V
-at which sign-off analyses the grid. Both rails meet the limit, and the worst
-drop of each lies at a clock buffer. Run 13 read 2.33% and 2.02%, at SRAM
-supply pins.
+Sign-off's ir check on the routed database of run 22, with the bumps fed
+along their pads at points derived from its floorplan, is given below. The
+drops in mV are of the 0.7 V at which sign-off analyses the grid. Both rails
+meet the limit. The worst drop on VDD lies at a clock buffer at x 215.03,
+y 48.87 um, with 0.3 mV to spare, and that on VSS at the odd macro of tile
+pair A.
 
 ======== ================== ========
 Rail     Worst drop         Limit
 ======== ================== ========
-VDD      2.39% (16.7 mV)    3%
-VSS      2.10% (14.7 mV)    3%
+VDD      2.95% (20.7 mV)    3%
+VSS      2.04% (14.2 mV)    3%
 ======== ================== ========
 
 Run 12, with the earlier grid of section 9.1, read 4.47% on VDD and 4.72% on
@@ -769,10 +769,9 @@ VSS, with the worst drop beside the clock root at the die's centre.
 
 Clock gating has two levels. A ``kvg_clock_gate`` switches each unit by its
 busy state, and below it synthesis gates every register bank that has an
-enable. At least 90% of flops sit behind a gate, and in the database of
-run 17 after its ECO 19,232 of 19,426 do (99.0%, ``make
-clock-gating-share``). The RTL gates, their enables and the flops that they
-switch are given below.
+enable. At least 90% of flops sit behind a gate, and in the database of run 22
+19,268 of 19,463 do (99.0%, ``make clock-gating-share``). The RTL gates, their
+enables and the flops that they switch are given below.
 
 =========================== ======================================== ==================================
 Gate                        Enable                                   Flops switched
@@ -830,23 +829,23 @@ The lite domain has no clock gate. The operand isolation of the lanes
 (section 3.4) is measured by the quarter-load run. Idle power must be at most
 15% and quarter-load power at most 40% of the workload figure.
 
-The standard-cell power of the three loads on the routed netlist of run 17
-after its ECO, at the typical corner with extracted parasitics (``make
-power-loads``), is given below.
+The standard-cell power of the three loads on the routed netlist of run 22,
+at the typical corner with extracted parasitics (``make power-loads``), is
+given below.
 
 ============ ============== ============= ========== ========
 Load         Standard cells Share of full Limit      Result
                             load
 ============ ============== ============= ========== ========
-Workload     35.51 mW       100%
-Idle         4.13 mW        11.6%         15%        Met
-Quarter      12.67 mW       35.7%         40%        Met
+Workload     35.24 mW       100%
+Idle         4.18 mW        11.9%         15%        Met
+Quarter      12.68 mW       36.0%         40%        Met
 ============ ============== ============= ========== ========
 
 The macros are not in these figures. At full load they are estimated at the
 46 mW of section 9.2. Every macro power is an estimate, because the SRAM Liberty
 models exist only at the typical corner. At idle the ungated ``clk`` tree
-draws 2.62 mW of the cells' 4.13 mW. Run 13, whose registers on the
+draws 2.60 mW of the cells' 4.18 mW. Run 13, whose registers on the
 free-running clock reloaded at every edge (the skid buffers' main entries
 and the page queue's head entries), kept their gates open and read 5.17 mW
 at idle, 15.5% of its full load. Those registers now load only on an
@@ -920,8 +919,8 @@ the pad wire, one flop and the uncertainty.
 ----------------------
 
 Flops, clock buffers and logic are LVT. SLVT is used only by timing repair and
-is held to 28% of cells. The database of run 17 after its ECO has 3,324 SLVT
-cells of 90,350 (3.7%, ``make vt-share``).
+is held to 28% of cells. The database of run 22 has 3,230 SLVT cells of
+89,461 (3.6%, ``make vt-share``).
 
 
 11. Verification
@@ -1019,22 +1018,23 @@ freeze.
 11.2 Results
 ------------
 
-The bench figures below come from the testbench on the RTL with 16 lanes
-(commit 8bb096e). The page times are scaled by 16/32 before they are compared
-with the goals, which are written for 32 lanes.
+The bench figures below come from the testbench on the RTL of release 1.2
+with 16 lanes, as run by sign-off in run 22. The page times are scaled by
+16/32 before they are compared with the goals, which are written for 32
+lanes.
 
 ========================== ====== ============ ============ ===================
 Figure                     Goal   At 16 lanes  Scaled       Run
 ========================== ====== ============ ============ ===================
 ``peak_page_cycles``       68     128          64           ``test=peak``
 ``sustained_page_cycles``  72     128          64           ``test=workload``
-``rstall_cycles``                 102                       ``test=workload``
+``rstall_cycles``                 64                        ``test=workload``
 ``lanes``                         16                        ID register
 ========================== ====== ============ ============ ===================
 
-On the same RTL with the bench of commit 4b7cd6e, code coverage is 99.8% of
-lines (1,146 of 1,148) and 98.6% of branches (569 of 577), and the bench
-catches 30 of 30 drawn mutants and 20 of 20 in control logic.
+In the same run, code coverage is 99.8% of lines (1,226 of 1,228) and 98.7%
+of branches (620 of 628), and the bench catches 30 of 30 drawn mutants and
+20 of 20 in control logic.
 
 The first synthesis is given below (``runs/01-first-synthesis.rst``). Cell
 area is the standard-cell area without the macros.
@@ -1076,62 +1076,51 @@ Run 04 placed the RTL with the select copies and the new output gate (commit
 and 34.5 ps of slack on ``tile_ready``. The floorplan check passes on its
 database.
 
-Run 13 took the frozen RTL (commit 8bb096e) from synthesis to a routed GDS
-with the grid of section 9.1, and its ECO (variant ``base_eco``) closed
-timing by 46 threshold-voltage swaps. Sign-off passed on that database, but
-its idle power missed the limit of section 9.3 (15.5%).
-
-Run 16 was the first release run. One ``make signoff`` in a clean
-checkout of commit 67ca062, which holds the RTL of commit 46a8e32, rebuilt
-synthesis, the flow, the ECO and the views, and sign-off then missed the
-slew limit at SS on one net (329 ps against 320 ps).
-
-Run 17, one ``make signoff`` in a clean checkout with the RTL and flow
-of run 16 and an ECO that also repairs slew and finds every endpoint under
-its margins, rebuilt synthesis, the flow, the ECO and the views; its
-placement, clock tree and route are run 16's, file for file. Sign-off
-then ran in both modes at SS, TT and FF with extracted parasitics and
-passed (SIGNOFF PASS), and its results are given below.
-
-Run 18 is the release run of version 1.0: one ``make signoff`` in a clean
-checkout of commit 72ca535, run through with no step by hand, whose
-sign-off ran under the release bars and passed with every own check. Its
-database has run 17's placement, route and netlist, and its figures are
-run 17's to every digit recorded, so the figures of this document that
-name run 17 hold for it too.
-
-Run 21 is the release run of version 1.1: one ``make signoff`` in a clean
-checkout of commit d35a0d7, with no step by hand. It rebuilt release
-1.0's database and the functional ECO's (variant ``base_feco``), whose
-DEF and netlist are run 20's byte for byte, and sign-off passed under the
-release bars for both configurations with every own check passing.
-The cell counts, the clock insertion delay, the static IR drop and the
-power at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
+Run 22 laid out the RTL of release 1.2 from synthesis. Its database
+(variant ``base_port_eco``) is the routed database after a timing ECO of
+threshold-voltage swaps, one ``BUFx4`` at ``scan_in[3]`` and a second timing
+ECO. Sign-off ran on it with ``--record`` in both modes at SS, TT and FF with
+extracted parasitics, passed 28 checks and failed one item of its clocks
+check, the clock-pin slew at TT. Release 1.2 is therefore not signed off.
+No release run (one ``make signoff`` in a clean checkout) was made of it.
+Releases 1.0 and 1.1 are recorded in ``runs/18-release-make-signoff.rst``
+and ``runs/21-release-1.1-make-signoff.rst``. The results of run 22 are
+given below, and the cell counts, the clock insertion delay, the static IR
+drop and the power at the three loads are given in sections 3.1, 6, 9.2
+and 9.3.
 
 =============================== ======================================== =========================
-Figure                          Run 17 after its ECO                     Goal
+Figure                          Run 22 (``base_port_eco``)               Goal
 =============================== ======================================== =========================
-Setup at SS                     +5.5 ps (page walker ``probe_line`` to   no violation
-                                ``result_entry``)
-Hold at FF                      +4.1 ps (landing row ``bank_data`` to    no violation
-                                its SRAM's write data)
-Port registers against the      30.2 ps at SS, 20.0 ps at TT, 21.2 ps    at most 44.45 ps
-mean clock arrival              at FF, 20.9 ps on ``lite_clk``
-Clock-pin slew                  55.9 ps                                  at most 60 ps
-Electrical                      Pass: slew 300.7 ps at SS, capacitance   at most 320 ps, fanout
-                                14.1 fF; fanout and port buffers pass    64, every port buffered
+Setup at SS                     +12.7 ps (descriptor skid                no violation
+                                ``skid_data[53]`` to a clock-gate
+                                enable)
+Hold at FF                      +4.0 ps (landing row ``bank_data`` to    no violation
+                                its SRAM's write data, estimate,
+                                typical-only SRAM model)
+Port registers against the      32.4 ps at SS, 22.8 ps at TT, 22.3 ps    at most 44.45 ps
+mean clock arrival              at FF, 22.8 ps on ``lite_clk``
+Clock-pin slew                  64.5 ps at TT on 4 pins, failed          at most 60 ps
+Electrical                      Pass: slew 301.4 ps at SS, capacitance   at most 320 ps, fanout
+                                15.2 fF at FF, fanout 64. Port buffers   64, every port buffered
+                                pass
 Detailed route                  0 violations after 7 iterations          no violation
-Wire length                     818,051 um
+Wire length                     804,326 um
 DRC, sign-off deck              No marker in any judged rule             none beyond a stock block's
 LVS                             Passes, 7 of 7 items                     clean
 Logic checks                    Pass (rtl, equiv, gatesim, crossings,    pass
                                 structure)
 =============================== ======================================== =========================
 
-Before the ECO, the flow's corner report read setup -16.1 ps at SS on 5
-endpoints and hold -3.0 ps at FF on 8. The ECO made 38 threshold-voltage
-swaps and no other change. The deck found 41,550 markers in rules that
-stock blocks break too.
+Before the ECOs, the flow's corner report met setup (+12.7 ps at SS) and
+read hold -2.6 ps at FF on 6 endpoints. The first timing ECO made 46 swaps.
+The second made 9. They brought the head of scan chain 3 from 59 ps before
+the mean clock arrival of the port registers to 15 ps before it, gave the
+buffer that clocks the four slowest clock pins a faster flavour and restored
+the 4 ps hold margin of four endpoints. That buffer took the four pins from
+66.3 to 64.5 ps at TT, not under the limit, and the miss needs a stronger or
+second driver on the clock net. The deck ran on 104 of the die's 520 windows
+and found 41,311 markers in 14 rules that stock blocks break too.
 
 11.3 Model checking of the fetch tracker
 ----------------------------------------
