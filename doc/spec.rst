@@ -1095,9 +1095,9 @@ Figure                          Run 22 (``base_port_eco``)               Goal
 Setup at SS                     +12.7 ps (descriptor skid                no violation
                                 ``skid_data[53]`` to a clock-gate
                                 enable)
-Hold at FF                      +4.0 ps (landing row ``bank_data`` to    no violation
-                                its SRAM's write data, estimate,
-                                typical-only SRAM model)
+Hold at FF                      +4.0 ps (estimate, typical-only SRAM     no violation
+                                model), landing row ``bank_data`` to its
+                                SRAM's write data
 Port registers against the      32.4 ps at SS, 22.8 ps at TT, 22.3 ps    at most 44.45 ps
 mean clock arrival              at FF, 22.8 ps on ``lite_clk``
 Clock-pin slew                  64.5 ps at TT on 4 pins, failed          at most 60 ps

@@ -42,7 +42,7 @@ sign-off's, on the extracted routed database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +12.7 ps at SS (`skid_data[53]` in the descriptor queue to a clock-gate enable), +116.6 ps at TT, +157.6 ps at FF; hold +16.8 ps at SS, +12.1 ps at TT, +4.0 ps at FF (`bank_data[0][25]` to the landing buffer's SRAM write data, estimate, typical-only SRAM model) | sign-off slack |
+| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +12.7 ps at SS (`skid_data[53]` in the descriptor queue to a clock-gate enable), +116.6 ps at TT, +157.6 ps at FF; hold +16.8 ps at SS, +12.1 ps at TT, +4.0 ps at FF (`bank_data[0][25]` to the landing buffer's SRAM write data) (estimate, typical-only SRAM model) | sign-off slack |
 | Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 32.4 ps from the mean at SS, 22.8 ps at TT, 22.3 ps at FF; lite_clk 22.8 ps (limit 88.9 ps) | sign-off clocks |
 | Clock-pin slew | at most 60 ps | **fails at TT**: 64.5 ps on 4 of 19,464 register clock pins (`slice_write[3]` of the corner-turn and three more on `clknet_3_0_0_clk_regs`); listed in signoff/pending | sign-off clocks |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak` in sign-off |
