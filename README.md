@@ -217,7 +217,7 @@ Run 22's sign-off on base_port_eco, in the working build:
 
 | Check | Result |
 |---|---|
-| `signoff run signoff/kv_gather.toml -D variant=base_port_eco --record` | SIGNOFF FAIL: 28 checks passed, `clocks` failed on clock-pin slew at TT alone (64.5 ps on 4 pins, limit 60; in signoff/pending, so the verdict with the pending list is OPEN); not applicable: frozen, antenna, levels, faults, record. The record rows are written to runs/signoff.csv |
+| `signoff run signoff/kv_gather.toml -D variant=base_port_eco --record` | SIGNOFF FAIL: 28 checks passed, `clocks` failed on clock-pin slew at TT alone (64.5 ps on 4 pins, limit 60; in signoff/pending: `signoff run signoff/kv_gather.toml --only clocks` with the row in place reads OPEN for clocks); not applicable: frozen, antenna, levels, faults, record. The record rows are written to runs/signoff.csv |
 | timing | setup +12.7 ps at SS, hold +4.0 ps at FF (estimate, typical-only SRAM model); worst port register 32.4 ps from its clock's mean |
 | bench, coverage, mutants | 16 of 16 runs, 99.837% lines and 98.726% branches, 30 of 30 and 20 of 20 mutants, with the random-initial-value benches |
 | equiv, rtl, gatesim, crossings, structure | pass on rtl/ and base_port_eco's netlist |
@@ -270,7 +270,7 @@ routability-driven passes. The constraint, floorplan, scan, reset and
 early sign-off checks of CI read that placement, and `make signoff` keeps
 the signed-off base flow unchanged. The CI placement keeps the
 synthesized buffers that the timing-driven pass removes, so its cell
-counts and timing are not the signed-off flow's. A clean clone of commit 2beb6e4 ran `.ci/run` with an empty HOME in 434 s, every step passing, while the hand-off views of run 22 were being written beside it. `build/`
+counts and timing are not the signed-off flow's. A clean clone of commit 4f8cac8 ran `.ci/run` with an empty HOME in 415 s, every step passing (flow 333 s, function checks beside it 244 s, early sign-off 79 s). `build/`
 holds every result and is never committed.
 
 ## Layout of the repository
