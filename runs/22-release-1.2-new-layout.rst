@@ -263,7 +263,9 @@ Not run
 =======
 
 No release run (one ``make signoff`` in a clean clone under
-``--release``) was made of release 1.2, and no seeded drc run on its GDS.
+``--release``) was made of release 1.2. Seeded drc runs 1 to 3 on its GDS
+passed and, with the sign-off run, judged 261 of the die's 520 windows;
+259 were not judged (runs/22-drc-windows.txt).
 The sign-off verdict with signoff/pending in place was checked with
 ``signoff run signoff/kv_gather.toml --only clocks`` (see the README).
 The clock-slew miss was not repaired: the fix needs a stronger or second

@@ -158,8 +158,9 @@ Open:
   before its early-register and clock-slew rules, so a rebuild can differ
   from run 22's databases;
 - sign-off's drc check judges about a fifth of the die's 520 windows per
-  run; on run 22's GDS only the sign-off run's own draw was judged, and
-  no seeded run (`make drc-seeds`) has been made on it;
+  run. On run 22's GDS the sign-off run and seeded runs 1 to 3 (`make
+  drc-seeds`), all passing, judged 261 windows; 259 were not judged
+  (runs/22-drc-windows.txt lists each with its box);
 - the static IR drop on VDD is 2.95% against 3% (run 22, at a clock
   buffer); 1.0's database read 2.39%;
 - the ECO's timer reads a port register's clock arrival a few ps early
