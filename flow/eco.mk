@@ -44,15 +44,19 @@ eco:
 		RUN_LOG_NAME_STEM=6_corners
 
 # ------------------------------------------------------------------
-# Port buffers
+# Port buffers and clock repeaters
 # ------------------------------------------------------------------
 
 # Sign-off wants a buffer between every input port and its logic. The scan
 # stitch joins each chain head to its port, and only repair buffers that
 # net afterwards, so a chain can start at the port itself (run 22:
-# scan_in[3]). The stage puts a buffer at each such port of the swap ECO's
-# database and takes it in with the functional ECO's placement and
-# incremental route (eco/scripts), into variant PORT_VARIANT.
+# scan_in[3]). Sign-off also holds register clock pins to 60 ps of slew at
+# the typical corner, which a register far from its tree buffer misses on
+# the wire alone (run 22: four registers over 100 um away). The stage puts
+# a buffer at each such port (eco/scripts/port_buffers.py) and a repeater
+# before each such group of registers (eco/scripts/clock_repeaters.tcl) in
+# the swap ECO's database, and takes them in with the functional ECO's
+# placement and incremental route, into variant PORT_VARIANT.
 PORT_BASE     ?= $(ECO_VARIANT)
 PORT_VARIANT  ?= $(FLOW_VARIANT)_port
 PORT_CORES    ?= 14
@@ -72,6 +76,7 @@ port-buffers:
 	cp $(PORT_BASE_DIR)/1_2_yosys.v $(PORT_RESULTS)/
 	KVG_FECO_OUT_VARIANT=$(PORT_VARIANT) KVG_FECO_SYNTH=$(PORT_BASE_DIR)/1_2_yosys.v \
 		KVG_FECO_IMPORT=$(abspath eco/scripts/port_buffers.py) \
+		KVG_FECO_HOOK=$(abspath eco/scripts/clock_repeaters.tcl) \
 		$(ORFS) FLOW_VARIANT=$(PORT_BASE) LOG_DIR=$(PORT_LOGS) NUM_CORES=$(PORT_CORES) run \
 		RUN_SCRIPT=$(abspath eco/scripts/functional_eco.tcl) RUN_LOG_NAME_STEM=6_feco
 	KVG_FECO_SDC=$(PORT_BASE_DIR)/6_final.sdc $(ORFS) FLOW_VARIANT=$(PORT_VARIANT) run \

@@ -166,6 +166,15 @@ foreach item [dict get $patch connections] {
   lappend old_nets $was
 }
 
+# KVG_FECO_HOOK, a script sourced here in this scope, may change the
+# netlist further (eco/scripts/clock_repeaters.tcl). It appends its cells
+# to new_insts, and feco_start_at gives a cell's start in database units
+# in place of the mean of its pins.
+set feco_start_at {}
+if {[env_var_exists_and_non_empty KVG_FECO_HOOK]} {
+  source $::env(KVG_FECO_HOOK)
+}
+
 # Old cone cells left without a load go, back from the nets that lost
 # an endpoint. Sequential cells and cells that still drive something stay.
 set removed_by_sweep {}
@@ -229,8 +238,17 @@ proc pin_place {iterm new_insts placed} {
 }
 
 set placed {}
+dict for {name start} $feco_start_at {
+  set inst [$block findInst $name]
+  $inst setLocation {*}$start
+  $inst setPlacementStatus PLACED
+  dict set placed $name 1
+}
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_insts {
+    if {[dict exists $feco_start_at [$inst getName]]} {
+      continue
+    }
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
