@@ -43,6 +43,9 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 22e  ECO (Vt swaps) 7802671  +12.7    0        +4.0     0         0     89,470   14,167   22-release-1.2-new-layout
 22p  port buffer    daee483  +12.7    0        +4.0     0         0     89,471   14,167   22-release-1.2-new-layout
 22pe ECO (Vt swaps) 2beb6e4  +12.7    0        +4.0     0         0     89,471   14,167   22-release-1.2-new-layout
+23e  ECO (Vt swaps) 42a0420  +12.7    -5.4     +4.0     0         \-    89,470   14,167   23-clock-repeater
+23p  port, repeater 42a0420  +12.7    0        +4.0     0         0     89,472   14,167   23-clock-repeater
+23pe ECO (Vt swaps) e705935  +12.7    0        +4.0     0         0     89,472   14,167   23-clock-repeater
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Run 19f's DRC figure is the detailed router's count of violations on ECO
@@ -69,6 +72,17 @@ check (an early port register and four clock pins over 60 ps at TT), and
 row 22pe sign-off's figures on the timing ECO run again on it (variant
 base_port_eco), the database of release 1.2. Their DRC column is the
 router's count after the port-buffer stage's incremental route.
+
+Run 23 takes run 22's routed database (row 22) through the later stages
+of ``make layout`` with the committed rules, in the working build. Rows
+23e and 23p give the flow's corner reports on the timing ECO's database
+and on the port-buffer stage's (port buffer and clock repeater); row 23e's
+TNS column holds its one slow-corner hold miss (-5.4 ps, ``scan_in[3]``
+to its chain head, before the port buffer), since its hold column is the
+fast corner's. Row 23pe gives sign-off's figures on the timing ECO run
+again (variant base_port_eco), which passed sign-off in full under
+``--record``; its commit holds the record. The DRC column of rows 23p and
+23pe is the router's count after the incremental route.
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
 04's; run 10 starts again from synthesis, and run 11 from run 10's
@@ -115,7 +129,7 @@ run 17's, and its ECO database the same netlist and GDS geometry. Row 18 gives t
 on the routed database and row 18e sign-off's figures on the ECO's.
 
 runs/signoff.csv is written by ``signoff run signoff/kv_gather.toml
---record`` (the full run on row 22pe's database); it is not edited by
+--record`` (the full run on row 23pe's database); it is not edited by
 hand. Its ``kv_gather_eco`` rows are release 1.1's (row 20f), whose
 configuration runs at commit a8d9962.
 

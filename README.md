@@ -14,43 +14,46 @@ discarded; a tile read or release is judged against the presentation at
 its sampling edge, so a release sampled as `tile_ready` rises is dropped;
 and DESC_COUNT never counts a descriptor that the skid takes after `rst_n`
 falls. Run 22 (runs/22-release-1.2-new-layout.rst) laid it out anew from
-synthesis in the working build: the flow, the timing ECO (46
-threshold-voltage swaps, variant base_eco), a port-buffer stage (one
-buffer at `scan_in[3]`, variant base_port) and the timing ECO again (9
-swaps, variant base_port_eco). Sign-off on base_port_eco (`--record`,
-record in runs/signoff.csv) passed 28 checks and failed one item of
-`clocks`: four register clock pins reach 64.5 ps of slew at TT against
-60 ps. **Release 1.2 is not signed off.** The miss stands in
-signoff/pending, every own check passed, setup is +12.7 ps at SS and hold
-+4.0 ps at FF. Releases 1.0 and 1.1 stay signed off (see Releases).
+synthesis in the working build. Run 23 (runs/23-clock-repeater.rst) took
+run 22's routed database through the stages that `make layout` runs
+after the flow, at commit 42a0420: the timing ECO (variant base_eco), the
+port-buffer stage with a new clock repeater (one buffer at `scan_in[3]`
+and one BUFx8 before four corner-turn flops that lay over 100 um from
+their tree buffer, variant base_port) and the timing ECO again (variant
+base_port_eco). **Sign-off passes on run 23's base_port_eco: SIGNOFF PASS,
+29 checks, under `--record`** (commit e705935, record in runs/signoff.csv),
+with every own check passing: setup +12.7 ps at SS, hold +4.0 ps at FF,
+clock-pin slew 56.7 ps at TT against 60 ps. signoff/pending is empty.
+Release 1.2 has no release run yet (see Open). Releases 1.0 and 1.1 stay
+signed off (see Releases).
 
-![Routed layout, run 22](runs/images/run22_routed.png)
+![Routed layout, run 23](runs/images/run23_routed.png)
 
-Run 22's GDS (base_port_eco) drawn by layer (scripts/gds_image.py). Landing
+Run 23's GDS (base_port_eco) drawn by layer (scripts/gds_image.py). Landing
 row and caches west, corner-turn and lanes in the centre, tile buffer
 east. The ten SRAMs are the dark blocks, and the M8 and M9 mesh at 10.8 um
 is drawn over everything.
 
 ## Targets and results
 
-The table gives each target of the specification against run 22's figure
-on base_port_eco, release 1.2's database
-(runs/22-release-1.2-new-layout.rst), from `signoff run
-signoff/kv_gather.toml --record` and the own checks beside it
+The table gives each target of the specification against run 23's figure
+on base_port_eco, release 1.2's database (runs/23-clock-repeater.rst),
+from `signoff run signoff/kv_gather.toml --record` and the own checks
+beside it
 (scripts/signoff_checks.sh). Timing figures are
 sign-off's, on the extracted routed database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +12.7 ps at SS (`skid_data[53]` in the descriptor queue to a clock-gate enable), +116.6 ps at TT, +157.6 ps at FF; hold +16.8 ps at SS, +12.1 ps at TT, +4.0 ps at FF (`bank_data[0][25]` to the landing buffer's SRAM write data) (estimate, typical-only SRAM model) | sign-off slack |
-| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 32.4 ps from the mean at SS, 22.8 ps at TT, 22.3 ps at FF; lite_clk 22.8 ps (limit 88.9 ps) | sign-off clocks |
-| Clock-pin slew | at most 60 ps | **fails at TT**: 64.5 ps on 4 of 19,464 register clock pins (`slice_write[3]` of the corner-turn and three more on `clknet_3_0_0_clk_regs`); listed in signoff/pending | sign-off clocks |
+| Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +12.7 ps at SS (`skid_data[53]` in the descriptor queue to a clock-gate enable), +116.7 ps at TT, +157.0 ps at FF; hold +16.6 ps at SS, +12.0 ps at TT, +4.0 ps at FF (`bank_data[0][25]` to the landing buffer's SRAM write data) (estimate, typical-only SRAM model) | sign-off slack |
+| Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 32.4 ps from the mean at SS, 22.8 ps at TT, 22.2 ps at FF; lite_clk 22.8 ps (limit 88.9 ps) | sign-off clocks |
+| Clock-pin slew | at most 60 ps | passes: 56.7 ps at TT, worst of 19,464 register clock pins (`u_core_ctrl.flush_seen_reg`); the four `slice_write` flops behind the clock repeater 43.2 to 44.2 ps (64.5 ps in run 22) | sign-off clocks |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak` in sign-off |
 | Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload` in sign-off |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 82,613 after synthesis (sign-off count); 89,470 without taps and fill after routing | sign-off size, flow report |
-| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 413.2 ps at SS (305.0 to 505.8), 242.6 ps at FF; lite_clk 16.7 ps before clk at SS and 13.7 ps before it at FF, extracted | `make clock-insertion` |
-| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on base_port_eco's netlist | sign-off |
-| Detailed route | routed, no violation | 0 violations after 7 iterations (56 min at 14 threads), 804,326 um of wire; the port-buffer stage's route 0 after 2 | flow logs |
+| Cells | about 50,000 (estimate), ceiling 100,000 | 82,613 after synthesis (sign-off count); 89,472 with the macros, without taps and fill, after routing | sign-off size, flow report |
+| Clock insertion delay (information) and lite_clk against clk | about 300 ps planned; lite_clk within 30 ps of clk | clk mean 413.2 ps at SS (305.0 to 505.8), 242.6 ps at FF; lite_clk 16.8 ps before clk at SS and 13.7 ps before it at FF, extracted | `make clock-insertion` |
+| Logic checks (rtl, equiv, gatesim, crossings, structure) | pass | all pass on run 23's base_port_eco netlist | sign-off |
+| Detailed route | routed, no violation | 0 violations after 7 iterations (run 22, 56 min at 14 threads); the port-buffer stage's route 0 after 2 (run 23); 804,349 um of wire (sign-off) | flow logs, sign-off routing |
 | DRC (sign-off deck) | no class of error beyond a stock block's | passes: no marker in any judged rule, on the windows that the run drew | sign-off drc |
 | LVS | clean | passes, 7 of 7 items | sign-off lvs |
 | Static IR drop per rail | at most 3% | passes: VDD 2.95% (20.7 mV, at a clock buffer), VSS 2.04% (14.2 mV), with the bumps fed along their pads at points derived from this floorplan | sign-off ir |
@@ -59,7 +62,7 @@ sign-off's, on the extracted routed database.
 | Utilization at floorplan | 52% | 52.05% | `make flow-check` |
 | Outline | die at most 48,650 um2 (frozen) | die 250.588 x 193.749 um, 48,551 um2 (the floorplan sizes the core from the synthesized area) | sign-off size |
 | Flops behind clock gates | at least 90% | 99.0%, 19,268 of 19,463 | `make clock-gating-share` |
-| SLVT share of cells | at most 28% | 3.6%, 3,230 of 89,461 | `make vt-share` |
+| SLVT share of cells | at most 28% | 3.6%, 3,230 of 89,462 | `make vt-share` |
 | Idle power | at most 15% of full load | 11.9% (4.18 of 35.24 mW of standard-cell power) | `make power-loads` |
 | Quarter-load power | at most 40% of full load | 36.0% (12.68 of 35.24 mW); lane inputs still in every cycle whose result is not consumed (0 of 121,769 toggles) | `make power-loads` |
 | RTL line and branch coverage | at least 90% | 99.837% lines, 98.726% branches (3 of 3 items) | sign-off coverage |
@@ -80,7 +83,7 @@ Liberty and are estimates. The split of each load, in mW, is given below.
 ### Power figures
 
 Two power figures are reported, and they count different things.
-Sign-off's power check records 110.2 mW on run 22's database (`power_mw`
+Sign-off's power check records 110.2 mW on run 23's database (`power_mw`
 in runs/signoff.csv), while `make power-loads` gives 35.2 mW of
 standard-cell power at full load. Both read the routed netlist with the
 same extracted parasitics at the typical corner, at the same clock
@@ -115,9 +118,10 @@ RTL freeze is declared at commit 8bb096e, with the outline frozen in the
 limits as a ceiling of 48,650 um2 (runs/rtl-freeze.rst). The RTL changed
 after freeze for idle power (commit 46a8e32, release 1.0), for the lite
 reset's reach (release 1.1) and for the three port repairs of release 1.2
-(commit 7802671). Release 1.2's database (run 22) is not signed off: one
-item of sign-off's clocks check fails and stands in `signoff/pending`
-(below). Releases 1.0 (run 18) and 1.1 (run 21) are signed off.
+(commit 7802671). Release 1.2's database (run 23's base_port_eco) is
+signed off: SIGNOFF PASS under `--record` (commit e705935), nothing in
+`signoff/pending`; its release run is open (below). Releases 1.0 (run 18)
+and 1.1 (run 21) are signed off.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
@@ -137,7 +141,8 @@ Closed:
 - scan: eight chains stitched by location and again in clock-group order
   after the tree, each behind a buffer at its port;
 - the power grid, routing, DRC, LVS and static IR drop, setup, hold, data
-  slew and port skew, all passing in sign-off on run 22's base_port_eco;
+  slew, clock-pin slew and port skew, all passing in sign-off on run 23's
+  base_port_eco;
 - idle and quarter-load power;
 - the hand-off views (`make views`) of base_port_eco, with the LEF and Liberty
   committed under `views/` and held to the rebuilt ones by sign-off;
@@ -146,22 +151,23 @@ Closed:
   input.
 
 Open:
-- **clock-pin slew at TT** (signoff/pending): 64.5 ps on the four
-  flops of the corner-turn's `slice_write` on `clknet_3_0_0_clk_regs`,
-  against 60 ps. Its driver, a BUFx8 tree buffer to eight flops and a load
-  inverter, is already the fastest flavour (66.3 ps before). The net needs
-  a stronger or a second driver, which takes a placement and an
-  incremental route of the clock net, by the port-buffer stage's means;
 - release 1.2 has no release run: one `make signoff` in a clean clone, run
-  through with no step by hand under `--release`. Run 22 ran its stages one
-  by one in the working build, and its base_eco was made by the timing ECO
-  before its early-register and clock-slew rules, so a rebuild can differ
-  from run 22's databases;
+  through with no step by hand under `--release`. Runs 22 and 23 ran their
+  stages one by one in the working build, and run 23's sign-off ran under
+  `--record`. Run 23 rebuilt every stage after run 22's routed database
+  with the committed rules, so only synthesis to detailed route rest on
+  the flow repeating exactly at its pinned thread counts;
+- the clock-pin slew at TT is 56.7 ps against 60 ps (run 23), on
+  `clknet_3_5_0_clk_regs`, whose flops lie within 35 um of their buffer,
+  out of the clock repeaters' reach (80 um);
 - sign-off's drc check judges about a fifth of the die's 520 windows per
   run. On run 22's GDS the sign-off run and seeded runs 1 to 3 (`make
   drc-seeds`), all passing, judged 261 windows; 259 were not judged
-  (runs/22-drc-windows.txt lists each with its box);
-- the static IR drop on VDD is 2.95% against 3% (run 22, at a clock
+  (runs/22-drc-windows.txt lists each with its box). Run 23's GDS, which
+  differs from run 22's in the timing ECO's swaps, two new cells and four
+  nets, passed its sign-off run's drc; the seeded runs were not repeated
+  on it;
+- the static IR drop on VDD is 2.95% against 3% (runs 22 and 23, at a clock
   buffer); 1.0's database read 2.39%;
 - the ECO's timer reads a port register's clock arrival a few ps early
   after it swaps clock cells, since it keeps the net's reduced parasitics;
@@ -179,7 +185,11 @@ Open:
   changed;
 - the scan stitch joins each chain head to its port before the input ports
   get buffers, so whether a port meets its chain head directly depends on
-  later repair; the port-buffer stage catches it after the timing ECO.
+  later repair; the port-buffer stage catches it after the timing ECO;
+- the tree builder can cluster flops on the far side of an SRAM stack from
+  their buffer (run 22: four flops 105 to 113 um away, south of the tile
+  buffer's macros); the clock repeaters mend it after routing, and the
+  tree's clustering is not changed.
 
 ## Releases
 
@@ -187,7 +197,7 @@ Open:
 |---|---|---|---|
 | 1.0 | 72ca535 | 18 (release run) | first release, signed off |
 | 1.1 | d35a0d7 | 21 (release run; database first built in run 20) | lite request offers gated by the asynchronous reset in test mode only, as a functional ECO on 1.0's database; assertion reset qualifiers; bench test `lite_reset_phase` |
-| 1.2 | not released | 22 (working build; not signed off, see Open) | new layout: bursts and table lines open at their AR transfer; tile reads and releases judged at their sampling edge; DESC_COUNT through a core reset; buffer at every input port |
+| 1.2 | e705935 (signed off under `--record`; no release run yet) | 23 (working build, on run 22's routed database) | new layout: bursts and table lines open at their AR transfer; tile reads and releases judged at their sampling edge; DESC_COUNT through a core reset; buffer at every input port; clock repeater for flops far from their tree buffer |
 
 Releases 1.0 and 1.1 are rebuilt at commit a8d9962, where `rtl/` and `tb/`
 are 1.0's and the Makefile includes the functional ECO of 1.1 (`make
@@ -211,19 +221,21 @@ The repairs add 37 flops. They were laid out anew from synthesis (run 22)
 rather than by an ECO of 1.1's database, whose cone import takes in no new
 register. The flow is release 1.0's, with two additions found on the new
 placement: the port-buffer stage (`make port-buffers`), since `scan_in[3]`
-met its chain head directly, and two rules in the timing ECO, for an
-early port register and for clock-pin slew at TT (runs/22).
+met its chain head directly, with clock repeaters for register clock pins
+over 80 um from their tree buffer, since four corner-turn flops had 64.5
+ps of slew at TT on the wire alone (runs/22 and runs/23), and two rules in
+the timing ECO, for an early port register and for a slow clock driver.
 
-Run 22's sign-off on base_port_eco, in the working build:
+Run 23's sign-off on base_port_eco, in the working build:
 
 | Check | Result |
 |---|---|
-| `signoff run signoff/kv_gather.toml -D variant=base_port_eco --record` | SIGNOFF FAIL: 28 checks passed, `clocks` failed on clock-pin slew at TT alone (64.5 ps on 4 pins, limit 60; in signoff/pending: `signoff run signoff/kv_gather.toml --only clocks` with the row in place reads OPEN for clocks); not applicable: frozen, antenna, levels, faults, record. The record rows are written to runs/signoff.csv |
-| timing | setup +12.7 ps at SS, hold +4.0 ps at FF (estimate, typical-only SRAM model); worst port register 32.4 ps from its clock's mean |
+| `signoff run signoff/kv_gather.toml -D variant=base_port_eco --record` | SIGNOFF PASS: 29 checks passed; not applicable: frozen, antenna, levels, faults, record. The record rows are written to runs/signoff.csv (commit e705935) |
+| timing | setup +12.7 ps at SS, hold +4.0 ps at FF (estimate, typical-only SRAM model); worst port register 32.4 ps from its clock's mean; clock-pin slew 56.7 ps at TT |
 | bench, coverage, mutants | 16 of 16 runs, 99.837% lines and 98.726% branches, 30 of 30 and 20 of 20 mutants, with the random-initial-value benches |
 | equiv, rtl, gatesim, crossings, structure | pass on rtl/ and base_port_eco's netlist |
 | drc, lvs, routing, ir, electrical | pass; IR drop 2.95% on VDD, 2.04% on VSS |
-| own checks (scripts/signoff_checks.sh) | 6 of 6 pass: four-state reset on rtl/, scan shift 0 mismatches, floorplan, clock insertion (lite_clk 16.7 ps before clk at SS), power (idle 11.9%, quarter 36.0%, gating 99.0%, SLVT 3.6%), views |
+| own checks (scripts/signoff_checks.sh) | 6 of 6 pass: four-state reset on rtl/, scan shift 0 mismatches, floorplan, clock insertion (lite_clk 16.8 ps before clk at SS), power (idle 11.9%, quarter 36.0%, gating 99.0%, SLVT 3.6%), views |
 
 The hand-off views change against release 1.1's, since the block was
 placed anew: *kv_gather: Integration Notes*, section 2.1, gives what `make
@@ -247,7 +259,7 @@ for `make model` only, the Debian package `rumur`.
 | `make cts`, `make global_route`, `make route`, `make final`, `make views` | the later stages and the hand-off views; each builds a missing earlier stage first |
 | `make views-check`, `make views-update` | the pins and port timing of the views against the floorplan and the budgets; the generated LEF and Liberty copied into `views/` |
 | `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | repair on the routed, extracted database into a new variant, then its final report, GDS and corner report. By default (`KVG_ECO_MODE=swap`) only threshold-voltage swaps: late port registers get faster clock cells, drivers of nets at 95% of the slew limit faster cells, setup endpoints under 1 ps faster cells, hold endpoints under 4 ps slower ones, with no placement or routing step. `KVG_ECO_MODE=route` inserts buffers and routes the touched nets instead |
-| `make port-buffers ECO_VARIANT=base_eco` | a buffer at each input port that meets logic, placed with every other cell locked and routed incrementally into variant base_port, then fill, final report, GDS and corner report |
+| `make port-buffers ECO_VARIANT=base_eco` | a buffer at each input port that meets logic and a repeater before the register clock pins of a tree net that lie over 80 um from its buffer, placed with every other cell locked and routed incrementally into variant base_port, then fill, final report, GDS and corner report |
 | `make layout` | the flow, the timing ECO and the port-buffer stage, each skipped where its database exists |
 | `make bump-sources` | the supply feed points at the bumps, written into the sign-off configuration from the floorplan database |
 | `make reset-structure` | the asynchronous pins of the variant's synthesized netlist and every pin that an asynchronous reset net reaches through logic, against the table of *Specification and Plan*, section 7.1 (in CI, with its cases) |
