@@ -77,9 +77,10 @@ early:
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(OUT)/early
 
 # From a clean checkout: synthesis to the routed database, the timing ECO
-# (variant base_eco), the port buffers (variant base_port), the timing ECO
-# again on their database (variant base_port_eco), the hand-off views of
-# that database, then sign-off beside the own checks. Sign-off runs with
+# (variant base_eco), the port buffers and clock repeaters (variant
+# base_port), the timing ECO again on their database (variant
+# base_port_eco), the hand-off views of that database, then sign-off
+# beside the own checks. Sign-off runs with
 # --release for a configuration whose record runs/signoff.csv holds, else
 # with --record (SIGNOFF_RUN=record forces it). Placement to global route
 # run at eight threads, the detailed routes at ROUTE_CORES, so that a
