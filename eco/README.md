@@ -14,7 +14,10 @@ a8d9962. There rtl/ and tb/ are release 1.0's, the Makefile includes
 Release 1.2's flow uses `functional_eco.tcl`, `feco_fill.tcl` and
 `wire_diff.py` in its port-buffer stage (`make port-buffers`,
 flow/eco.mk), with `port_buffers.py` in place of the cone import: a
-buffer goes in at each input port that meets logic directly.
+buffer goes in at each input port that meets logic directly. The same
+stage sources `clock_repeaters.tcl` through `KVG_FECO_HOOK`, which puts a
+repeater before the register clock pins of a tree net that lie over
+80 um from its buffer and gives the repeater a fixed start halfway along.
 
 ## Change
 
