@@ -16,16 +16,26 @@ north edge. The south edge has no pins. The ports and registers are
 specified in *kv_gather: Ports, Formats and Registers*, and the floorplan in
 *kv_gather: Specification and Plan*, section 5.
 
-Release 1.2's database is run 22's (variant ``base_port_eco``), a new
-layout of the RTL of release 1.2 from synthesis: the routed database after a
-timing ECO of threshold-voltage swaps, one ``BUFx4_ASAP7_75t_L`` at
-``scan_in[3]`` and a second timing ECO. Its die is 250.588 by 193.749 um
-with a core of 246.24 by 189.27 um. Sign-off ran on it with ``--record``
-and passed 28 checks. Its clocks check failed, because four register clock
-pins reach 64.5 ps of slew at TT against the specification's limit of
-60 ps, so release 1.2 is not signed off. No release run was made of it.
-The figures of the database in these notes are run 22's, and section 2.1
-says what changed against release 1.1.
+Release 1.2's database is run 23's (variant ``base_port_eco``), with a die
+of 250.588 by 193.749 um and a core of 246.24 by 189.27 um. Run 22 laid out
+the RTL of release 1.2 anew from synthesis, and run 23 took that routed
+database through a timing ECO of threshold-voltage swaps, the port-buffer
+stage and a second timing ECO. The port-buffer stage added one
+``BUFx4_ASAP7_75t_L`` at ``scan_in[3]`` and one ``BUFx8_ASAP7_75t_L`` clock
+repeater before the four corner-turn flops ``slice_write[0..3]``, which lie
+105 to 113 um from the tree buffer ahead of the repeater. The repeater was
+added because those four clock pins read 64.5 ps of slew at TT in run 22.
+Sign-off ran on the database with ``--record`` and passed 29 checks (frozen,
+antenna, levels, faults and record do not apply), so release 1.2 is signed
+off under ``--record``. The worst register clock-pin slew is 56.7 ps at TT,
+at ``u_core_ctrl.flush_seen_reg``, against the specification's limit of
+60 ps, with 0 of 19,464 pins over. The four ``slice_write`` pins behind the
+repeater read 43.2 to 44.2 ps at TT, and their clock arrives 22.3 ps later
+at TT than in run 22 (sign-off's arrival at ``slice_write[3]``: 297.6 ps
+against 275.3). No release run (one ``make
+signoff`` in a clean checkout under ``--release``) has been made of release
+1.2 yet. The figures of the database in these notes are run 23's, and
+section 2.1 says what changed against release 1.1.
 
 2. Hand-off views
 =================
@@ -65,7 +75,7 @@ a pin off its planned edge or layer and on a port over its budget.
 --------------------------
 
 Release 1.2 is a new layout from synthesis, not an ECO of 1.1's database.
-``make views-diff`` compares the committed views, those of run 22, with
+``make views-diff`` compares the committed views, those of run 23, with
 release 1.1's, which ``views/1.1`` keeps. It shows the changes below.
 
 * The die is 250.588 by 193.749 um, 0.078 um narrower and 0.060 um lower
@@ -98,7 +108,7 @@ Signal pins are 240 nm deep and 24 nm (M4, M5) or 32 nm (M6, M7) wide. They
 lie on M4 and M6 at the west and east edges and on M5 and M7 at the north
 edge, alternating between the two layers of an edge. Buses run with bit 0 at
 the south end on the west and east edges and at the east end on the north
-edge. The pin groups of run 22's views are given below in order along each
+edge. The pin groups of run 23's views are given below in order along each
 edge, with positions measured from the die's south-west corner (y on the
 west and east edges, x on the north edge).
 
@@ -133,7 +143,7 @@ engine's port should abut the east edge. The supply pins are the M9 straps
 
 External delays count from the mean clock arrival at the block's port
 registers. The flow places them within 30 ps of that mean at the slow corner,
-and sign-off measures at most 32.4 ps at SS in run 22 (``tile_info[35]``),
+and sign-off measures at most 32.4 ps at SS in run 23 (``tile_info[35]``),
 within the specification's limit of 44.45 ps. For an input, the figure below
 is the model's setup at the pin plus the mean arrival, which is how long
 before the capturing edge at the registers the data must be at the pin. For an
@@ -142,7 +152,7 @@ internal share is the period less the external budget, and the margin is that
 share less the 25 ps setup uncertainty and the figure. The hold margin of an
 input is the mean arrival less the model's hold and the 10 ps hold
 uncertainty, against the budgets' minimum external delay of 0. The worst port
-of each interface is given below, from the views of run 22, release
+of each interface is given below, from the views of run 23, release
 1.2's database (``make views FLOW_VARIANT=base_port_eco``, ``make
 views-check``).
 
@@ -154,11 +164,11 @@ AXI4 read manager   in     400      489      333.7, 130.3 182.8, 281.2 62.0     
 AXI4 read manager   out    400      489      342.7, 121.3 187.7, 276.3
 Descriptors         in     356      533      373.2, 134.8 224.9, 283.1 78.8     25.6
 Descriptors         out    356      533      387.7, 120.3 214.9, 293.1
-Tile read port      in     577.9    311.1    158.3, 127.9 88.0, 198.1  79.9     41.7
+Tile read port      in     577.9    311.1    158.2, 127.9 88.1, 198.1  79.9     41.7
 Tile read port      out    577.9    311.1    215.0, 71.1  114.1, 172.0
 AXI4-Lite, ``irq``  in     889      889      655.2, 208.8 320.5, 543.5 75.7     32.1
 AXI4-Lite, ``irq``  out    889      889      266.4, 597.6 141.0, 723.0
-Scan, in ``func``   in     444.5    444.5    215.8, 203.7 132.2, 287.3 44.2     25.8
+Scan, in ``func``   in     444.5    444.5    215.8, 203.7 132.2, 287.3 44.0     25.8
 Scan, in ``func``   out    444.5    444.5    215.0, 204.5 161.0, 258.5
 =================== ====== ======== ======== ============ ============ ======== ========
 
@@ -175,7 +185,7 @@ sign-off against the minimum external delay of 0.
 
 Sign-off times every port with a driver of ``BUFx4_ASAP7_75t_L`` strength and
 10 fF of load. The models leave both out, so a pin's capacitance in them is
-the block's own wire and cells. In run 22's SS model the functional inputs
+the block's own wire and cells. In run 23's SS model the functional inputs
 present 10.7 to 17.8 fF, except ``m_axi_arready`` at 30.9 fF and
 ``m_axi_rvalid`` at 39.3 fF. The scan inputs present 13.4 to 22.1 fF, every
 one of them behind its port's input buffer. The outputs
@@ -201,7 +211,7 @@ Paths between the two clocks are timed as synchronous, with no synchronizer,
 so the chip must deliver both from the same source with their rising edges
 aligned at the block's pins. The block's two trees are built to the same
 insertion delay, and any skew between the two pins adds to the gap between
-them. The insertion delays of run 22 (release 1.2) are given below,
+them. The insertion delays of run 23 (release 1.2) are given below,
 measured with ``make clock-insertion`` on the routed database with its SPEF.
 They are late arrivals with the 5% derate at the clock pins of every flop,
 with both clock pins driven by ``BUFx4_ASAP7_75t_L``.
@@ -210,13 +220,13 @@ with both clock pins driven by ``BUFx4_ASAP7_75t_L``.
 Corner ``clk`` mean (min to max), ps  ``lite_clk`` mean (min to max) ``lite_clk``
                                       ps                             after ``clk``
 ====== ============================== ============================== ==============
-SS     413.2 (305.0 to 505.8)         396.4 (382.8 to 421.9)         -16.7 ps
+SS     413.2 (305.0 to 505.8)         396.4 (382.8 to 421.9)         -16.8 ps
 FF     242.6 (176.8 to 298.8)         229.0 (220.9 to 244.1)         -13.7 ps
 ====== ============================== ============================== ==============
 
 The tree stage balances ``lite_clk`` 26 ps ahead of ``clk`` on placement
 parasitics, because extraction makes the long ``clk`` tree faster than the
-placement estimate. After extraction ``lite_clk`` leads by 16.7 ps at SS and
+placement estimate. After extraction ``lite_clk`` leads by 16.8 ps at SS and
 13.7 ps at FF, inside the 30 ps that the specification allows.
 
 The Liberty models count from an ideal edge at each clock pin and carry no
@@ -303,7 +313,7 @@ each tile within that time.
 ========
 
 The block uses VDD and VSS only. Its supply pins are the M9 straps of its mesh,
-2.0 um wide at a pitch of 10.8 um (run 22's views). The VDD straps run from
+2.0 um wide at a pitch of 10.8 um (run 23's views). The VDD straps run from
 y 2.15 to 191.44 um and the VSS straps from y 2.15 to 192.16 um. VDD has 22
 straps centred at x 11.16 to 237.96 um and VSS 23 at x 7.56 to 245.16 um.
 M8 and M9 carry power only. The supply is taken at 20 bump sites, 5 by 4 on a
@@ -315,8 +325,9 @@ pad covers at least one strap of its net, and most cover two,
 so no bump has to move. ``scripts/bump_sources.tcl`` derives the feed
 points from the floorplan database, and sign-off's IR analysis takes them
 as its sources. The feed points in the sign-off configuration are derived
-from the floorplan of run 22 (die 250.588 by 193.749 um). They are 126
-points on VDD and 144 on VSS from 20 bumps, none moved or dropped.
+from the floorplan of run 22, which run 23's database keeps (die 250.588
+by 193.749 um). They are 126 points on VDD and 144 on VSS from 20 bumps,
+none moved or dropped.
 
 The static IR drop is analysed with the macro powers below and the cells'
 power from sign-off's own analysis.
@@ -331,7 +342,7 @@ Macro                       Count Power (mW)
 Total                       10    46
 =========================== ===== ============
 
-On run 22 the worst drop is 2.95% (20.7 mV) on VDD, at a clock buffer at
+On run 23 the worst drop is 2.95% (20.7 mV) on VDD, at a clock buffer at
 215.03, 48.87 um, and 2.04% (14.2 mV) on VSS, at the odd macro of tile
 pair A, against a limit of 3% (21 mV at the 0.7 V that sign-off analyses).
 VDD is therefore within 0.3 mV of the limit. Run 12, with a mesh of half the
@@ -342,14 +353,14 @@ limit is the block's whole share, taken with the chip feeding the straps
 from bumps directly above them. A chip grid between the bumps and the
 straps adds its drop to the block's, so the chip's bumps must sit on the
 sites above and connect straight down to the M9 straps. Standard-cell
-power on run 22 is 35.24 mW at full load, 4.18 mW idle and 12.68 mW at a
+power on run 23 is 35.25 mW at full load, 4.19 mW idle and 12.69 mW at a
 quarter load, at the typical corner.
 
 9. Test
 =======
 
 The block has eight scan chains of 2,432 to 2,433 flops (19,459 scan flops
-in run 22), from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the
+in run 23), from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the
 ``lite_clk`` flops and changes to ``clk`` once through one lockup latch, so
 ``scan_in[0]`` is captured by ``lite_clk`` and every ``scan_out`` is launched
 by ``clk``. The four flops of the two reset synchronizers are in no chain. The

@@ -73,14 +73,15 @@ storage that the plan fixes: the corner-turn and its return entries (5,120
 flops), the scale staging (2,048), the landing write buffer and read channel
 (about 2,100), the block-table line staging (1,024) and the tile read
 pipeline. The eight write-source select copies of
-section 3.3 added about 3,400 cells (run 04). In run 22 the RTL of release
-1.2 synthesizes to 82,613 cells at 16 lanes (sign-off's count), with every
-register kept as the RTL names it. Scan, the clock tree, timing repair and
-the port buffer bring run 22's routed database to 89,461 standard cells
-without taps and fill. Both counts are inside the ceiling of 100,000 in the
-specification's limits. The plan's size is therefore corrected to the
-synthesized count, and the outline of section 5.1 is sized from synthesis
-rather than from the estimate.
+section 3.3 added about 3,400 cells (run 04). The RTL of release 1.2
+synthesizes to 82,613 cells at 16 lanes (run 22's synthesis, counted by
+sign-off in run 23), with every register kept as the RTL names it. Scan,
+the clock tree, timing repair, the port buffer and the clock repeater bring
+run 23's routed database to 89,462 standard cells without taps and fill.
+Both counts are inside the ceiling of 100,000 in the specification's limits.
+The plan's size is therefore corrected to the synthesized count, and the
+outline of section 5.1 is sized from synthesis rather than from the
+estimate.
 
 =================== ========================== ==============================================
 Unit                Module                     Function
@@ -450,14 +451,14 @@ floorplan sizes the core from the synthesized area, so the outline follows
 the netlist. In run 22 the netlist and macros of release 1.2 fill
 24,258 um2 at floorplan, which gives a core of 246.24 by 189.27 um at 52.0%
 and a die of 250.588 by 193.749 um (48,551 um2), inside the limit of
-48,650 um2.
+48,650 um2. Run 23's database keeps this floorplan.
 
 5.2 Regions
 -----------
 
 Data flows from west to east. The regions are not fenced, and the placer puts
-each unit near the macro pins and ports that it connects. The regions as built
-in run 22 are given below.
+each unit near the macro pins and ports that it connects. The regions as
+placed in run 22, which run 23's database keeps, are given below.
 
 ================= ============= ==================================================
 Region            x (um)        Contents
@@ -487,7 +488,7 @@ and the ``lite_clk`` logic lie near their pins on the north edge.
 
 Every macro has its pins on one edge on M4. In R0 that edge faces west, and
 mirrored (MY) it faces east, so each macro is oriented toward its logic. The
-positions as built in run 22 are given below (lower-left corner).
+positions in run 23's database are given below (lower-left corner).
 
 ========================= ======== ======= ====== ==========
 Macro                     x (um)   y (um)  Orient Pin edge
@@ -584,7 +585,7 @@ direction. Each unit has an RTL clock gate (section 9.3) placed near the root of
 its branch, so the gated branches are balanced by the tree like any other.
 
 The mean ``lite_clk`` arrival must lie within 30 ps of the mean ``clk``
-arrival at both corners. The insertion delays of run 22 (release 1.2),
+arrival at both corners. The insertion delays of run 23 (release 1.2),
 measured with ``make clock-insertion`` on the routed database with its
 extracted parasitics, are given below. They are late arrivals with the 5%
 derate at the clock pins of every flop, with both clock ports driven by
@@ -594,7 +595,7 @@ derate at the clock pins of every flop, with both clock ports driven by
 Corner   ``clk``    ``clk``   ``clk``   ``lite_clk``  ``lite_clk``
          mean       min       max       mean          after ``clk``
 ======== ========== ========= ========= ============= ==============
-SS       413.2 ps   305.0 ps  505.8 ps  396.4 ps      -16.7 ps
+SS       413.2 ps   305.0 ps  505.8 ps  396.4 ps      -16.8 ps
 FF       242.6 ps   176.8 ps  298.8 ps  229.0 ps      -13.7 ps
 ======== ========== ========= ========= ============= ==============
 
@@ -694,7 +695,7 @@ clock gate takes its test enable from ``scan_en``, so every flop shifts in
 After floorplan every flop except the asynchronous reset stages is replaced by
 a scan flop (``SDFH``) of the same drive and threshold voltage. After global
 placement the scan flops are stitched by location into eight chains, and again
-in clock-group order after the clock tree. The netlist of run 22 has 19,459
+in clock-group order after the clock tree. The netlist of run 23 has 19,459
 scan flops in chains of 2,432 or 2,433, and ``make scan-sim`` shifts a
 pattern through every chain in 2,689 cycles without a mismatch.
 Chain 0 holds the ``lite_clk`` flops and changes to ``clk`` once, through one
@@ -747,7 +748,7 @@ buffer (4.3) are denser than the landing row (3.6), but their currents are
 small. The grid is uniform over the core, with the denser M5 straps over
 every macro.
 
-Sign-off's ir check on the routed database of run 22, with the bumps fed
+Sign-off's ir check on the routed database of run 23, with the bumps fed
 along their pads at points derived from its floorplan, is given below. The
 drops in mV are of the 0.7 V at which sign-off analyses the grid. Both rails
 meet the limit. The worst drop on VDD lies at a clock buffer at x 215.03,
@@ -769,7 +770,7 @@ VSS, with the worst drop beside the clock root at the die's centre.
 
 Clock gating has two levels. A ``kvg_clock_gate`` switches each unit by its
 busy state, and below it synthesis gates every register bank that has an
-enable. At least 90% of flops sit behind a gate, and in the database of run 22
+enable. At least 90% of flops sit behind a gate, and in the database of run 23
 19,268 of 19,463 do (99.0%, ``make clock-gating-share``). The RTL gates, their
 enables and the flops that they switch are given below.
 
@@ -829,7 +830,7 @@ The lite domain has no clock gate. The operand isolation of the lanes
 (section 3.4) is measured by the quarter-load run. Idle power must be at most
 15% and quarter-load power at most 40% of the workload figure.
 
-The standard-cell power of the three loads on the routed netlist of run 22,
+The standard-cell power of the three loads on the routed netlist of run 23,
 at the typical corner with extracted parasitics (``make power-loads``), is
 given below.
 
@@ -837,15 +838,15 @@ given below.
 Load         Standard cells Share of full Limit      Result
                             load
 ============ ============== ============= ========== ========
-Workload     35.24 mW       100%
-Idle         4.18 mW        11.9%         15%        Met
-Quarter      12.68 mW       36.0%         40%        Met
+Workload     35.25 mW       100%
+Idle         4.19 mW        11.9%         15%        Met
+Quarter      12.69 mW       36.0%         40%        Met
 ============ ============== ============= ========== ========
 
 The macros are not in these figures. At full load they are estimated at the
 46 mW of section 9.2. Every macro power is an estimate, because the SRAM Liberty
 models exist only at the typical corner. At idle the ungated ``clk`` tree
-draws 2.60 mW of the cells' 4.18 mW. Run 13, whose registers on the
+draws 2.61 mW of the cells' 4.19 mW. Run 13, whose registers on the
 free-running clock reloaded at every edge (the skid buffers' main entries
 and the page queue's head entries), kept their gates open and read 5.17 mW
 at idle, 15.5% of its full load. Those registers now load only on an
@@ -919,8 +920,8 @@ the pad wire, one flop and the uncertainty.
 ----------------------
 
 Flops, clock buffers and logic are LVT. SLVT is used only by timing repair and
-is held to 28% of cells. The database of run 22 has 3,230 SLVT cells of
-89,461 (3.6%, ``make vt-share``).
+is held to 28% of cells. The database of run 23 has 3,230 SLVT cells of
+89,462 (3.6%, ``make vt-share``).
 
 
 11. Verification
@@ -1019,7 +1020,7 @@ freeze.
 ------------
 
 The bench figures below come from the testbench on the RTL of release 1.2
-with 16 lanes, as run by sign-off in run 22. The page times are scaled by
+with 16 lanes, as run by sign-off in run 23. The page times are scaled by
 16/32 before they are compared with the goals, which are written for 32
 lanes.
 
@@ -1076,51 +1077,65 @@ Run 04 placed the RTL with the select copies and the new output gate (commit
 and 34.5 ps of slack on ``tile_ready``. The floorplan check passes on its
 database.
 
-Run 22 laid out the RTL of release 1.2 from synthesis. Its database
-(variant ``base_port_eco``) is the routed database after a timing ECO of
-threshold-voltage swaps, one ``BUFx4`` at ``scan_in[3]`` and a second timing
-ECO. Sign-off ran on it with ``--record`` in both modes at SS, TT and FF with
-extracted parasitics, passed 28 checks and failed one item of its clocks
-check, the clock-pin slew at TT. Release 1.2 is therefore not signed off.
-No release run (one ``make signoff`` in a clean checkout) was made of it.
-Releases 1.0 and 1.1 are recorded in ``runs/18-release-make-signoff.rst``
-and ``runs/21-release-1.1-make-signoff.rst``. The results of run 22 are
-given below, and the cell counts, the clock insertion delay, the static IR
-drop and the power at the three loads are given in sections 3.1, 6, 9.2
-and 9.3.
+Run 22 laid out the RTL of release 1.2 from synthesis. Run 23 took its
+routed database through a timing ECO of threshold-voltage swaps, the
+port-buffer stage and a second timing ECO. The port-buffer stage added one
+``BUFx4`` at ``scan_in[3]`` and one ``BUFx8`` clock repeater before the four
+corner-turn flops ``slice_write[0..3]``, which lie 105 to 113 um from the
+tree buffer ahead of it, ``clkbuf_3_0_0_clk_regs``, on the far side of the
+tile buffer's SRAM stack. Release 1.2's database is run 23's (variant
+``base_port_eco``). Sign-off ran on it with ``--record`` in both modes at
+SS, TT and FF with extracted parasitics and passed 29 checks; frozen, antenna, levels, faults
+and record do not apply. Release 1.2 is therefore signed off under
+``--record``. No release run (one ``make signoff`` in a clean checkout under
+``--release``) has been made of it yet. Releases 1.0 and 1.1 are recorded in
+*Run 18: one make signoff from a clean checkout, 1.0* and *Run 21: one make
+signoff from a clean checkout, 1.1*. The results of run 23 are given below,
+and the cell counts, the clock insertion delay, the static IR drop and the
+power at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
 
 =============================== ======================================== =========================
-Figure                          Run 22 (``base_port_eco``)               Goal
+Figure                          Run 23 (``base_port_eco``)               Goal
 =============================== ======================================== =========================
-Setup at SS                     +12.7 ps (descriptor skid                no violation
+Setup                           +12.7 ps at SS (descriptor skid          no violation
                                 ``skid_data[53]`` to a clock-gate
-                                enable)
-Hold at FF                      +4.0 ps (estimate, typical-only SRAM     no violation
+                                enable), +116.7 ps at TT, +157.0 ps at
+                                FF
+Hold                            +16.6 ps at SS, +12.0 ps at TT, +4.0 ps  no violation
+                                at FF (estimate, typical-only SRAM
                                 model), landing row ``bank_data`` to its
                                 SRAM's write data
-Port registers against the      32.4 ps at SS, 22.8 ps at TT, 22.3 ps    at most 44.45 ps
-mean clock arrival              at FF, 22.8 ps on ``lite_clk``
-Clock-pin slew                  64.5 ps at TT on 4 pins, failed          at most 60 ps
+Port registers against the      32.4 ps at SS, 22.8 ps at TT, 22.2 ps    at most 44.45 ps
+mean clock arrival              at FF, 22.8 ps on ``lite_clk`` at SS     (``lite_clk`` 88.9 ps)
+Clock-pin slew                  56.7 ps at TT                            at most 60 ps
+                                (``u_core_ctrl.flush_seen_reg``), 0 of
+                                19,464 pins over
 Electrical                      Pass: slew 301.4 ps at SS, capacitance   at most 320 ps, fanout
                                 15.2 fF at FF, fanout 64. Port buffers   64, every port buffered
                                 pass
-Detailed route                  0 violations after 7 iterations          no violation
-Wire length                     804,326 um
+Detailed route                  0 violations: run 22's route after 7     no violation
+                                iterations, the port-buffer stage's
+                                incremental route after 2
+Wire length                     804,349 um
 DRC, sign-off deck              No marker in any judged rule             none beyond a stock block's
 LVS                             Passes, 7 of 7 items                     clean
 Logic checks                    Pass (rtl, equiv, gatesim, crossings,    pass
                                 structure)
 =============================== ======================================== =========================
 
-Before the ECOs, the flow's corner report met setup (+12.7 ps at SS) and
-read hold -2.6 ps at FF on 6 endpoints. The first timing ECO made 46 swaps.
-The second made 9. They brought the head of scan chain 3 from 59 ps before
-the mean clock arrival of the port registers to 15 ps before it, gave the
-buffer that clocks the four slowest clock pins a faster flavour and restored
-the 4 ps hold margin of four endpoints. That buffer took the four pins from
-66.3 to 64.5 ps at TT, not under the limit, and the miss needs a stronger or
-second driver on the clock net. The deck ran on 104 of the die's 520 windows
-and found 41,311 markers in 14 rules that stock blocks break too.
+Before the ECOs, run 22's flow corner report on the routed database met
+setup (+12.7 ps at SS) and read hold -2.6 ps at FF on 6 endpoints. The
+first timing ECO of run 23 made 67 swaps: 17 clock cells for 10 port
+registers (among them the head of scan chain 3, from 59.6 ps before the mean
+clock arrival of the port registers to 15.4 ps before it), a faster flavour
+for ``clkbuf_3_0_0_clk_regs``, and 49 cells that restored the 4 ps hold
+margin of 44 endpoints at FF. The second made 2, for two late port
+registers. The clock repeater was added because the four ``slice_write``
+clock pins read 64.5 ps at TT in run 22. Behind it they read 43.2 to
+44.2 ps at TT, and their clock arrives 22.3 ps later at TT than in run 22
+(sign-off's arrival at ``slice_write[3]``: 297.6 ps against 275.3). The
+deck ran on 104 of the die's 520 windows and found 41,314 markers in 14
+rules that stock blocks break too.
 
 11.3 Model checking of the fetch tracker
 ----------------------------------------

@@ -102,8 +102,11 @@ faster clock cells, nothing else to repair::
 
 Views (``make views FLOW_VARIANT=base_port_eco``, 4 min 43 s): the LEF
 is run 22's byte for byte; the Liberty models differ from run 22's by
-at most 0.02 ps (the area by 0.18 um2). ``make views-update`` copied them
-into views/.
+up to 0.21 ps at SS and 0.13 ps at FF (6,008 and 6,011 of 19,762 table
+values changed, most of all ``scan_in[3]``'s constraints; every pin
+capacitance the same; scripts/views_diff.py against run 22's committed
+views), and the area by 0.18 um2. ``make views-update`` copied them into
+views/.
 
 Sign-off
 ========
@@ -119,7 +122,8 @@ The clocks check's slew items now read::
 
 The four ``slice_write`` pins read 43.2 to 44.2 ps at TT on sign-off's
 layout and parasitics, and the repeater's input 24.5 ps. Their clock
-arrives 23.7 ps later than before at TT (315.5 ps, against 291.8), and
+arrives 22.3 ps later than before at TT (sign-off's arrival at
+``slice_write[3]``: 297.6 ps, against 275.3 in run 22's clocks run), and
 every timing item passes. The worst clock pin is now on another net
 (``clknet_3_5_0_clk_regs``, 35 um at most from its buffer).
 

@@ -63,8 +63,8 @@ sign-off's, on the extracted routed database.
 | Outline | die at most 48,650 um2 (frozen) | die 250.588 x 193.749 um, 48,551 um2 (the floorplan sizes the core from the synthesized area) | sign-off size |
 | Flops behind clock gates | at least 90% | 99.0%, 19,268 of 19,463 | `make clock-gating-share` |
 | SLVT share of cells | at most 28% | 3.6%, 3,230 of 89,462 | `make vt-share` |
-| Idle power | at most 15% of full load | 11.9% (4.18 of 35.24 mW of standard-cell power) | `make power-loads` |
-| Quarter-load power | at most 40% of full load | 36.0% (12.68 of 35.24 mW); lane inputs still in every cycle whose result is not consumed (0 of 121,769 toggles) | `make power-loads` |
+| Idle power | at most 15% of full load | 11.9% (4.19 of 35.25 mW of standard-cell power) | `make power-loads` |
+| Quarter-load power | at most 40% of full load | 36.0% (12.69 of 35.25 mW); lane inputs still in every cycle whose result is not consumed (0 of 121,769 toggles) | `make power-loads` |
 | RTL line and branch coverage | at least 90% | 99.837% lines, 98.726% branches (3 of 3 items) | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 of 2 items) | sign-off mutants |
 | Scan shift through every chain (own check) | pattern in, pattern out | passes: eight chains of 2,432 to 2,433 flops, 19,459 scan flops, 2,689 shift cycles, no mismatch | `make scan-sim` |
@@ -76,9 +76,9 @@ Liberty and are estimates. The split of each load, in mW, is given below.
 
 | Load | Clock tree | Clock gates | Flops | Combinational | Standard cells | Share of full load | Limit | SRAMs, Liberty (estimate) |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
-| Workload | 9.84 | 2.99 | 9.43 | 12.99 | 35.24 | 100% | | 28.45 |
-| Idle | 2.60 | 0.22 | 0.53 | 0.83 | 4.18 | 11.9% | 15% | 1.31 |
-| Quarter | 4.28 | 0.95 | 3.27 | 4.17 | 12.68 | 36.0% | 40% | 9.85 |
+| Workload | 9.85 | 2.99 | 9.43 | 12.99 | 35.25 | 100% | | 28.45 |
+| Idle | 2.61 | 0.22 | 0.53 | 0.83 | 4.19 | 11.9% | 15% | 1.31 |
+| Quarter | 4.29 | 0.95 | 3.27 | 4.17 | 12.69 | 36.0% | 40% | 9.85 |
 
 ### Power figures
 
