@@ -32,9 +32,10 @@ at ``u_core_ctrl.flush_seen_reg``, against the specification's limit of
 60 ps, with 0 of 19,464 pins over. The four ``slice_write`` pins behind the
 repeater read 43.2 to 44.2 ps at TT, and their clock arrives 22.3 ps later
 at TT than in run 22 (sign-off's arrival at ``slice_write[3]``: 297.6 ps
-against 275.3). No release run (one ``make
-signoff`` in a clean checkout under ``--release``) has been made of release
-1.2 yet. The figures of the database in these notes are run 23's, and
+against 275.3). Run 24, release 1.2's release run, rebuilt the same
+database in one ``make signoff`` from a clean checkout of commit e705935
+(the same DEF, netlist and views) and passed sign-off under ``--release``
+with 30 checks. The figures of the database in these notes are run 23's, and
 section 2.1 says what changed against release 1.1.
 
 2. Hand-off views

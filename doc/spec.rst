@@ -1085,12 +1085,14 @@ corner-turn flops ``slice_write[0..3]``, which lie 105 to 113 um from the
 tree buffer ahead of it, ``clkbuf_3_0_0_clk_regs``, on the far side of the
 tile buffer's SRAM stack. Release 1.2's database is run 23's (variant
 ``base_port_eco``). Sign-off ran on it with ``--record`` in both modes at
-SS, TT and FF with extracted parasitics and passed 29 checks; frozen, antenna, levels, faults
-and record do not apply. Release 1.2 is therefore signed off under
-``--record``. No release run (one ``make signoff`` in a clean checkout under
-``--release``) has been made of it yet. Releases 1.0 and 1.1 are recorded in
-*Run 18: one make signoff from a clean checkout, 1.0* and *Run 21: one make
-signoff from a clean checkout, 1.1*. The results of run 23 are given below,
+SS, TT and FF with extracted parasitics and passed 29 checks; frozen,
+antenna, levels, faults and record do not apply. Run 24, one ``make
+signoff`` in a clean checkout of commit e705935, rebuilt the same database
+(the same DEF, netlist and views) and passed sign-off under ``--release``
+with 30 checks, the record among them, so release 1.2 is signed off.
+Releases 1.0, 1.1 and 1.2 are recorded in *Run 18: one make signoff from a
+clean checkout, 1.0*, *Run 21: one make signoff from a clean checkout, 1.1*
+and *Run 24: one make signoff from a clean checkout, 1.2*. The results of run 23 are given below,
 and the cell counts, the clock insertion delay, the static IR drop and the
 power at the three loads are given in sections 3.1, 6, 9.2 and 9.3.
 

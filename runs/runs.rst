@@ -46,6 +46,8 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 23e  ECO (Vt swaps) 42a0420  +12.7    -5.4     +4.0     0         \-    89,470   14,167   23-clock-repeater
 23p  port, repeater 42a0420  +12.7    0        +4.0     0         0     89,472   14,167   23-clock-repeater
 23pe ECO (Vt swaps) e705935  +12.7    0        +4.0     0         0     89,472   14,167   23-clock-repeater
+24   routed         e705935  +12.7    0        -2.6     0         0     89,470   14,167   24-release-1.2-make-signoff
+24pe ECO (Vt swaps) e705935  +12.7    0        +4.0     0         0     89,472   14,167   24-release-1.2-make-signoff
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Run 19f's DRC figure is the detailed router's count of violations on ECO
@@ -83,6 +85,13 @@ fast corner's. Row 23pe gives sign-off's figures on the timing ECO run
 again (variant base_port_eco), which passed sign-off in full under
 ``--record``; its commit holds the record. The DRC column of rows 23p and
 23pe is the router's count after the incremental route.
+
+Run 24 is the release run of version 1.2: one ``make signoff`` in a clean
+clone of commit e705935, run through without a pulled commit or a step by
+hand, whose sign-off ran with ``--release`` and passed. Its routed
+database is run 22's file, and the DEF and netlist of every later variant
+are run 23's. Row 24 gives the flow's corner report on the routed
+database and row 24pe sign-off's figures on base_port_eco.
 
 Runs 05 and 06 start from the run 03 database and runs 07 to 09 from run
 04's; run 10 starts again from synthesis, and run 11 from run 10's

@@ -24,8 +24,13 @@ base_port_eco). **Sign-off passes on run 23's base_port_eco: SIGNOFF PASS,
 29 checks, under `--record`** (commit e705935, record in runs/signoff.csv),
 with every own check passing: setup +12.7 ps at SS, hold +4.0 ps at FF,
 clock-pin slew 56.7 ps at TT against 60 ps. signoff/pending is empty.
-Release 1.2 has no release run yet (see Open). Releases 1.0 and 1.1 stay
-signed off (see Releases).
+**Run 24 (runs/24-release-1.2-make-signoff.rst) is release 1.2's release
+run**: one `make signoff` in a clean clone of commit e705935, with no step
+by hand, rebuilt every database of runs 22 and 23 (the same DEF and
+netlist of every variant, the same views) and passed sign-off under
+`--release` (SIGNOFF PASS, 30 checks, the record within tolerance and the
+lock compared) beside 7 of 7 own checks. Releases 1.0 and 1.1 stay signed
+off (see Releases).
 
 ![Routed layout, run 23](runs/images/run23_routed.png)
 
@@ -119,9 +124,9 @@ limits as a ceiling of 48,650 um2 (runs/rtl-freeze.rst). The RTL changed
 after freeze for idle power (commit 46a8e32, release 1.0), for the lite
 reset's reach (release 1.1) and for the three port repairs of release 1.2
 (commit 7802671). Release 1.2's database (run 23's base_port_eco) is
-signed off: SIGNOFF PASS under `--record` (commit e705935), nothing in
-`signoff/pending`; its release run is open (below). Releases 1.0 (run 18)
-and 1.1 (run 21) are signed off.
+signed off: SIGNOFF PASS under `--record` (run 23, commit e705935) and
+under `--release` in its release run (run 24), nothing in
+`signoff/pending`. Releases 1.0 (run 18) and 1.1 (run 21) are signed off.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
@@ -151,12 +156,6 @@ Closed:
   input.
 
 Open:
-- release 1.2 has no release run: one `make signoff` in a clean clone, run
-  through with no step by hand under `--release`. Runs 22 and 23 ran their
-  stages one by one in the working build, and run 23's sign-off ran under
-  `--record`. Run 23 rebuilt every stage after run 22's routed database
-  with the committed rules, so only synthesis to detailed route rest on
-  the flow repeating exactly at its pinned thread counts;
 - the clock-pin slew at TT is 56.7 ps against 60 ps (run 23), on
   `clknet_3_5_0_clk_regs`, whose flops lie within 35 um of their buffer,
   out of the clock repeaters' reach (80 um);
@@ -197,7 +196,7 @@ Open:
 |---|---|---|---|
 | 1.0 | 72ca535 | 18 (release run) | first release, signed off |
 | 1.1 | d35a0d7 | 21 (release run; database first built in run 20) | lite request offers gated by the asynchronous reset in test mode only, as a functional ECO on 1.0's database; assertion reset qualifiers; bench test `lite_reset_phase` |
-| 1.2 | e705935 (signed off under `--record`; no release run yet) | 23 (working build, on run 22's routed database) | new layout: bursts and table lines open at their AR transfer; tile reads and releases judged at their sampling edge; DESC_COUNT through a core reset; buffer at every input port; clock repeater for flops far from their tree buffer |
+| 1.2 | e705935 | 24 (release run; database first built in runs 22 and 23) | new layout: bursts and table lines open at their AR transfer; tile reads and releases judged at their sampling edge; DESC_COUNT through a core reset; buffer at every input port; clock repeater for flops far from their tree buffer |
 
 Releases 1.0 and 1.1 are rebuilt at commit a8d9962, where `rtl/` and `tb/`
 are 1.0's and the Makefile includes the functional ECO of 1.1 (`make
@@ -226,10 +225,12 @@ over 80 um from their tree buffer, since four corner-turn flops had 64.5
 ps of slew at TT on the wire alone (runs/22 and runs/23), and two rules in
 the timing ECO, for an early port register and for a slow clock driver.
 
-Run 23's sign-off on base_port_eco, in the working build:
+Run 23's sign-off on base_port_eco in the working build, and run 24's, the
+release run:
 
 | Check | Result |
 |---|---|
+| run 24: `make signoff` in a clean clone of e705935 | exit status 0 in 2 h 47 min; `signoff run ... --release`: SIGNOFF PASS, 30 checks passed (lock, rebuilt and record among them); not applicable: frozen, antenna, levels, faults; own checks 7 of 7 (`failed steps: none`); every routed DEF and netlist and the views equal run 23's |
 | `signoff run signoff/kv_gather.toml -D variant=base_port_eco --record` | SIGNOFF PASS: 29 checks passed; not applicable: frozen, antenna, levels, faults, record. The record rows are written to runs/signoff.csv (commit e705935) |
 | timing | setup +12.7 ps at SS, hold +4.0 ps at FF (estimate, typical-only SRAM model); worst port register 32.4 ps from its clock's mean; clock-pin slew 56.7 ps at TT |
 | bench, coverage, mutants | 16 of 16 runs, 99.837% lines and 98.726% branches, 30 of 30 and 20 of 20 mutants, with the random-initial-value benches |
@@ -283,7 +284,7 @@ routability-driven passes. The constraint, floorplan, scan, reset and
 early sign-off checks of CI read that placement, and `make signoff` keeps
 the signed-off base flow unchanged. The CI placement keeps the
 synthesized buffers that the timing-driven pass removes, so its cell
-counts and timing are not the signed-off flow's. A clean clone of commit 4f8cac8 ran `.ci/run` with an empty HOME in 415 s, every step passing (flow 333 s, function checks beside it 244 s, early sign-off 79 s). `build/`
+counts and timing are not the signed-off flow's. A clean clone of commit 9bea1ae ran `.ci/run` with an empty HOME in 424 s, every step passing (flow 324 s, function checks beside it 238 s, early sign-off 99 s). `build/`
 holds every result and is never committed.
 
 ## Layout of the repository
