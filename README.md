@@ -160,12 +160,10 @@ Open:
   `clknet_3_5_0_clk_regs`, whose flops lie within 35 um of their buffer,
   out of the clock repeaters' reach (80 um);
 - sign-off's drc check judges about a fifth of the die's 520 windows per
-  run. On run 22's GDS the sign-off run and seeded runs 1 to 3 (`make
-  drc-seeds`), all passing, judged 261 windows; 259 were not judged
-  (runs/22-drc-windows.txt lists each with its box). Run 23's GDS, which
-  differs from run 22's in the timing ECO's swaps, two new cells and four
-  nets, passed its sign-off run's drc; the seeded runs were not repeated
-  on it;
+  run. On run 23's GDS (release 1.2's, whose layout run 24 rebuilt) the
+  sign-off run and seeded runs 1 to 5 (`make -j5 drc-seeds DRC_SEEDS="1 2
+  3 4 5"`), all passing, judged 307 windows; 213 were not judged
+  (runs/23-drc-windows.txt lists each with its box);
 - the static IR drop on VDD is 2.95% against 3% (runs 22 and 23, at a clock
   buffer); 1.0's database read 2.39%;
 - the ECO's timer reads a port register's clock arrival a few ps early
