@@ -37,7 +37,9 @@ off (see Releases).
 Run 23's GDS (base_port_eco) drawn by layer (scripts/gds_image.py). Landing
 row and caches west, corner-turn and lanes in the centre, tile buffer
 east. The ten SRAMs are the dark blocks, and the M8 and M9 mesh at 10.8 um
-is drawn over everything.
+is drawn over everything. runs/images/run23_clock_repeater.png shows the
+clock repeater's window (x 135 to 185 um, y 25 to 165 um), with the
+repeater outlined at the west edge of the tile buffer's SRAM stack.
 
 ## Targets and results
 
