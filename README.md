@@ -163,7 +163,7 @@ Open:
   out of the clock repeaters' reach (80 um);
 - sign-off's drc check judges about a fifth of the die's 520 windows per
   run. On run 23's GDS (release 1.2's, whose layout run 24 rebuilt) the
-  sign-off run and seeded runs 1 to 10 (`make -j5 drc-seeds`, five seeds
+  sign-off run and seeded runs 1 to 10 (`make -j5 drc-seeds DRC_SEEDS=...`, five seeds
   at a time), all passing, judged 366 windows; 154 were not judged
   (runs/23-drc-windows.txt lists each with its box);
 - the static IR drop on VDD is 2.95% against 3% (runs 22 and 23, at a clock
