@@ -8,29 +8,14 @@ SRAM macros and 16 lanes. The repository holds its specification, RTL,
 testbench, models, constraints, flow scripts and hand-off views.
 
 The design in `rtl/` is release 1.2: release 1.1's sources with three
-repairs at the ports (issue 27). A burst or table line is open from its AR
-transfer, so a stray R beat on an allocated slot's or waiting line's ID is
-discarded; a tile read or release is judged against the presentation at
-its sampling edge, so a release sampled as `tile_ready` rises is dropped;
-and DESC_COUNT never counts a descriptor that the skid takes after `rst_n`
-falls. Run 22 (runs/22-release-1.2-new-layout.rst) laid it out anew from
-synthesis in the working build. Run 23 (runs/23-clock-repeater.rst) took
-run 22's routed database through the stages that `make layout` runs
-after the flow, at commit 42a0420: the timing ECO (variant base_eco), the
-port-buffer stage with a new clock repeater (one buffer at `scan_in[3]`
-and one BUFx8 before four corner-turn flops that lay over 100 um from
-their tree buffer, variant base_port) and the timing ECO again (variant
-base_port_eco). **Sign-off passes on run 23's base_port_eco: SIGNOFF PASS,
-29 checks, under `--record`** (commit e705935, record in runs/signoff.csv),
-with every own check passing: setup +12.7 ps at SS, hold +4.0 ps at FF,
-clock-pin slew 56.7 ps at TT against 60 ps. signoff/pending is empty.
-**Run 24 (runs/24-release-1.2-make-signoff.rst) is release 1.2's release
-run**: one `make signoff` in a clean clone of commit e705935, with no step
-by hand, rebuilt every database of runs 22 and 23 (the same DEF and
-netlist of every variant, the same views) and passed sign-off under
-`--release` (SIGNOFF PASS, 30 checks, the record within tolerance and the
-lock compared) beside 7 of 7 own checks. Releases 1.0 and 1.1 stay signed
-off (see Releases).
+repairs at the ports (see Release 1.2). **Release 1.2's database is run
+23's base_port_eco, signed off: SIGNOFF PASS, 29 checks, under `--record`**
+(commit e705935, record in runs/signoff.csv), with every own check passing
+and signoff/pending empty. **Its release run, run 24
+(runs/24-release-1.2-make-signoff.rst), rebuilt it with one `make signoff`
+in a clean clone of e705935 and passed sign-off under `--release`**
+(SIGNOFF PASS, 30 checks) beside 7 of 7 own checks. Releases 1.0 and 1.1
+stay signed off (see Releases).
 
 ![Routed layout, run 23](runs/images/run23_routed.png)
 
@@ -54,7 +39,7 @@ sign-off's, on the extracted routed database.
 |---|---|---|---|
 | Setup and hold at SS, TT and FF, both modes (sign-off, extracted) | no violation | passes: setup +12.7 ps at SS (`skid_data[53]` in the descriptor queue to a clock-gate enable), +116.7 ps at TT, +157.0 ps at FF; hold +16.6 ps at SS, +12.0 ps at TT, +4.0 ps at FF (`bank_data[0][25]` to the landing buffer's SRAM write data) (estimate, typical-only SRAM model) | sign-off slack |
 | Port registers against the mean clock arrival | within the specification's port skew (44.45 ps) at every corner | passes: worst clk port register 32.4 ps from the mean at SS, 22.8 ps at TT, 22.2 ps at FF; lite_clk 22.8 ps (limit 88.9 ps) | sign-off clocks |
-| Clock-pin slew | at most 60 ps | passes: 56.7 ps at TT, worst of 19,464 register clock pins (`u_core_ctrl.flush_seen_reg`); the four `slice_write` flops behind the clock repeater 43.2 to 44.2 ps (64.5 ps in run 22) | sign-off clocks |
+| Clock-pin slew | at most 60 ps | passes: 56.7 ps at TT, worst of 19,464 register clock pins (`u_core_ctrl.flush_seen_reg`); the four `slice_write` flops behind the clock repeater 43.2 to 44.2 ps | sign-off clocks |
 | Peak page time, scaled to 32 lanes | at most 68 cycles | 64 (128 at 16 lanes) | bench `test=peak` in sign-off |
 | Sustained page time, scaled to 32 lanes | at most 72 cycles | 64 (128 at 16 lanes) | bench `test=workload` in sign-off |
 | Cells | about 50,000 (estimate), ceiling 100,000 | 82,613 after synthesis (sign-off count); 89,472 with the macros, without taps and fill, after routing | sign-off size, flow report |
@@ -142,8 +127,8 @@ Closed:
   mutants of `signoff/kv_gather.toml` on `rtl/` with its random-initial-value
   benches (`[[extra_bench]]`, `+verilator+rand+reset+2`, tests `idle` and
   `lite_reset_phase`), the four-state reset check on `rtl/` and the reset
-  structure check on CI's own synthesis of it (issue 28);
-- the three port faults of issue 27, each with a bench case that fails on
+  structure check on CI's own synthesis of it;
+- the three port faults repaired in release 1.2, each with a bench case that fails on
   the previous RTL (`make bench-faults`, tests/cases/bench_*.patch);
 - scan: eight chains stitched by location and again in clock-group order
   after the tree, each behind a buffer at its port;
@@ -207,7 +192,7 @@ configuration stay in `eco/` (eco/README.md).
 
 ## Release 1.2
 
-Release 1.2 repairs three faults at the ports (issue 27), each against a
+Release 1.2 repairs three faults at the ports, each against a
 rule of *Ports, Formats and Registers*:
 
 | Fault | Rule | Repair | Bench case, failing on 1.1's RTL |
