@@ -20,8 +20,8 @@ only when there is no record or ``SIGNOFF_MODE=record`` is given. Run 17's
 ``make signoff`` had stopped its sign-off step on the refused
 ``--release --record`` pair, and its sign-off was run by hand.
 
-The lock was compared through ``../shared`` beside the clone, a link to
-the specification's folder, as in run 17's ``make release``.
+Sign-off's lock check compared the limits with the locked copy, as in
+run 17's ``make release``.
 
 Flow
 ====

@@ -16,9 +16,8 @@ the timing ECO, variant base_eco), synthesized the patched copy (variant
 eco_synth), ran the functional ECO and its finish (variant base_feco),
 built the views of both databases, and ran sign-off under both
 configurations with ``--release`` beside the own checks on base_feco
-(``scripts/signoff_checks.sh``). The lock was compared through
-``../shared`` beside the clone, a link to the specification's folder, as
-in run 18. After the run, ``git status`` in the clone showed no changed
+(``scripts/signoff_checks.sh``). Sign-off's lock check compared the
+limits with the locked copy, as in run 18. After the run, ``git status`` in the clone showed no changed
 file: the ``frozen-except`` block of ``signoff/kv_gather_eco.toml`` is
 the committed one.
 

@@ -17,9 +17,8 @@ placement, the clock tree, global and detailed routing, the timing ECO
 base_port), the timing ECO again (variant base_port_eco) and the hand-off
 views, and then ran sign-off beside the own checks
 (``scripts/signoff_checks.sh``). With run 23's record committed in
-runs/signoff.csv, sign-off ran with ``--release``. The lock was compared
-through ``../shared`` beside the clone, a link to the specification's
-folder, as in runs 18 and 21. After the run, ``git status`` in the clone
+runs/signoff.csv, sign-off ran with ``--release``. Sign-off's lock check
+compared the limits with the locked copy, as in runs 18 and 21. After the run, ``git status`` in the clone
 showed no changed file.
 
 Commit e705935 holds run 23's record and views. The commits after it
