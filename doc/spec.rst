@@ -128,13 +128,13 @@ bursts. Its load enable is ``m_axi_arready`` itself, so no request is offered
 twice.
 
 The fetch tracker keeps, for each slot, two flags per burst, a beat counter
-and a count of beats taken but not yet written into a macro. The page waits
-on a burst from the slot's allocation until its expected last beat, and the
+and a count of beats taken but not yet written into a macro. That count
+falls when a beat enters the macro input registers. The page waits on a
+burst from the slot's allocation until its expected last beat, and the
 burst is open from its AR transfer until that beat, so a beat on the ID of a
 burst still waiting for the AR channel is dropped. The walker likewise holds
 a table line in flight from its AR transfer, not from the cycle in which the
-AR output register takes the request. That count falls
-when a beat enters the macro input registers. A burst closes only on its
+AR output register takes the request. A burst closes only on its
 expected last beat. An ``rlast`` on any other beat, or none on the last beat,
 is error code 5, and the beats that follow an early ``rlast`` keep being
 counted and written into the same page. The rest of a faulty burst therefore never
