@@ -420,11 +420,40 @@ module kvg_page_walker (
   logic       install_pick;
   logic [1:0] install_pick_id;
 
+  // A staged line is installed only where it replaces no line that the
+  // walker still needs: its current line and, while the descriptor has
+  // another line, the line after it. A line that clashes with either waits
+  // in its staging if it is the first line of the next descriptor in the
+  // queue, and is dropped otherwise. No line moves while the walker loads a
+  // descriptor's first line.
+  logic        walker_on_line;
+  logic        ahead_needed;
+  logic        install_hold;
+  logic [34:0] ahead_line;
+  logic [3:0]  stage_clash;
+  logic [3:0]  stage_next;
+  logic [3:0]  stage_drop;
+
+  assign walker_on_line = state == W_LOOK || state == W_READ || state == W_CHECK || state == W_EMIT;
+  assign ahead_needed   = walker_on_line && lines_left != 9'd0;
+  assign install_hold   = state == W_LINE || (state == W_IDLE && desc_valid);
+  assign ahead_line     = cur_line + 35'd1;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      stage_clash[k] = (walker_on_line && stage_line[k][4:0] == cur_line[4:0] && stage_line[k] != cur_line) ||
+                       (ahead_needed && stage_line[k][4:0] == ahead_line[4:0] && stage_line[k] != ahead_line);
+      stage_next[k]  = desc_valid && stage_line[k] == next_line;
+      stage_drop[k]  = stage_state[k] == S_FULL && !stage_error[k] && !stage_stale[k] && stage_clash[k] &&
+                       !stage_next[k] && !install_hold && !(install_active && install_id == 2'(k));
+    end
+  end
+
   always_comb begin
     install_pick    = 1'b0;
     install_pick_id = 2'd0;
     for (int k = 3; k >= 0; k--) begin
-      if (stage_state[k] == S_FULL && !stage_error[k] && !stage_stale[k]) begin
+      if (stage_state[k] == S_FULL && !stage_error[k] && !stage_stale[k] && !stage_clash[k] && !install_hold) begin
         install_pick    = 1'b1;
         install_pick_id = 2'(k);
       end
@@ -450,7 +479,8 @@ module kvg_page_walker (
         end else if (line_beat_valid && line_beat_id == 2'(k) && line_in_flight[k]) begin
           stage_state[k] <= stage_stale[k] ? S_FREE : S_FULL;
         end else if (stage_state[k] == S_FULL) begin
-          if (stage_stale[k] || (install_finish && install_id == 2'(k)) || (consume_error && result_id == 2'(k))) begin
+          if (stage_stale[k] || (install_finish && install_id == 2'(k)) || (consume_error && result_id == 2'(k)) ||
+              stage_drop[k]) begin
             stage_state[k] <= S_FREE;
           end
         end
