@@ -202,6 +202,8 @@ flight when the flush is seen is discarded on return and read again if a page
 still needs it. Lines are prefetched up to two lines ahead of the current page
 within its descriptor, and the first line of the next accepted descriptor when
 fewer than two lines of the current one remain after the current page's line.
+A prefetched line never evicts the line that the current page uses or the
+next line of its descriptor, wherever the block tables lie.
 No line beyond the line that
 holds the last page of the descriptors already accepted is read. A core reset
 also empties the cache.

@@ -113,9 +113,10 @@ synchronizers and skid buffers are used only through the ``kvg_ram_*``,
 The walker looks up one cache line every two cycles (compare in one cycle, act
 in the next), and demand lookups and prefetches share this slot. It prefetches
 lines ``+1`` and ``+2`` of the current descriptor and, when fewer than two of
-its lines remain, the first line of the next descriptor in the queue. No line
-beyond the one that holds the last page of the accepted descriptors is
-requested. In practice at most three lines are in flight.
+its lines remain, the first line of the next descriptor in the queue. A
+prefetched line never replaces the walker's current line or the line after it
+(section 4.4). No line beyond the one that holds the last page of the accepted
+descriptors is requested. In practice at most three lines are in flight.
 
 Fetch issue allocates one landing slot for an INT4 page, two consecutive slots
 for an FP8 page, and one scale slot with the same number as the first landing
@@ -336,10 +337,14 @@ clustered scale bursts while reads hold the port.
 The cache is direct mapped by line address bits 9:5, with tags (address bits
 39:10) and valid bits in flops. A hit reads one entry. A miss requests the line
 on one of IDs 32 to 35 when that ID's line staging is free, and the line is
-then written into the macro as eight entries. A hit on an entry whose bit 31 is
-clear is treated as a miss. The line is read again, and the page takes the
-entry from the staging, so an entry that is still invalid gives an error page
-(code 2).
+then written into the macro as eight entries. A returned line is written only
+where it replaces neither the walker's current line nor, while the descriptor
+has another line, the line after it. A line that would replace one of them is
+held in its staging if it is the next descriptor's first line, and the walker
+can take entries from it there. Any other such line is dropped. A hit on an
+entry whose bit 31 is clear is treated as a miss. The line is read again, and
+the page takes the entry from the staging, so an entry that is still invalid
+gives an error page (code 2).
 
 A line returned with an error response stays in its staging until the walker's
 current page uses it. That page is in error with code 3, the staging is freed,
