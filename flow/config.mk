@@ -50,11 +50,11 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # ------------------------------------------------------------------
 
-# The outline follows from the synthesized area: cells and macros fill
-# 52% of a core 1.3 wide to 1 high.
-export CORE_UTILIZATION   = 52
-export CORE_ASPECT_RATIO  = 0.7692
-export CORE_MARGIN        = 2.16
+# The outline frozen with the RTL: cells and macros filled 52% of a core
+# 1.3 wide to 1 high at freeze. Later RTL is placed inside it, so the
+# starting utilization moves with the synthesized area.
+export DIE_AREA           = 0 0 250.825 193.932
+export CORE_AREA          = 2.16 2.16 248.665 191.772
 
 export FOOTPRINT_TCL      = $(KVG_FLOW_DIR)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(KVG_FLOW_DIR)/scripts/scan_swap.tcl
