@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/kv_gather.toml
 OUT     := build/signoff
 
-.PHONY: all bench bench-faults mutants xcheck scan-sim scan-sim-cases early model ci layout signoff release drc-seeds drc-windows drc-windows-cases clean
+.PHONY: all bench bench-faults bench-lanes mutants xcheck scan-sim scan-sim-cases early model ci layout signoff release drc-seeds drc-windows drc-windows-cases clean
 
 all: place
 
@@ -44,6 +44,17 @@ bench-faults:
 	  test=release "tile_ready fell without a release"
 	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_desc_count_at_skid_take.patch \
 	  test=core_reset "expected 3 until the reset is seen"
+	bash scripts/bench_fault.sh --expect-fail tests/cases/bench_line_install_over_walker.patch \
+	  test=bt_cache "line requests and BT_MISS_COUNT up by"
+	bash scripts/bench_lanes.sh --expect-fail tests/cases/bench_line_install_over_walker.patch \
+	  "workload on shared indices over"
+
+# Sustained workload on block tables that share cache indices, on a 32-lane
+# copy of the RTL, and its deliberate failure
+bench-lanes:
+	bash scripts/bench_lanes.sh
+	bash scripts/bench_lanes.sh --expect-fail tests/cases/bench_line_install_over_walker.patch \
+	  "workload on shared indices over"
 
 # Four-state reset check in Icarus, and its deliberate failure
 xcheck:

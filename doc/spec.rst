@@ -994,8 +994,19 @@ Run                Cases
                    lines +1 and +2 and its stop at the last accepted page, error
                    lines ahead of the walker and after a flush, and 180 lines of
                    block tables new to the cache, three in flight at once, in
-                   batches that each drain from about 30 open bursts
+                   batches that each drain from about 30 open bursts. Then three
+                   descriptors on consecutive edges whose tables' second lines
+                   share the cache index of the next table's first line, at a
+                   fixed latency of 200 cycles, in which each of the six lines
+                   must be requested exactly once (``BT_MISS_COUNT``)
 ================== ==============================================================
+
+One more run, ``workload_clash``, is built at 32 lanes by ``make bench-lanes``
+and is not among sign-off's runs. It keeps the workload's latency, interleave
+and clustered scale bursts, and places each descriptor's table at random with
+its first line at the cache index of the previous table's last line and another
+tag. Three fixed draws (24 descriptors of 8 pages, and two of 12 descriptors of
+16 pages) must each average at most 72 cycles per page from page 4 on.
 
 Every run checks each tile word against the model, ``tile_info``, the
 ``tile_ready`` turnaround, the registers after each phase, one burst per ID,

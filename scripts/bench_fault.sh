@@ -8,7 +8,8 @@
 # The patch is applied to a copy of the sources under the output folder,
 # and the bench runs there through the sign-off command. The step passes
 # only if run RUN (for example test=special) fails with a BENCH FAIL or
-# failed-assertion line that contains TEXT. OUT sets the output folder (default build/bench_fault).
+# failed-assertion line that contains TEXT. OUT sets the output folder (default build/bench_fault),
+# JOBS the simulations run at once (default 4).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -42,7 +43,7 @@ patch -d "$src" -p1 --quiet < "$patch_file"
 # ------------------------------------------------------------------
 
 status=0
-(cd "$src" && signoff run signoff/kv_gather.toml --only design,bench --out "$out/signoff" -j 4) \
+(cd "$src" && signoff run signoff/kv_gather.toml --only design,bench --out "$out/signoff" -j "${JOBS:-4}") \
   > "$out/signoff.log" 2>&1 || status=$?
 
 log=$out/signoff/bench/run.$run.log

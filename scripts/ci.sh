@@ -47,6 +47,9 @@ mkdir -p build/ci
   step target-check-faults make power-checks-faults
   step drc-windows-cases make drc-windows-cases
 
+  # The bench at 32 lanes, and its deliberate failure
+  step bench-lanes make bench-lanes
+
   echo "$passed ${failures[*]:-}" > build/ci/side.result
 ) > build/ci/side.log 2>&1 &
 side=$!

@@ -3494,6 +3494,8 @@ module kv_gather_tb;
     check_registers("after block-table cases");
     line_stream_checks();
     check_registers("after lines past the cache");
+    clash_line_checks();
+    check_registers("after table lines that share an index");
   endtask
 
   function automatic logic [39:0] table_line(input logic [34:0] pointer, input int line);
@@ -3755,6 +3757,165 @@ module kv_gather_tb;
     note($sformatf("bt_cache: 180 lines past the cache, at least %0d bursts open in each batch", shallowest));
   endtask
 
+  // Table lines that share an index
+  // The second line of each descriptor's table has the cache index of the
+  // next descriptor's first line. A line installed over the walker's current
+  // or next line makes the walker read it again, so every line must be read
+  // exactly once. Reads return whole 200 cycles after their AR transfer.
+  task automatic clash_line_checks();
+    logic [34:0] pointers [3];
+    logic [31:0] misses_before;
+    logic [31:0] misses_after;
+    int lines;
+    int accepted;
+    longint first_accept;
+    pointers = '{35'h1_0000_0000, 35'h2_0000_0001, 35'h3_0000_0002};
+    for (int d = 0; d < 3; d++) begin
+      build_table(pointers[d], 16, 0, 28'h0030_000 + 28'(28'h400 * d));
+    end
+    memory.latency_min = 200;
+    memory.latency_max = 200;
+    memory.order_mode = 0;
+    read_value(REG_BT_MISS_COUNT, misses_before);
+    lines = memory.line_requests;
+    accepted = desc_accepted;
+
+    // Three descriptors on consecutive edges
+    for (int d = 0; d < 3; d++) begin
+      offer(descriptor(pointers[d], 0, 256, 0, 1'b0));
+    end
+    while (desc_accepted < accepted + 1) begin
+      @(negedge clk);
+    end
+    first_accept = last_accept_cycle;
+    while (desc_accepted < accepted + 3) begin
+      @(negedge clk);
+    end
+    if (last_accept_cycle != first_accept + 2) begin
+      fail($sformatf("table lines that share an index: descriptors accepted at cycles %0d to %0d, expected three consecutive edges",
+                     first_accept, last_accept_cycle));
+    end
+    wait_drained("table lines that share an index");
+
+    read_value(REG_BT_MISS_COUNT, misses_after);
+    note($sformatf("bt_cache: %0d line requests and BT_MISS_COUNT up by %0d for 6 lines that share indices",
+                   memory.line_requests - lines, misses_after - misses_before));
+    if (memory.line_requests - lines != 6 || misses_after - misses_before != 6) begin
+      fail($sformatf("table lines that share an index: %0d line requests and BT_MISS_COUNT up by %0d, expected 6 and 6",
+                     memory.line_requests - lines, misses_after - misses_before));
+    end
+    for (int d = 0; d < 3; d++) begin
+      for (int n = 0; n < 2; n++) begin
+        expect_line_reads(table_line(pointers[d], n), 1, "table lines that share an index");
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Workload on tables that share an index
+  // ----------------------------------------------------------------
+
+  // Page time goal, written for 32 lanes
+  function automatic real clash_goal();
+    return 72.0 * 32.0 / real'(lanes);
+  endfunction
+
+  // One draw of whole tables at random addresses, each table's first line at
+  // the cache index of the previous table's last line with another tag. The
+  // draw is reseeded first, so that its tables repeat on any RTL.
+  task automatic clash_draw(input int seed, input int pages, input int descriptors, output real cycles,
+                            inout string misses);
+    logic [34:0] pointer;
+    logic [34:0] last_line;
+    bit          taken;
+    bit          lines_used [logic [34:0]];
+    int          table_lines;
+    int          first_release;
+    int          lines;
+    string       draw;
+    void'($urandom(seed));
+    table_lines = (pages + 7) / 8;
+    first_release = tiles_released;
+    lines = memory.line_requests;
+    last_line = '0;
+    for (int d = 0; d < descriptors; d++) begin
+      do begin
+        pointer = {30'($urandom), (d == 0) ? 5'($urandom) : last_line[4:0]};
+        taken = (d != 0 && pointer[34:5] == last_line[34:5]) || pointer[34:5] == '1;
+        for (int n = 0; n < table_lines; n++) begin
+          taken |= lines_used.exists(pointer + 35'(n));
+        end
+      end while (taken);
+      for (int n = 0; n < table_lines; n++) begin
+        lines_used[pointer + 35'(n)] = 1'b1;
+      end
+      build_table(pointer, pages, 50, 28'h0100_000 + 28'(28'h400 * d));
+      offer(descriptor(pointer, 0, 16 * pages, $urandom_range(15), 1'($urandom_range(1))));
+      last_line = pointer + 35'(table_lines - 1);
+    end
+    draw = $sformatf("seed %0d, %0d descriptors of %0d pages", seed, descriptors, pages);
+    wait_drained({"workload on shared indices, ", draw});
+
+    cycles = page_cycles(first_release + 4, tiles_released - 1);
+    note($sformatf("workload_clash %s: %0.1f cycles per page from page 4 on (goal %0.1f), %0d line requests for %0d lines",
+                   draw, cycles, clash_goal(), memory.line_requests - lines, descriptors * table_lines));
+    if (cycles > clash_goal()) begin
+      misses = {misses, (misses.len() != 0) ? "; " : "",
+                $sformatf("%s: %0.1f cycles per page from page 4 on", draw, cycles)};
+    end
+  endtask
+
+  // Sustained workload on tables that share an index, at the workload's
+  // latency with beats of the open bursts interleaved at random. +seed=N
+  // runs one draw of that seed, with +pages=8 for one-line tables.
+  task automatic test_workload_clash();
+    config_t c;
+    int seeds [$];
+    int pages [$];
+    int seed;
+    int draw_pages;
+    int lines;
+    real cycles;
+    real slowest;
+    string misses;
+    startup();
+    c = make_config(40'h12_3456_7800, 40'h9A_BCDE_F080, 3, 5);
+    configure(c, 2'b11);
+    memory.latency_min = 150;
+    memory.latency_max = 350;
+    memory.order_mode = 2;
+    memory.cluster_scales = 1'b1;
+    memory.cluster_timeout = 32;
+    consumer_mode = 0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      if (!$value$plusargs("pages=%d", draw_pages)) begin
+        draw_pages = 16;
+      end
+      seeds = '{seed};
+      pages = '{draw_pages};
+    end else begin
+      seeds = '{1, 1, 3};
+      pages = '{8, 16, 16};
+    end
+    max_cycles = 2000 + 192 * 200 * 32 / lanes * seeds.size();
+    lines = memory.line_requests;
+    slowest = 0.0;
+    misses = "";
+    foreach (seeds[i]) begin
+      clash_draw(seeds[i], pages[i], 192 / pages[i], cycles, misses);
+      if (cycles > slowest) begin
+        slowest = cycles;
+      end
+    end
+    $display("FIGURE clash_page_cycles %0.1f", slowest);
+    $display("FIGURE clash_line_requests %0d", memory.line_requests - lines);
+    $display("FIGURE lanes %0d", lanes);
+    if (misses.len() != 0) begin
+      fail($sformatf("workload on shared indices over %0.1f cycles per page: %s", clash_goal(), misses));
+    end
+    check_registers("after the workload on shared indices");
+  endtask
+
   // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
@@ -3801,7 +3962,12 @@ module kv_gather_tb;
     run_started = 1'b1;
   end
 
+  // The $finish of a failure takes effect only once the failing process
+  // waits, so a test that fails in its last step would print a pass too.
   task automatic finish_run();
+    if (finished) begin
+      return;
+    end
     if (lite_aw_count != lite_b_count || lite_w_count != lite_b_count || lite_ar_count != lite_r_count) begin
       fail("AXI4-Lite requests and responses do not pair up");
     end
@@ -3917,8 +4083,17 @@ module kv_gather_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "workload_clash") begin
+      test_workload_clash();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (!(test_name inside {"workload", "peak", "idle", "idle_wake", "quarter", "special", "errors", "core_reset",
-                            "lite_reset", "lite_reset_phase", "backpressure", "release", "bt_cache"})) begin
+                            "lite_reset", "lite_reset_phase", "backpressure", "release", "bt_cache",
+                            "workload_clash"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
   end

@@ -238,6 +238,7 @@ for `make model` only, the Debian package `rumur`.
 | `make ci` | the checks run on every landing; this is the test command, which `.ci/run` calls |
 | `make bench`, `make mutants` | the bench on the RTL under `signoff`, without and with mutants |
 | `make bench-faults` | the bench on deliberately broken copies of the RTL and bench, each of which must fail its run |
+| `make bench-lanes` | run `workload_clash` of the bench on a 32-lane copy of the RTL (block tables that share cache indices, at most 72 cycles per page), then on a copy with the page walker's former install rule, where it must fail (in CI) |
 | `make xcheck` | four-state reset simulation in Icarus, and its deliberate failure |
 | `make model` | the two Murphi models of the fetch tracker |
 | `make synth`, `make floorplan`, `make place` | the flow stages into `build/flow/` |
