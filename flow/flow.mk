@@ -101,7 +101,7 @@ views-check:
 
 # What changed in the committed views since an earlier release's
 # (VIEWS_BEFORE): the LEF without its comments, each model value by value.
-VIEWS_BEFORE ?= views/1.1
+VIEWS_BEFORE ?= views/1.2
 
 views-diff:
 	mkdir -p build/views_diff
