@@ -424,11 +424,13 @@ module kvg_page_walker (
   // walker still needs: its current line and, while the descriptor has
   // another line, the line after it. A line that clashes with either waits
   // in its staging if it is the first line of the next descriptor in the
-  // queue, and is dropped otherwise. No line moves while the walker loads a
-  // descriptor's first line.
+  // queue, and is dropped otherwise. The clash flags are registered to keep
+  // the line compare off the tag clock-gate enables, so no line moves in the
+  // cycle after the walker's line changes, while the flags catch up.
   logic        walker_on_line;
   logic        ahead_needed;
-  logic        install_hold;
+  logic        line_moving;
+  logic        line_moved;
   logic [34:0] ahead_line;
   logic [3:0]  stage_clash;
   logic [3:0]  stage_next;
@@ -436,16 +438,30 @@ module kvg_page_walker (
 
   assign walker_on_line = state == W_LOOK || state == W_READ || state == W_CHECK || state == W_EMIT;
   assign ahead_needed   = walker_on_line && lines_left != 9'd0;
-  assign install_hold   = state == W_LINE || (state == W_IDLE && desc_valid);
   assign ahead_line     = cur_line + 35'd1;
+  assign line_moving    = state == W_LINE || (state == W_IDLE && desc_valid) ||
+                          (emit && (cur_page[2:0] == 3'd7 || cur_page == cur_last_page));
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      line_moved <= 1'b0;
+    end else begin
+      line_moved <= line_moving;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      stage_clash[k] <= (walker_on_line && stage_line[k][4:0] == cur_line[4:0] && stage_line[k] != cur_line) ||
+                        (ahead_needed && stage_line[k][4:0] == ahead_line[4:0] && stage_line[k] != ahead_line);
+      stage_next[k]  <= desc_valid && stage_line[k] == next_line;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      stage_clash[k] = (walker_on_line && stage_line[k][4:0] == cur_line[4:0] && stage_line[k] != cur_line) ||
-                       (ahead_needed && stage_line[k][4:0] == ahead_line[4:0] && stage_line[k] != ahead_line);
-      stage_next[k]  = desc_valid && stage_line[k] == next_line;
-      stage_drop[k]  = stage_state[k] == S_FULL && !stage_error[k] && !stage_stale[k] && stage_clash[k] &&
-                       !stage_next[k] && !install_hold && !(install_active && install_id == 2'(k));
+      stage_drop[k] = stage_state[k] == S_FULL && !stage_error[k] && !stage_stale[k] && stage_clash[k] &&
+                      !stage_next[k] && !line_moved && !(install_active && install_id == 2'(k));
     end
   end
 
@@ -453,7 +469,7 @@ module kvg_page_walker (
     install_pick    = 1'b0;
     install_pick_id = 2'd0;
     for (int k = 3; k >= 0; k--) begin
-      if (stage_state[k] == S_FULL && !stage_error[k] && !stage_stale[k] && !stage_clash[k] && !install_hold) begin
+      if (stage_state[k] == S_FULL && !stage_error[k] && !stage_stale[k] && !stage_clash[k] && !line_moved) begin
         install_pick    = 1'b1;
         install_pick_id = 2'(k);
       end
