@@ -16,8 +16,9 @@ north edge. The south edge has no pins. The ports and registers are
 specified in *kv_gather: Ports, Formats and Registers*, and the floorplan in
 *kv_gather: Specification and Plan*, section 5.
 
-Release 1.2's database is run 23's (variant ``base_port_eco``), with a die
-of 250.588 by 193.749 um and a core of 246.24 by 189.27 um. Run 22 laid out
+Release 1.3 is laid out anew as run 25 on the outline frozen with the RTL,
+a die of 250.825 by 193.932 um and a core of 246.46 by 189.54 um. Release
+1.2's database is run 23's (variant ``base_port_eco``). Run 22 laid out
 the RTL of release 1.2 anew from synthesis, and run 23 took that routed
 database through a timing ECO of threshold-voltage swaps, the port-buffer
 stage and a second timing ECO. The port-buffer stage added one
@@ -35,7 +36,8 @@ at TT than in run 22 (sign-off's arrival at ``slice_write[3]``: 297.6 ps
 against 275.3). Run 24, release 1.2's release run, rebuilt the same
 database in one ``make signoff`` from a clean checkout of commit e705935
 (the same DEF, netlist and views) and passed sign-off under ``--release``
-with 30 checks. The figures of the database in these notes are run 23's, and
+with 30 checks. The outline, the bump sites and their feed points in these
+notes are run 25's. The other figures of the database are run 23's, and
 section 2.1 says what changed against release 1.1.
 
 2. Hand-off views
@@ -318,17 +320,16 @@ The block uses VDD and VSS only. Its supply pins are the M9 straps of its mesh,
 y 2.15 to 191.44 um and the VSS straps from y 2.15 to 192.16 um. VDD has 22
 straps centred at x 11.16 to 237.96 um and VSS 23 at x 7.56 to 245.16 um.
 M8 and M9 carry power only. The supply is taken at 20 bump sites, 5 by 4 on a
-50 um grid centred in the die (x 25.29 to 225.29 um, y 21.874 to
-171.874 um), with VDD on the south-west site and the two nets alternating.
+50 um grid centred in the die (x 25.41 to 225.41 um, y 21.966 to
+171.966 um), with VDD on the south-west site and the two nets alternating.
 Each bump has a 16 um pad and feeds the M9 strap of its net under the pad
 every 2 um along it. With the M8 and M9 straps at a 10.8 um pitch, every
 pad covers at least one strap of its net, and most cover two,
 so no bump has to move. ``scripts/bump_sources.tcl`` derives the feed
 points from the floorplan database, and sign-off's IR analysis takes them
 as its sources. The feed points in the sign-off configuration are derived
-from the floorplan of run 22, which run 23's database keeps (die 250.588
-by 193.749 um). They are 126 points on VDD and 144 on VSS from 20 bumps,
-none moved or dropped.
+from the floorplan of run 25 (die 250.825 by 193.932 um). They are 126
+points on VDD and 144 on VSS from 20 bumps, none moved or dropped.
 
 The static IR drop is analysed with the macro powers below and the cells'
 power from sign-off's own analysis.

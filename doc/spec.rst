@@ -424,7 +424,7 @@ lifetime and the margin grows.
 5.1 Outline
 -----------
 
-The outline is sized from the first synthesis at 16 lanes
+The outline was initially sized from the first synthesis at 16 lanes
 (``runs/01-first-synthesis.rst``) so that cells and macros fill 52% of a core
 1.3 times as wide as it is high. The macro areas from the LEF views are given
 below.
@@ -441,29 +441,33 @@ Total                       10                     12,895.7
 
 The standard cells take 10,995 um2, so the core needs (10,995 + 12,896) / 0.52
 = 45,944 um2. At 1.3 to 1 the height is the square root of 45,944 / 1.3, about
-188 um, and the width about 244 um. The flow takes the same two figures
-(``CORE_UTILIZATION`` 52, ``CORE_ASPECT_RATIO`` 0.7692) and snaps the result
-to the site and row grid, which gives a core of 244.78 by 188.19 um. At
-floorplan the netlist and macros fill 23,975 um2 of it, which is 52.0%. The
-die adds a margin of 2.16 um (``CORE_MARGIN``) on each side, and the grid
-rounds it up to 249.15 by 192.64 um. Coordinates below are from the die origin,
-so the core starts at 2.16 um.
+188 um, and the width about 244 um. The flow took the same two figures
+(``CORE_UTILIZATION`` 52, ``CORE_ASPECT_RATIO`` 0.7692) and snapped the result
+to the site and row grid, which gave a core of 244.78 by 188.19 um. At
+floorplan the netlist and macros filled 23,975 um2 of it, which is 52.0%. The
+die added a margin of 2.16 um (``CORE_MARGIN``) on each side, and the grid
+rounded it up to 249.15 by 192.64 um.
 
 The outline was frozen with the RTL from run 12, whose netlist and macros
-fill 24,305 um2 at floorplan. The same settings then give a core of 246.46
-by 189.54 um at 52.0% and a die of 250.825 by 193.932 um (48,643 um2). The
-floorplan sizes the core from the synthesized area, so the outline follows
-the netlist. In run 22 the netlist and macros of release 1.2 fill
-24,258 um2 at floorplan, which gives a core of 246.24 by 189.27 um at 52.0%
-and a die of 250.588 by 193.749 um (48,551 um2), inside the limit of
-48,650 um2. Run 23's database keeps this floorplan.
+filled 24,305 um2 at floorplan. The same rule then gave a core of 246.46 by
+189.54 um at 52.0% and a die of 250.825 by 193.932 um (48,643 um2). The flow
+now sets this frozen outline directly (``DIE_AREA`` and ``CORE_AREA``), so
+later RTL is placed inside it and only the utilization moves with the
+synthesized area. Sized by the rule, the netlist of release 1.3 would need a
+die over the ceiling of 48,650 um2. The core is set 2.16 um inside each edge
+of the die and snapped to the site and row grid, which gives the same
+246.46 by 189.54 um (46,713 um2), from x 2.16 to 248.62 um and y 2.16 to
+191.70 um. In run 25 the netlist and macros of release 1.3 fill 24,416 um2
+at floorplan, which is 52.3% of the core, and the die of 48,643 um2 is inside
+the ceiling. Coordinates below are from the die origin, so the core starts at
+2.16 um.
 
 5.2 Regions
 -----------
 
 Data flows from west to east. The regions are not fenced, and the placer puts
 each unit near the macro pins and ports that it connects. The regions as
-placed in run 22, which run 23's database keeps, are given below.
+placed in run 25 are given below.
 
 ================= ============= ==================================================
 Region            x (um)        Contents
@@ -474,14 +478,14 @@ Landing row       17.28 to      Two banks, each two macros facing a 10.8 um
                                 row
 Scale buffer      105.79 to     Scale macro at the east end of the row, scale
                   122.51        staging beside it
-Centre column     122.51 to     Corner-turn and lanes, 32.42 um wide, with the
-                  154.93        core reset synchronizer at its east end
-Tile block        154.93 to     Tile macros in two columns facing a 16.2 um
-                  237.64        channel, pair A north and pair B south. Write
+Centre column     122.51 to     Corner-turn and lanes, 32.64 um wide, with the
+                  155.14        core reset synchronizer at its east end
+Tile block        155.14 to     Tile macros in two columns facing a 16.2 um
+                  237.86        channel, pair A north and pair B south. Write
                                 registers, read capture and pair multiplexer in
                                 the channel
-East strip        237.64 to     Tile port input and output registers, 10.8 um
-                  248.40
+East strip        237.86 to     Tile port input and output registers, 10.8 um
+                  248.62
 ================= ============= ==================================================
 
 The corner-turn and lanes also use the areas above and below the tile columns,
@@ -493,24 +497,24 @@ and the ``lite_clk`` logic lie near their pins on the north edge.
 
 Every macro has its pins on one edge on M4. In R0 that edge faces west, and
 mirrored (MY) it faces east, so each macro is oriented toward its logic. The
-positions in run 23's database are given below (lower-left corner).
+positions in run 25's database are given below (lower-left corner).
 
 ========================= ======== ======= ====== ==========
 Macro                     x (um)   y (um)  Orient Pin edge
 ========================= ======== ======= ====== ==========
-Landing bank 0, high half 17.28    54.58   MY     east
-Landing bank 0, low half  44.82    54.58   R0     west
-Landing bank 1, high half 61.56    54.58   MY     east
-Landing bank 1, low half  89.05    54.58   R0     west
-Scale buffer              105.79   75.60   MY     east
+Landing bank 0, high half 17.28    54.82   MY     east
+Landing bank 0, low half  44.82    54.82   R0     west
+Landing bank 1, high half 61.56    54.82   MY     east
+Landing bank 1, low half  89.05    54.82   R0     west
+Scale buffer              105.79   75.89   MY     east
 Block-table cache         44.82    144.19  MY     east
-Tile pair A, even         154.93   96.96   MY     east
-Tile pair A, odd          204.39   96.96   R0     west
-Tile pair B, even         154.93   49.97   MY     east
-Tile pair B, odd          204.39   49.97   R0     west
+Tile pair A, even         155.14   97.20   MY     east
+Tile pair A, odd          204.61   97.20   R0     west
+Tile pair B, even         155.14   49.97   MY     east
+Tile pair B, odd          204.61   49.97   R0     west
 ========================= ======== ======= ====== ==========
 
-The landing row runs from y 54.58 to 138.58, centred on the core's height. The
+The landing row runs from y 54.82 to 138.82, centred on the core's height. The
 two macros of a bank face each other across a 10.8 um channel that holds the
 bank's 512 read-channel flops and their hold buffers, and the two banks abut
 back to back. The scale buffer is centred on the row at its east end, with
@@ -542,7 +546,7 @@ The strips are removed before detailed placement, because the detailed placer
 treats a partial blockage as a full keep-out.
 
 The two asynchronous flops of the core reset synchronizer are fixed before
-global placement at x 146.93 and 148.93 um, y 96.93 um, at the east end of the
+global placement at x 147.15 and 149.15 um, y 96.93 um, at the east end of the
 centre column beside the tile block (``flow/scripts/reset_sync_place.tcl``).
 Their second stage gates ``tile_ready`` on the east edge, whose port keeps
 311 ps of the cycle, as well as ``desc_ready`` and the AXI4 valid and ready on
