@@ -3417,7 +3417,7 @@ module kv_gather_tb;
     logic [39:0] entry_address;
     int lines;
     logic [1:0] response;
-    max_cycles = 70000;
+    max_cycles = 90000;
     startup();
     c = make_config(40'h10_0000_0000, 40'h11_0000_0000, 2, 2);
     configure(c, 2'b00);

@@ -12,9 +12,12 @@
 # 100 um away, and the wire then sets the slew whatever the buffer. In run
 # 22, four registers 105 to 113 um from their buffer had 63.6 to 64.5 ps;
 # the next farthest register clock pin, 61 um from its buffer, had 43.7 ps.
+# In run 25 the same four corner-turn registers lay 74 to 81 um from their
+# buffer, across the tile buffer's SRAM stack, and the three left on the
+# wire read up to 69.9 ps; the next farthest, 64 um away, passed.
 #
 # On every net of the built tree (clknet_*) that a buffer drives, the
-# register clock pins more than KVG_CLOCK_REPEATER_UM (80 um) from the
+# register clock pins more than KVG_CLOCK_REPEATER_UM (70 um) from the
 # driver, Manhattan distance between cell centres, move to a repeater of
 # the tree's buffer type. The repeater starts halfway between the driver
 # and those registers' centroid, so that each half of the old wire drives
@@ -24,7 +27,7 @@
 
 set repeater_master_name BUFx8_ASAP7_75t_L
 set repeater_limit [expr {[env_var_exists_and_non_empty KVG_CLOCK_REPEATER_UM] ?
-  $::env(KVG_CLOCK_REPEATER_UM) : 80.0}]
+  $::env(KVG_CLOCK_REPEATER_UM) : 70.0}]
 set repeater_master [$db findMaster $repeater_master_name]
 if {$repeater_master eq "NULL"} {
   error "clock_repeaters.tcl: no master $repeater_master_name"

@@ -17,7 +17,7 @@ flow/eco.mk), with `port_buffers.py` in place of the cone import: a
 buffer goes in at each input port that meets logic directly. The same
 stage sources `clock_repeaters.tcl` through `KVG_FECO_HOOK`, which puts a
 repeater before the register clock pins of a tree net that lie over
-80 um from its buffer and gives the repeater a fixed start halfway along.
+70 um from its buffer and gives the repeater a fixed start halfway along.
 
 ## Change
 
