@@ -48,6 +48,8 @@ Run  Stage          Commit   WNS ps   TNS ns   Hold ps  Overflow  DRC   Cells   
 23pe ECO (Vt swaps) e705935  +12.7    0        +4.0     0         0     89,472   14,167   23-clock-repeater
 24   routed         e705935  +12.7    0        -2.6     0         0     89,470   14,167   24-release-1.2-make-signoff
 24pe ECO (Vt swaps) e705935  +12.7    0        +4.0     0         0     89,472   14,167   24-release-1.2-make-signoff
+25   routed         0818527  -2.3     -0.012   -11.7    0         0     \-       \-       25-release-1.3-new-layout
+25pe ECO (Vt swaps) 0818527  +2.3     0        +0.3     0         0     91,288   14,376   25-release-1.3-new-layout
 ==== ============== ======== ======== ======== ======== ========= ===== ======== ======== ===================
 
 Run 19f's DRC figure is the detailed router's count of violations on ECO

@@ -1,23 +1,23 @@
 name,figure,value
 kv_gather,bench_lanes,16
 kv_gather,bench_peak_page_cycles,128
-kv_gather,bench_rstall_cycles,64
+kv_gather,bench_rstall_cycles,104
 kv_gather,bench_sustained_page_cycles,128
-kv_gather,cell_area_um2,14167.2
-kv_gather,core_area_um2,46605.8
-kv_gather,die_area_um2,48551.2
+kv_gather,cell_area_um2,14376.2
+kv_gather,core_area_um2,46713.3
+kv_gather,die_area_um2,48643
 kv_gather,excepted_endpoints,8
 kv_gather,exceptions,6
-kv_gather,hold_slack_ns,0.004042
+kv_gather,hold_slack_ns,0.000349
 kv_gather,max_delays_ns,0.4445
 kv_gather,peak_page_cycles_32_lanes,64
 kv_gather,period_ns,0.889
-kv_gather,power_mw,110.214
-kv_gather,setup_slack_ns,0.012667
+kv_gather,power_mw,110.356
+kv_gather,setup_slack_ns,0.002327
 kv_gather,sustained_page_cycles_32_lanes,64
-kv_gather,synth_cells,82613
-kv_gather,timed_endpoints,87254
-kv_gather,wire_length_um,804349
+kv_gather,synth_cells,84122
+kv_gather,timed_endpoints,87370
+kv_gather,wire_length_um,820703
 kv_gather_eco,bench_lanes,16
 kv_gather_eco,bench_peak_page_cycles,128
 kv_gather_eco,bench_rstall_cycles,64

@@ -7,33 +7,30 @@ tokens by 128 dimensions. It is one flat block on ASAP7 at 1,125 MHz with ten
 SRAM macros and 16 lanes. The repository holds its specification, RTL,
 testbench, models, constraints, flow scripts and hand-off views.
 
-The design in `rtl/` is release 1.2: release 1.1's sources with three
-repairs at the ports (see Release 1.2). **Release 1.2's database is run
-23's base_port_eco, signed off: SIGNOFF PASS, 29 checks, under `--record`**
-(commit e705935, record in runs/signoff.csv), with every own check passing
-and signoff/pending empty. **Its release run, run 24
-(runs/24-release-1.2-make-signoff.rst), rebuilt it with one `make signoff`
-in a clean clone of e705935 and passed sign-off under `--release`**
-(SIGNOFF PASS, 30 checks) beside 7 of 7 own checks. Releases 1.0 and 1.1
-stay signed off (see Releases).
+The design in `rtl/` is release 1.3: release 1.2's sources with the page
+walker's block-table cache mended, so that a returned table line never
+replaces a line that the walker still needs (see Release 1.3). **Release
+1.3's database is run 25's base_port_eco, signed off: SIGNOFF PASS, 29
+checks, under `--record`** (commit in the Releases table, record in runs/signoff.csv),
+with every own check passing and signoff/pending empty. Own checks: 7 of 7
+(scripts/signoff_checks.sh). No release run from a clean clone has been
+made for 1.3 yet.
+Releases 1.0, 1.1 and 1.2 stay signed off (see Releases).
 
-![Routed layout, run 23](runs/images/run23_routed.png)
+![Routed layout, run 25](runs/images/run25_routed.png)
 
-Run 23's GDS (base_port_eco) drawn by layer (scripts/gds_image.py). Landing
+Run 25's GDS (base_port_eco) drawn by layer (scripts/gds_image.py). Landing
 row and caches west, corner-turn and lanes in the centre, tile buffer
 east. The ten SRAMs are the dark blocks, and the M8 and M9 mesh at 10.8 um
-is drawn over everything. runs/images/run23_clock_repeater.png shows the
-clock repeater's window (x 135 to 185 um, y 25 to 165 um), with the
-repeater outlined at the west edge of the tile buffer's SRAM stack.
+is drawn over everything.
 
 ## Targets and results
 
-The table gives each target of the specification against run 23's figure
-on base_port_eco, release 1.2's database (runs/23-clock-repeater.rst),
-from `signoff run signoff/kv_gather.toml --record` and the own checks
-beside it
-(scripts/signoff_checks.sh). Timing figures are
-sign-off's, on the extracted routed database.
+The table below still gives run 23's figures on release 1.2's database
+(runs/23-clock-repeater.rst), except where a row says run 25; it has not
+yet been brought up to date for release 1.3. Run 25's sign-off figures,
+which are those of the delivered database, are given in section Release
+1.3. Timing figures are sign-off's, on the extracted routed database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -182,13 +179,50 @@ Open:
 | 1.0 | 72ca535 | 18 (release run) | first release, signed off |
 | 1.1 | d35a0d7 | 21 (release run; database first built in run 20) | lite request offers gated by the asynchronous reset in test mode only, as a functional ECO on 1.0's database; assertion reset qualifiers; bench test `lite_reset_phase` |
 | 1.2 | e705935 | 24 (release run; database first built in runs 22 and 23) | new layout: bursts and table lines open at their AR transfer; tile reads and releases judged at their sampling edge; DESC_COUNT through a core reset; buffer at every input port; clock repeater for flops far from their tree buffer |
+| 1.3 | this landing's commit | 25 (database and record in the working build; no release run from a clean clone yet) | new layout: a returned table line replaces neither the walker's current line nor the next line of its descriptor; the flow sets the frozen outline |
 
 Releases 1.0 and 1.1 are rebuilt at commit a8d9962, where `rtl/` and `tb/`
 are 1.0's and the Makefile includes the functional ECO of 1.1 (`make
 signoff-1.0` for 1.0 alone, `make signoff` for both). Their records are
 runs/18-release-make-signoff.rst and runs/21-release-1.1-make-signoff.rst,
 their views `views/1.0` and `views/1.1`, and 1.1's ECO and its
-configuration stay in `eco/` (eco/README.md).
+configuration stay in `eco/` (eco/README.md). Release 1.2 is rebuilt by
+`make signoff` at commit e705935 (its release run, run 24), and its views
+are kept under `views/1.2`. Release 1.3's flow is release 1.2's with the
+die set to the frozen outline, and it runs the same timing ECO and
+port-buffer stage, so no script or patch of release 1.2's layout left the
+build.
+
+## Release 1.3
+
+Release 1.3 mends one fault in the page walker, against the page-rate
+goals of *Specification and Plan*, section 1, which hold wherever the block
+tables lie:
+
+| Fault | Rule | Repair | Bench case, failing on 1.2's RTL |
+|---|---|---|---|
+| A returned table line was installed over whatever line held its cache index, the walker's current line and the next line of its descriptor among them. The walker then read its line again, which replaced the prefetched line in turn, until it left the line. On tables whose first line shares the index of the previous table's last line, the sustained page time at 32 lanes rose over 72 cycles | *Specification and Plan* sections 1 and 11.1 (the workload), 3.2 and 4.4 (the prefetch and the cache); *Ports, Formats and Registers* 2.3 | a returned line is installed only where it replaces neither of those lines; the next descriptor's first line waits in its staging, where the walker can take its entries, and any other such line is dropped | `test=bt_cache` (three descriptors on six lines that share indices, each line requested once; 20 requests on 1.2's RTL), `workload_clash` at 32 lanes (`make bench-lanes`: 68.2 to 69.0 cycles per page, 73.1 to 78.2 on 1.2's RTL), `bench_line_install_over_walker.patch` |
+
+The mend adds nine flops (registered clash and next-descriptor flags for
+the four line stagings, and a flag that holds installs for the cycle after
+the walker's line changes) and about 158 um2. It was laid out anew from
+synthesis (run 25). On the first attempt the floorplan, which then sized
+the core from 52% of the synthesized area, drew a die of 48,853 um2 over
+the frozen ceiling of 48,650 um2, so the flow now sets the outline frozen
+with the RTL (250.825 by 193.932 um) and the starting utilization is
+52.3%. On the second, the combinational line compares put the tag clock
+gates' enables 57.9 ps short after the clock tree, so the flags were
+registered (runs/25-release-1.3-new-layout.rst).
+
+Run 25's sign-off on base_port_eco (`SIGNOFF_RUN=record bash
+scripts/signoff_checks.sh base_port_eco`): SIGNOFF PASS, 29 checks
+passed (not applicable: frozen, antenna, levels, faults, record), own
+checks 7 of 7. Setup +2.3 ps at SS, +104.9 ps at TT, +153.4 ps at FF;
+hold +10.6 ps at SS, +11.1 ps at TT, +0.3 ps at FF (estimate,
+typical-only SRAM model); worst register clock-pin slew 51.4 ps at TT;
+IR drop 2.33% (16.3 mV); 84,122 cells after synthesis, 91,288 placed;
+820,703 um of wire; lines 99.839%, branches 98.730%, mutants 30 of 30
+and 20 of 20.
 
 ## Release 1.2
 
@@ -210,22 +244,10 @@ over 80 um from their tree buffer, since four corner-turn flops had 64.5
 ps of slew at TT on the wire alone (runs/22 and runs/23), and two rules in
 the timing ECO, for an early port register and for a slow clock driver.
 
-Run 23's sign-off on base_port_eco in the working build, and run 24's, the
-release run:
-
-| Check | Result |
-|---|---|
-| run 24: `make signoff` in a clean clone of e705935 | exit status 0 in 2 h 47 min; `signoff run ... --release`: SIGNOFF PASS, 30 checks passed (lock, rebuilt and record among them); not applicable: frozen, antenna, levels, faults; own checks 7 of 7 (`failed steps: none`); every routed DEF and netlist and the views equal run 23's |
-| `signoff run signoff/kv_gather.toml -D variant=base_port_eco --record` | SIGNOFF PASS: 29 checks passed; not applicable: frozen, antenna, levels, faults, record. The record rows are written to runs/signoff.csv (commit e705935) |
-| timing | setup +12.7 ps at SS, hold +4.0 ps at FF (estimate, typical-only SRAM model); worst port register 32.4 ps from its clock's mean; clock-pin slew 56.7 ps at TT |
-| bench, coverage, mutants | 16 of 16 runs, 99.837% lines and 98.726% branches, 30 of 30 and 20 of 20 mutants, with the random-initial-value benches |
-| equiv, rtl, gatesim, crossings, structure | pass on rtl/ and base_port_eco's netlist |
-| drc, lvs, routing, ir, electrical | pass; IR drop 2.95% on VDD, 2.04% on VSS |
-| own checks (scripts/signoff_checks.sh) | 6 of 6 pass: four-state reset on rtl/, scan shift 0 mismatches, floorplan, clock insertion (lite_clk 16.8 ps before clk at SS), power (idle 11.9%, quarter 36.0%, gating 99.0%, SLVT 3.6%), views |
-
-The hand-off views change against release 1.1's, since the block was
-placed anew: *kv_gather: Integration Notes*, section 2.1, gives what `make
-views-diff` shows.
+Run 23's sign-off on base_port_eco passed under `--record` (29 checks,
+commit e705935), and run 24, one `make signoff` in a clean clone of
+e705935, passed under `--release` (30 checks) beside 7 of 7 own checks
+(runs/23-clock-repeater.rst, runs/24-release-1.2-make-signoff.rst).
 
 ## Use
 
@@ -246,8 +268,8 @@ for `make model` only, the Debian package `rumur`.
 | `make cts`, `make global_route`, `make route`, `make final`, `make views` | the later stages and the hand-off views; each builds a missing earlier stage first |
 | `make views-check`, `make views-update` | the pins and port timing of the views against the floorplan and the budgets; the generated LEF and Liberty copied into `views/` |
 | `make eco FLOW_VARIANT=base ECO_VARIANT=base_eco` | repair on the routed, extracted database into a new variant, then its final report, GDS and corner report. By default (`KVG_ECO_MODE=swap`) only threshold-voltage swaps: late port registers get faster clock cells, drivers of nets at 95% of the slew limit faster cells, setup endpoints under 1 ps faster cells, hold endpoints under 4 ps slower ones, with no placement or routing step. `KVG_ECO_MODE=route` inserts buffers and routes the touched nets instead |
-| `make port-buffers ECO_VARIANT=base_eco` | a buffer at each input port that meets logic and a repeater before the register clock pins of a tree net that lie over 80 um from its buffer, placed with every other cell locked and routed incrementally into variant base_port, then fill, final report, GDS and corner report |
-| `make layout` | the flow, the timing ECO and the port-buffer stage, each skipped where its database exists |
+| `make port-buffers ECO_VARIANT=base_eco` | a buffer at each input port that meets logic and a repeater before the register clock pins of a tree net that lie over 70 um from its buffer, placed with every other cell locked and routed incrementally into variant base_port, then fill, final report, GDS and corner report |
+| `make layout` | the flow, the timing ECO and the port-buffer stage; the ECO stages are skipped where their database exists, and the flow's stages from global route on run again each time |
 | `make bump-sources` | the supply feed points at the bumps, written into the sign-off configuration from the floorplan database |
 | `make reset-structure` | the asynchronous pins of the variant's synthesized netlist and every pin that an asynchronous reset net reaches through logic, against the table of *Specification and Plan*, section 7.1 (in CI, with its cases) |
 | `make views-diff` | the committed views against release 1.1's (`VIEWS_BEFORE=views/1.0` for 1.0's), value by value |
